@@ -1,0 +1,603 @@
+Interface
+=========
+
+rugby-lphy sits between the PHY of a CXL x16 port (south edge) and the link layer (north edge).
+Each of the 16 lanes passes one 64-bit word per direction per core_clk cycle at 64 GT/s, and 32 words in every 65 cycles at 32 GT/s.
+The link layer sees 1024-bit beats in both directions.
+This page gives what is seen at the ports and registers, and the outcome wherever two requests meet on one port, address or resource.
+All numbers that the testbench needs are given here once.
+
+Top-level ports
+---------------
+
+N runs from 0 to 15 and names the physical lane, in the PHY's bump order with lane 0 at the west end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - Core clock, 1.0 GHz, from the chip PLL
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - Core reset, active low
+   * - ``rx_clk_N``
+     - in
+     - 1
+     -
+     - Receive clock of lane N, forwarded by the PHY, 1.0 GHz within 300 ppm
+   * - ``rx_rst_n_N``
+     - in
+     - 1
+     - async
+     - Receive reset of lane N, from the PHY, active low
+   * - ``phy_rx_data_N``
+     - in
+     - 64
+     - rx_clk_N
+     - Received word, bit 0 first on the wire
+   * - ``phy_rx_hdr_N``
+     - in
+     - 2
+     - rx_clk_N
+     - Sync header of the block that starts with this word (32 GT/s only)
+   * - ``phy_rx_valid_N``
+     - in
+     - 1
+     - rx_clk_N
+     - A word is present this cycle
+   * - ``phy_rx_start_N``
+     - in
+     - 1
+     - rx_clk_N
+     - The word is the first of a block
+   * - ``tx_fclk_N``
+     - out
+     - 1
+     -
+     - Forwarded transmit clock of lane N, core_clk inverted
+   * - ``phy_tx_data_N``
+     - out
+     - 64
+     - tx_fclk_N
+     - Transmitted word
+   * - ``phy_tx_hdr_N``
+     - out
+     - 2
+     - tx_fclk_N
+     - Sync header, valid with ``phy_tx_start_N`` at 32 GT/s, else 0
+   * - ``phy_tx_valid_N``
+     - out
+     - 1
+     - tx_fclk_N
+     - A word is sent this cycle
+   * - ``phy_tx_start_N``
+     - out
+     - 1
+     - tx_fclk_N
+     - The word is the first of a block
+   * - ``ll_tx_data``
+     - in
+     - 1024
+     - core_clk
+     - Transmit beat, or a configuration beat
+   * - ``ll_tx_valid``
+     - in
+     - 1
+     - core_clk
+     - A beat is presented
+   * - ``ll_tx_cfg``
+     - in
+     - 1
+     - core_clk
+     - The presented beat is a configuration beat
+   * - ``ll_tx_ready``
+     - out
+     - 1
+     - core_clk
+     - A data beat presented this cycle is accepted
+   * - ``ll_tx_cfg_ready``
+     - out
+     - 1
+     - core_clk
+     - A configuration beat presented this cycle is accepted
+   * - ``ll_rx_data``
+     - out
+     - 1024
+     - core_clk
+     - Receive beat, or a read response
+   * - ``ll_rx_valid``
+     - out
+     - 1
+     - core_clk
+     - A beat is delivered this cycle
+   * - ``ll_rx_flit_start``
+     - out
+     - 32
+     - core_clk
+     - Bit i is set where a flit starts at 4-byte word i of the beat
+   * - ``ll_rx_cfg``
+     - out
+     - 1
+     - core_clk
+     - The delivered beat is a read response
+   * - ``scan_clk``
+     - in
+     - 1
+     -
+     - Shift clock, 100 MHz, shift mode only
+   * - ``scan_mode``
+     - in
+     - 1
+     - static
+     - 1 in shift mode: every flop runs on scan_clk and resets are held inactive
+   * - ``scan_en``
+     - in
+     - 1
+     - scan_clk
+     - Shift enable
+   * - ``scan_in``
+     - in
+     - 32
+     - scan_clk
+     - Scan chain inputs
+   * - ``scan_out``
+     - out
+     - 32
+     - scan_clk
+     - Scan chain outputs
+
+All outputs are registered, except ``tx_fclk_N``, which is core_clk itself.
+``ll_tx_ready`` and ``ll_tx_cfg_ready`` are never high in the same cycle.
+
+Scan chains are grouped by clock root.
+Chain N (0 to 15) holds the receive side of lane N.
+Chain 16 + p (p = 0 to 7) holds the core side of partition ``u_pair_p``.
+Chains 24 to 31 hold the top's own flops.
+
+Lane words and blocks
+---------------------
+
+A block is two words on one lane, and ``phy_*_start`` marks its first word.
+At 32 GT/s each block also carries a 2-bit sync header (``10`` for a data block, ``01`` for an ordered-set block), given with the first word.
+At 64 GT/s there is no sync header and ``phy_tx_hdr_N`` is 0.
+A transmitter always sends two-word blocks.
+A retimer may lengthen or shorten an SKP ordered set, so a received SKP ordered set is one to four words long and ends where the next block starts.
+
+An ordered set is recognized by its first word, which is never scrambled.
+Byte 0 of a word is bits 7:0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ordered set
+     - First word
+     - Second word
+     - Use
+   * - SKP
+     - ``64'hAAAA_AAAA_AAAA_AAAA``
+     - the same
+     - Clock compensation, and a realignment point for the deskew
+   * - EIEOS
+     - ``64'hFF00_FF00_FF00_FF00``
+     - the same
+     - Reloads the scrambler seed, and starts training of a lane
+   * - SDS
+     - ``64'h5555_5555_5555_55E1``
+     - ``64'h5555_5555_5555_5555``
+     - Start of the data stream, after EIEOS
+
+A block whose first word is none of these is a data block.
+Data words are scrambled.
+At 32 GT/s the transmitter uses 32 of every 65 cycles.
+Counting cycles from c = 0 after the transmitter starts, cycle c carries a word when (32 c mod 65) < 32.
+
+Scrambler
+---------
+
+Every lane has its own 23-bit scrambler, with the polynomial x^23 + x^21 + x^16 + x^8 + x^5 + x^2 + 1.
+Its state s[22:0] is loaded with the lane's seed at every EIEOS, sent or received.
+For each data word, bit k (k = 0 to 63) is XORed with s[22], and the state then steps once:
+
+.. code-block:: text
+
+   feedback = s[22] ^ s[20] ^ s[17] ^ s[14] ^ s[6] ^ s[1]
+   s        = {s[21:0], feedback}
+
+So the state advances 64 steps per data word, and it does not advance on ordered-set words or idle cycles.
+With scrambling disabled (``CTRL.SCRAMBLE`` = 0), data words pass unchanged and the state still advances.
+
+Seeds belong to logical lanes.
+Physical lane N uses the seed of logical lane 15 - N when ``CTRL.REVERSE`` is 1, and of logical lane N otherwise, in both directions and at both widths.
+
+Lane map
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Width
+     - Reversed
+     - Physical lane N carries logical lane
+     - Active physical lanes
+   * - x16
+     - no
+     - N
+     - 0 to 15
+   * - x16
+     - yes
+     - 15 - N
+     - 0 to 15
+   * - x8
+     - no
+     - N
+     - 0 to 7
+   * - x8
+     - yes
+     - 15 - N
+     - 8 to 15
+
+In x16, logical lane l carries bits 64 l + 63 to 64 l of every beat.
+In x8, a beat takes two lane words: logical lane l carries bits 64 l + 63 to 64 l in the first and bits 512 + 64 l + 63 to 512 + 64 l in the second.
+Lanes outside the active set send nothing (``phy_tx_valid_N`` = 0), and their received words are ignored.
+
+Transmit
+--------
+
+A data beat is accepted at a core_clk edge where ``ll_tx_valid`` = 1, ``ll_tx_cfg`` = 0 and ``ll_tx_ready`` = 1.
+A configuration beat is accepted at an edge where ``ll_tx_valid`` = 1, ``ll_tx_cfg`` = 1 and ``ll_tx_cfg_ready`` = 1.
+A beat presented while its ready is low is not accepted and must be held.
+
+``ll_tx_ready`` is high in a cycle exactly when the lanes will need a data beat for it: in x16, one per data lane word, and in x8, one per two data lane words.
+It is low for lane words that carry ordered sets, for the idle cycles of 32 GT/s pacing, in x8 for the cycle after each accepted beat's slot, and during core reset.
+At 64 GT/s the link layer must present a data beat whenever ``ll_tx_ready`` is high, sending its own idle flits when it has nothing else.
+A cycle with ``ll_tx_ready`` high and no accepted data beat is a missing beat: the lanes send zero data (scrambled as usual), ``MISSING`` counts it and ``STATUS.MISSING`` is set.
+
+``ll_tx_cfg_ready`` is high in a cycle exactly when ``ll_tx_ready`` is low, no read response is pending and the core is out of reset.
+Both ready signals are registered, so the link layer knows a cycle ahead which kind of beat a cycle takes.
+
+Latency counts from the core_clk edge that accepts a beat to the edge that launches its first lane word on ``phy_tx_data_N``.
+It is 5 cycles in x16 at both rates.
+In x8, the first half leaves after 5 cycles and the second half in the next lane slot: 6 cycles at 64 GT/s, 6 or 7 at 32 GT/s.
+
+After core reset, after a ``CTRL.RETRAIN`` command, and after a write that changes ``CTRL.WIDTH``, ``CTRL.REVERSE``, ``CTRL.RATE`` or ``CTRL.SCRAMBLE``, every active lane sends one EIEOS block and one SDS block before its next data.
+Every beat accepted before the command or write goes out first, with the old settings.
+An SKP ordered set follows every ``SKP_INTERVAL`` data blocks on each lane, counted from the SDS.
+An EIEOS reloads the scrambler of each active lane from the seed of its logical lane as the registers hold it at that moment.
+
+Receive
+-------
+
+Each lane, on its own rx_clk, finds ordered sets, descrambles data words, drops SKP words and moves data words into core_clk through an elastic buffer.
+A lane is up once it has received an EIEOS followed by an SDS, and goes down at its receive reset, at an EIEOS, or while it is disabled.
+Words received while a lane is down, in reset or disabled are dropped.
+
+The deskew aligns the active lanes on the first data word after SDS.
+``ll_rx_valid`` stays low until every active lane is up and aligned.
+The first data word after each SKP ordered set is a marker too: a lane that reaches a marker waits until every active lane has reached one, so a lane that slips is realigned at the next SKP.
+A lane that waits longer than the deskew's capacity sets ``STATUS.DESKEW`` and receive stops until the next SDS on every active lane.
+The capacity is 64 ns of skew between lanes at the receive pins, on top of the spread that the elastic buffers' synchronizers and the clocks' offset add.
+
+At 64 GT/s a 256-byte flit is two beats, and ``ll_rx_flit_start[0]`` is set on its first beat.
+At 32 GT/s the beats carry the packed stream of 68-byte flits, 128 bytes a beat, and bit i of ``ll_rx_flit_start`` is set where a flit starts at bytes 4 i to 4 i + 3.
+Flits are counted from the first data word after SDS, which starts a flit, and SKP ordered sets of any length leave the count unchanged.
+In x8, two lane words form one beat, paired from the SDS marker.
+
+At 64 GT/s x16, between SKP ordered sets, one 256-byte flit passes every two cycles each way.
+
+Configuration
+-------------
+
+A configuration beat uses the low 64 bits of ``ll_tx_data``; the other bits are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:0
+     - Write data
+   * - 43:32
+     - Register address, in 32-bit words
+   * - 63
+     - 1 for a write, 0 for a read
+
+A write takes effect at the edge after it is accepted.
+A read's response goes out as a beat with ``ll_rx_valid`` = 1 and ``ll_rx_cfg`` = 1, in the first cycle after the read that carries no receive data beat.
+Its ``ll_rx_data`` holds the register value in bits 31:0, the address in bits 43:32 and, in bit 48, a 1 for an address that holds no register; the other bits and ``ll_rx_flit_start`` are 0.
+One read is outstanding at most, since ``ll_tx_cfg_ready`` stays low from the acceptance of a read until its response has gone.
+Responses therefore come back in order.
+
+Registers
+---------
+
+Unused bits read 0 and ignore writes.
+W1C bits are cleared by writing 1; an event in the same cycle keeps the bit set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Bits
+     - Access
+     - Reset
+     - Description
+   * - 0x000
+     - CTRL
+     - 0 WIDTH, 1 REVERSE, 2 RATE, 3 SCRAMBLE, 8 RETRAIN
+     - RW, RETRAIN reads 0
+     - 0x008
+     - WIDTH 0 is x16 and 1 is x8; RATE 0 is 64 GT/s with 256-byte flits and 1 is 32 GT/s with 68-byte flits; writing RETRAIN = 1 sends EIEOS and SDS on every active lane and drops receive alignment
+   * - 0x001
+     - SKP_INTERVAL
+     - 11:0
+     - RW
+     - 370
+     - Data blocks between SKP ordered sets; values below 32 act as 32
+   * - 0x002
+     - LANE_DISABLE
+     - 15:0
+     - RW
+     - 0
+     - Bit N disables receive lane N
+   * - 0x003
+     - STATUS
+     - 0 DESKEW, 1 MISSING, 2 REALIGN
+     - W1C
+     - 0
+     - Deskew overflow; a missing transmit beat; a lane realigned at an SKP marker
+   * - 0x004
+     - EB_OVERFLOW
+     - 15:0
+     - W1C
+     - 0
+     - A data word arrived at a full elastic buffer on lane N and was dropped
+   * - 0x005
+     - EB_UNDERFLOW
+     - 15:0
+     - W1C
+     - 0
+     - Lane N's elastic buffer was empty in a cycle in which the lane was up, aligned and not held
+   * - 0x006
+     - LANE_STATUS
+     - 15:0 UP, 16 ALIGNED
+     - RO
+     - 0
+     - Lane N is up; receive is aligned
+   * - 0x007
+     - MISSING
+     - 15:0
+     - RW
+     - 0
+     - Missing transmit beats, saturating; any write clears it
+   * - 0x010 + l
+     - SEED_l
+     - 22:0
+     - RW
+     - see below
+     - Scrambler seed of logical lane l
+   * - 0x020 + N
+     - SKEW_N
+     - 6:0
+     - RO
+     - 0
+     - Words by which lane N's alignment marker followed the earliest active lane's, at the last alignment
+
+The seeds reset to these values, for l and l + 8: 0x1DBFBC, 0x0607BB, 0x1EC760, 0x18C0DB, 0x010F12, 0x19CFC9, 0x0277CE and 0x1BB807 for l = 0 to 7.
+
+When registers take effect
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Transmit
+     - Receive
+   * - WIDTH, REVERSE, RATE
+     - At the retrain that the write starts
+     - Alignment is dropped at the write and restarts on the next SDS
+   * - SCRAMBLE
+     - At the EIEOS of the retrain that the write starts
+     - In each lane while that lane is in reset or disabled
+   * - SEED_l
+     - At the next EIEOS sent
+     - In each lane while that lane is in reset or disabled
+   * - SKP_INTERVAL
+     - From the next SKP ordered set or SDS
+     -
+   * - LANE_DISABLE
+     -
+     - At once, through the lane's synchronizer
+
+To change seeds or the scramble enable while the link runs, software disables the receive lanes, writes the settings, enables the lanes again and has both ends retrain.
+An end whose receive lanes are down asks the far end, through the link layer, to write ``CTRL.RETRAIN``, and every active lane then realigns on the far end's SDS.
+
+Resets
+------
+
+Both resets are asserted asynchronously and released through a synchronizer in their own clock domain.
+In shift mode (``scan_mode`` = 1) they are held inactive.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - What it clears
+     - What the other side sees
+   * - ``core_rst_n``
+     - 16 core_clk cycles
+     - Every core_clk flop at both levels: registers to their reset values, transmit, deskew, lane map, flit count, the read sides of the elastic buffers
+     - Each lane's write side stops writing and resumes after the read side has reloaded its pointer; the far end sees phy_tx_valid low, then EIEOS and SDS
+   * - ``rx_rst_n_N``
+     - 16 cycles of core_clk, and 8 rising edges of rx_clk_N while it is low
+     - Lane N's capture, descrambler, lane state and the buffer's write side
+     - The read side discards lane N's buffer and reloads its pointer; if lane N is active, receive stops and restarts on the next SDS
+
+While ``core_rst_n`` is low, ``ll_tx_ready``, ``ll_tx_cfg_ready``, ``ll_rx_valid`` and every ``phy_tx_valid_N`` are low from the first core_clk edge.
+While ``rx_rst_n_N`` is low, lane N's received words are dropped.
+rx_clk_N may be stopped during its reset, and its 8 edges may come after it restarts.
+
+The two pointers of an elastic buffer are never reset separately.
+Whenever either side leaves reset, the read side loads its pointer from the synchronized write pointer, and the write side writes only once it has seen the read side out of reset.
+No word from before a reset of either side is delivered after it.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Configuration beat and an SKP gap
+     - The configuration beat is taken only with ``ll_tx_cfg_ready``, which is high in SKP gaps, paced idle cycles and the free x8 cycles; data never waits for it
+   * - Read response and receive data in one cycle
+     - The data beat goes out; the response waits for the first cycle without one
+   * - Configuration write of WIDTH, REVERSE, RATE or SCRAMBLE during traffic
+     - Beats accepted before it are sent with the old settings, then EIEOS and SDS; receive beats after the write are dropped until the next SDS alignment
+   * - Configuration write of a seed during traffic
+     - Transmit uses it from the next EIEOS; receive lanes take it only while in reset or disabled
+   * - RETRAIN while an SKP ordered set is due
+     - The EIEOS and SDS go first, and the SKP count restarts after the SDS
+   * - Missing transmit beat
+     - Zero data goes out in its lane words, ``MISSING`` counts it and ``STATUS.MISSING`` is set
+   * - Status event and a W1C write to the same bit in one cycle
+     - The bit stays set
+   * - Read of a register written by the previous configuration beat
+     - Returns the new value
+   * - Deskew SRAM read and write on one address
+     - Never happens: a lane holds at most 63 words in its SRAM, and the deskew holds the lane's elastic buffer before its SRAM would fill
+   * - Core reset during a transfer between clocks
+     - The word in flight in an elastic buffer is either delivered before the reset or discarded, never delivered after it
+   * - Receive reset of an active lane during traffic
+     - ``ll_rx_valid`` goes low within the deskew's pipeline, ``LANE_STATUS.UP[N]`` clears, and receive restarts on the far end's next EIEOS and SDS
+   * - Receive reset while rx_clk_N is stopped
+     - As above; the write side clears once rx_clk_N gives its 8 edges inside the reset
+
+Partition ports
+---------------
+
+``lphy_lane_pair`` holds physical lanes 2p and 2p + 1 of ``u_pair_p`` as local lanes 0 and 1 (L below).
+Its PHY-facing ports are the top's, with N replaced by L.
+Every output toward the top is registered, and every input from the top comes from a top register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``core_clk``, ``core_rst_n``
+     - in
+     - 1
+     -
+     - The top's core clock after its scan mux, and the raw core reset
+   * - ``scan_clk``, ``scan_mode``, ``scan_en``
+     - in
+     - 1
+     -
+     - As at the top
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 3
+     - scan_clk
+     - Chains of receive lane 0, receive lane 1 and the core side
+   * - ``tx_data_L``
+     - in
+     - 64
+     - core_clk
+     - Data word before scrambling
+   * - ``tx_valid_L``
+     - in
+     - 1
+     - core_clk
+     - The lane sends a word in this slot
+   * - ``tx_start_L``
+     - in
+     - 1
+     - core_clk
+     - First word of a block
+   * - ``tx_hdr_L``
+     - in
+     - 2
+     - core_clk
+     - Sync header for ``phy_tx_hdr_L``
+   * - ``tx_os_L``
+     - in
+     - 2
+     - core_clk
+     - 0 data, 1 SKP, 2 EIEOS, 3 SDS: the word is that ordered set's, and the partition sends its pattern
+   * - ``tx_seed_L``
+     - in
+     - 23
+     - core_clk
+     - Seed loaded at each EIEOS sent
+   * - ``tx_scramble_L``
+     - in
+     - 1
+     - core_clk
+     - Scramble enable, loaded at each EIEOS sent
+   * - ``rx_seed_L``, ``rx_scramble_L``
+     - in
+     - 23, 1
+     - static
+     - Receive seed and scramble enable; the top changes them only while ``rx_ready_L`` is 0 and ``rx_enable_L`` is 0 or the lane is in reset
+   * - ``rx_enable_L``
+     - in
+     - 1
+     - core_clk
+     - 0 disables the lane; crosses into rx_clk through a synchronizer
+   * - ``rx_hold_L``
+     - in
+     - 1
+     - core_clk
+     - The elastic buffer's read side reads nothing this cycle
+   * - ``rx_data_L``
+     - out
+     - 64
+     - core_clk
+     - Descrambled data word
+   * - ``rx_valid_L``
+     - out
+     - 1
+     - core_clk
+     - A word is delivered
+   * - ``rx_marker_L``
+     - out
+     - 2
+     - core_clk
+     - 0 none, 1 first data word after SDS, 2 first data word after SKP
+   * - ``rx_up_L``
+     - out
+     - 1
+     - core_clk
+     - The lane is up (synchronized)
+   * - ``rx_ready_L``
+     - out
+     - 1
+     - core_clk
+     - The lane's receive side is out of reset and enabled, and its buffer is running (synchronized)
+   * - ``rx_overflow_L``
+     - out
+     - 1
+     - core_clk
+     - Pulse: a data word was dropped at a full buffer
+   * - ``rx_underflow_L``
+     - out
+     - 1
+     - core_clk
+     - Pulse: the buffer was empty in a cycle without ``rx_hold_L`` while the lane was up
