@@ -259,7 +259,7 @@ A beat presented while its ready is low is not accepted and must be held.
 
 ``ll_tx_ready`` is high in a cycle exactly when the lanes will need a data beat for it: in x16, one per data lane word, and in x8, one per two data lane words.
 It is low for lane words that carry ordered sets, for the idle cycles of 32 GT/s pacing, in x8 for the cycle after each accepted beat's slot, and during core reset.
-At 64 GT/s the link layer must present a data beat whenever ``ll_tx_ready`` is high, sending its own idle flits when it has nothing else.
+The link layer must present a data beat whenever ``ll_tx_ready`` is high, sending its own idle flits when it has nothing else, and presents a configuration beat only in a cycle with ``ll_tx_cfg_ready`` high.
 A cycle with ``ll_tx_ready`` high and no accepted data beat is a missing beat: the lanes send zero data (scrambled as usual), ``MISSING`` counts it and ``STATUS.MISSING`` is set.
 
 ``ll_tx_cfg_ready`` is high in a cycle exactly when ``ll_tx_ready`` is low, no read response is pending and the core is out of reset.
@@ -267,7 +267,7 @@ Both ready signals are registered, so the link layer knows a cycle ahead which k
 
 Latency counts from the core_clk edge that accepts a beat to the edge that launches its first lane word on ``phy_tx_data_N``.
 It is 5 cycles in x16 at both rates.
-In x8, the first half leaves after 5 cycles and the second half in the next lane slot: 6 cycles at 64 GT/s, 6 or 7 at 32 GT/s.
+In x8, the first half leaves after 5 cycles and the second half in the lane's next slot: 6 cycles at 64 GT/s, and 7 (once in 65 cycles 8) at 32 GT/s, where a lane's slots are two cycles apart and once in a period three.
 
 After core reset, after a ``CTRL.RETRAIN`` command, and after a write that changes ``CTRL.WIDTH``, ``CTRL.REVERSE``, ``CTRL.RATE`` or ``CTRL.SCRAMBLE``, every active lane sends one EIEOS block and one SDS block before its next data.
 Every beat accepted before the command or write goes out first, with the old settings.
@@ -312,7 +312,7 @@ A configuration beat uses the low 64 bits of ``ll_tx_data``; the other bits are 
      - 1 for a write, 0 for a read
 
 A write takes effect at the edge after it is accepted.
-A read's response goes out as a beat with ``ll_rx_valid`` = 1 and ``ll_rx_cfg`` = 1, in the first cycle after the read that carries no receive data beat.
+A read's response goes out as a beat with ``ll_rx_valid`` = 1 and ``ll_rx_cfg`` = 1, in the first cycle without a receive data beat, at the earliest in the cycle after the edge that accepts the read.
 Its ``ll_rx_data`` holds the register value in bits 31:0, the address in bits 43:32 and, in bit 48, a 1 for an address that holds no register; the other bits and ``ll_rx_flit_start`` are 0.
 One read is outstanding at most, since ``ll_tx_cfg_ready`` stays low from the acceptance of a read until its response has gone.
 Responses therefore come back in order.
@@ -343,7 +343,7 @@ W1C bits are cleared by writing 1; an event in the same cycle keeps the bit set.
      - 11:0
      - RW
      - 370
-     - Data blocks between SKP ordered sets; values below 32 act as 32
+     - Data blocks between SKP ordered sets; values below 32 act as 32. The far end must send SKP ordered sets at least every 1,600 data blocks, since a one-word SKP then still removes more than 300 ppm
    * - 0x002
      - LANE_DISABLE
      - 15:0
@@ -445,6 +445,7 @@ In shift mode (``scan_mode`` = 1) they are held inactive.
      - Lane N's capture, descrambler, lane state and the buffer's write side
      - The read side discards lane N's buffer and reloads its pointer; if lane N is active, receive stops and restarts on the next SDS
 
+core_clk must run during ``core_rst_n``.
 While ``core_rst_n`` is low, ``ll_tx_ready``, ``ll_tx_cfg_ready``, ``ll_rx_valid`` and every ``phy_tx_valid_N`` are low from the first core_clk edge.
 While ``rx_rst_n_N`` is low, lane N's received words are dropped.
 rx_clk_N may be stopped during its reset, and its 8 edges may come after it restarts.
