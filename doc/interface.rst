@@ -280,6 +280,11 @@ Receive
 Each lane, on its own rx_clk, finds ordered sets, descrambles data words, drops SKP words and moves data words into core_clk through an elastic buffer.
 A lane is up once it has received an EIEOS followed by an SDS, and goes down at its receive reset, at an EIEOS, or while it is disabled.
 Words received while a lane is down, in reset or disabled are dropped.
+An SDS that follows no EIEOS is ignored, and data blocks between an EIEOS and its SDS are dropped.
+An SKP ordered set between the SDS and the first data word leaves the SDS marker on that word.
+The receive side does not check ``phy_rx_hdr_N``; blocks are typed by their first word alone.
+Disabling a lane also empties its elastic buffer.
+A core reset alone leaves the lanes up and their descramblers in step, and the deskew waits for the next SDS.
 
 The deskew aligns the active lanes on the first data word after SDS.
 ``ll_rx_valid`` stays low until every active lane is up and aligned.
