@@ -243,7 +243,15 @@ module lphy_elastic_buffer
   end
 
   // Read registers
-  assign read_word = entry_words[read_index];
+  // An index past the last entry, which no reset state reaches, reads zeros.
+  always_comb begin
+    read_word = '0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      if (read_index == INDEX_WIDTH'(entry)) begin
+        read_word = entry_words[entry];
+      end
+    end
+  end
 
   lphy_clock_gate u_read_gate (
     .clk(read_clk),

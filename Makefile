@@ -1,0 +1,239 @@
+# rugby-lphy implementation flow
+#
+# Both levels, the partition lphy_lane_pair and the top rugby_lphy, pass through the
+# same stages, one script each. Every stage reads the result of the one before and
+# writes its own under build/LEVEL/, with a DEF beside each database:
+#
+#   synth      RTL                -> synth.v         tools/synth.tcl
+#   floorplan  synth.v            -> floorplan.odb   flow/LEVEL/floorplan.tcl
+#   pdn        floorplan.odb      -> pdn.odb         flow/LEVEL/pdn.tcl
+#   place      pdn.odb            -> place.odb       flow/LEVEL/place.tcl
+#   views      place.odb          -> views/          abstract LEF and Liberty for SS, TT, FF
+#
+# A layout script finds in its environment DESIGN, INPUT (the netlist or database
+# before it), OUTPUT (its database), SDC_FILE, REPORTS (a folder for reports),
+# PLATFORM_DIR, and at the top MACRO_LEFS and MACRO_LIBS_SS, _TT and _FF, which name the
+# partition's views and the SRAM. It sources flow/LEVEL/settings.tcl and
+# flow/common/stage.tcl itself. The top's stages wait for the partition's views.
+#
+# A stage is redone only when the content of what it reads changes: its inputs,
+# scripts, settings, constraints, the tool's version and THREADS are hashed into
+# build/LEVEL/stamps/STAGE, which is rewritten only when the hash differs.
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+# One tool session at a time, so that THREADS bounds the whole run
+.NOTPARALLEL:
+
+THREADS ?= 4
+PLATFORM_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
+export PLATFORM_DIR
+# The constraints source the SDC procedures of sign-off from here.
+SIGNOFF_DIR ?= /opt/signoff
+
+include tools/flow.mk
+
+BUILD := build
+PAIR := lphy_lane_pair
+TOP := rugby_lphy
+LEVELS := $(PAIR) $(TOP)
+
+# Sources and constraints
+RTL_$(PAIR) := rtl/lphy_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/pair/*.sv))
+RTL_$(TOP) := $(RTL_$(PAIR)) $(sort $(wildcard rtl/top/*.sv))
+BLACKBOXES_$(PAIR) :=
+BLACKBOXES_$(TOP) := $(PAIR)
+SDC_$(PAIR) ?= constraints/$(PAIR)_func.sdc
+SDC_$(TOP) ?= constraints/$(TOP)_func.sdc
+
+# Library lists come from the flow's own platform file.
+liberty_of = $(shell echo 'source flow/common/platform.tcl; puts [corner_liberty $(1)]' | tclsh)
+CORNERS := SS TT FF
+SRAM := fakeregfile_64x64
+
+# Macros: none in the partition; at the top, the partition's views and the SRAM
+VIEWS := $(BUILD)/$(PAIR)/views
+PAIR_VIEWS := $(VIEWS)/$(PAIR).lef $(foreach corner,$(CORNERS),$(VIEWS)/$(PAIR)_$(corner).lib)
+MACRO_LEFS_$(PAIR) :=
+MACRO_LEFS_$(TOP) := $(VIEWS)/$(PAIR).lef $(PLATFORM_DIR)/lef/$(SRAM).lef
+# The SRAM has one view only, typical, which stands for every corner.
+$(foreach corner,$(CORNERS),$(eval MACRO_LIBS_$(PAIR)_$(corner) :=))
+$(foreach corner,$(CORNERS),$(eval MACRO_LIBS_$(TOP)_$(corner) := \
+  $(VIEWS)/$(PAIR)_$(corner).lib $(PLATFORM_DIR)/lib/NLDM/$(SRAM).lib))
+MACRO_DEPS_$(PAIR) :=
+MACRO_DEPS_$(TOP) := $(PAIR_VIEWS)
+
+# Synthesis of the top keeps the partition as a black box and reads the SRAM alone.
+SYNTH_LIBS_$(PAIR) :=
+SYNTH_LIBS_$(TOP) := $(PLATFORM_DIR)/lib/NLDM/$(SRAM).lib
+SYNTH_LEFS_$(PAIR) :=
+SYNTH_LEFS_$(TOP) := $(PLATFORM_DIR)/lef/$(SRAM).lef
+
+COMMON := flow/common/platform.tcl flow/common/stage.tcl
+LAYOUT_COMMON := $(COMMON) flow/common/scan_swap.tcl flow/common/scan_stitch.tcl
+
+# $(call content_stamp,files,values): the hash of the files' content and the values,
+# written only when it differs from the one in the stamp
+define content_stamp
+	@mkdir -p $(@D)
+	@{ printf '%s\n' $(2); sha256sum $(1); } | sha256sum | cut -d ' ' -f 1 >$@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+# build/ is a link in a developer's checkout and absent in CI.
+$(BUILD)/.made:
+	@mkdir -p "$$(readlink -m $(BUILD))"
+	@touch $@
+
+FORCE:
+
+# $(call layout_environment,level,input,output): what a layout script reads
+layout_environment = DESIGN=$(1) INPUT=$(2) OUTPUT=$(3) SDC_FILE=$(SDC_$(1)) \
+  REPORTS=$(BUILD)/$(1)/reports MACRO_LEFS="$(MACRO_LEFS_$(1))" \
+  MACRO_LIBS_SS="$(MACRO_LIBS_$(1)_SS)" MACRO_LIBS_TT="$(MACRO_LIBS_$(1)_TT)" \
+  MACRO_LIBS_FF="$(MACRO_LIBS_$(1)_FF)"
+
+# $(call level_scripts,level,stage): the stage's script and the level's other files,
+# settings among them, but not the other stages' scripts
+STAGE_SCRIPTS := floorplan pdn place
+level_scripts = flow/$(1)/$(2).tcl $(filter-out $(STAGE_SCRIPTS:%=flow/$(1)/%.tcl),$(wildcard flow/$(1)/*.tcl))
+
+# Stages of one level
+define level_rules
+$(BUILD)/$(1)/stamps/synth: $(RTL_$(1)) $(SDC_$(1)) tools/synth.tcl flow/common/platform.tcl FORCE | $(BUILD)/.made
+	$$(call content_stamp,$(RTL_$(1)) $(SDC_$(1)) tools/synth.tcl flow/common/platform.tcl \
+	  $(SYNTH_LIBS_$(1)) $(SYNTH_LEFS_$(1)),$(1) $(BLACKBOXES_$(1)) $(THREADS) $(SYNTHESIS_VERSION))
+
+$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/stamps/synth
+	@mkdir -p $(BUILD)/$(1)/reports
+	@echo "synthesis of $(1)"
+	@rm -rf $(BUILD)/$(1)/synth_stages
+	DESIGN=$(1) OUT_DIR=$(BUILD)/$(1) RTL_FILES="$(RTL_$(1))" BLACKBOXES="$(BLACKBOXES_$(1))" \
+	  SDC_FILE=$(SDC_$(1)) SDC_DIR=$(SIGNOFF_DIR) THREADS=$(THREADS) \
+	  MACRO_LIBS="$(SYNTH_LIBS_$(1))" MACRO_LEFS="$(SYNTH_LEFS_$(1))" \
+	  $$(call run_synthesis,$(BUILD)/$(1)/synth.log)
+
+$(BUILD)/$(1)/stamps/floorplan: $(BUILD)/$(1)/synth.v $(MACRO_DEPS_$(1)) $(call level_scripts,$(1),floorplan) FORCE
+	$$(call content_stamp,$$(filter-out FORCE,$$^) $(LAYOUT_COMMON) \
+	  $(MACRO_LEFS_$(1)) $(MACRO_LIBS_$(1)_SS),$(1) $(THREADS) $(LAYOUT_VERSION))
+
+$(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/stamps/floorplan
+	@echo "floorplan of $(1)"
+	$(call layout_environment,$(1),$(BUILD)/$(1)/synth.v,$$@) \
+	  $$(call run_layout,flow/$(1)/floorplan.tcl,$(BUILD)/$(1)/floorplan.log)
+
+$(BUILD)/$(1)/stamps/pdn: $(BUILD)/$(1)/floorplan.odb $(call level_scripts,$(1),pdn) FORCE
+	$$(call content_stamp,$$(filter-out FORCE,$$^) $(LAYOUT_COMMON) \
+	  $(MACRO_LEFS_$(1)) $(MACRO_LIBS_$(1)_SS),$(1) $(THREADS) $(LAYOUT_VERSION))
+
+$(BUILD)/$(1)/pdn.odb: $(BUILD)/$(1)/stamps/pdn
+	@echo "power grid of $(1)"
+	$(call layout_environment,$(1),$(BUILD)/$(1)/floorplan.odb,$$@) \
+	  $$(call run_layout,flow/$(1)/pdn.tcl,$(BUILD)/$(1)/pdn.log)
+
+$(BUILD)/$(1)/stamps/place: $(BUILD)/$(1)/pdn.odb $(SDC_$(1)) $(call level_scripts,$(1),place) FORCE
+	$$(call content_stamp,$$(filter-out FORCE,$$^) $(LAYOUT_COMMON) \
+	  $(MACRO_LEFS_$(1)) $(MACRO_LIBS_$(1)_SS),$(1) $(THREADS) $(LAYOUT_VERSION))
+
+$(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/stamps/place
+	@echo "placement of $(1)"
+	$(call layout_environment,$(1),$(BUILD)/$(1)/pdn.odb,$$@) \
+	  $$(call run_layout,flow/$(1)/place.tcl,$(BUILD)/$(1)/place.log)
+	@cat $(BUILD)/$(1)/reports/place_wns.rpt
+
+$(BUILD)/$(1)/place.png: $(BUILD)/$(1)/place.odb flow/common/picture.tcl
+	INPUT=$(BUILD)/$(1)/place.def OUTPUT=$$@ MACRO_LEFS="$(MACRO_LEFS_$(1))" \
+	  $$(call draw_layout,$(BUILD)/$(1)/picture.log)
+
+$(1)-synth: $(BUILD)/$(1)/synth.v
+$(1)-floorplan: $(BUILD)/$(1)/floorplan.odb
+$(1)-pdn: $(BUILD)/$(1)/pdn.odb
+$(1)-place: $(BUILD)/$(1)/place.odb
+$(1)-picture: $(BUILD)/$(1)/place.png
+.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place $(1)-picture
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# Partition views
+# Each is written in a session of its own, the Liberty ones with their corner alone,
+# from the constraints without set_driving_cell.
+$(VIEWS)/$(PAIR)_views.sdc: $(SDC_$(PAIR)) | $(BUILD)/.made
+	@mkdir -p $(@D)
+	sed -e '/^[[:space:]]*set_driving_cell/d' $< >$@
+
+# $(call view_rules,view,inputs): the stamp of one view
+define view_rules
+$(VIEWS)/stamps/$(1): $(BUILD)/$(PAIR)/place.odb $(2) flow/common/views.tcl $(COMMON) FORCE
+	$$(call content_stamp,$$(filter-out FORCE,$$^),$(1) $(LAYOUT_VERSION))
+endef
+$(eval $(call view_rules,LEF,))
+$(foreach corner,$(CORNERS),$(eval $(call view_rules,$(corner),$(VIEWS)/$(PAIR)_views.sdc)))
+
+$(VIEWS)/$(PAIR).lef: $(VIEWS)/stamps/LEF
+	@echo "abstract of $(PAIR)"
+	VIEW=LEF $(call layout_environment,$(PAIR),$(BUILD)/$(PAIR)/place.odb,$@) \
+	  $(call run_layout,flow/common/views.tcl,$(VIEWS)/$(PAIR)_LEF.log)
+
+$(VIEWS)/$(PAIR)_%.lib: $(VIEWS)/stamps/%
+	@echo "timing view of $(PAIR) at $*"
+	VIEW=$* $(call layout_environment,$(PAIR),$(BUILD)/$(PAIR)/place.odb,$@) \
+	  SDC_FILE=$(VIEWS)/$(PAIR)_views.sdc \
+	  $(call run_layout,flow/common/views.tcl,$(VIEWS)/$(PAIR)_$*.log)
+
+views: $(PAIR_VIEWS)
+.PHONY: views
+
+# CI: the partition through placement
+# The flow stops on a constraint that matches nothing, an unconstrained endpoint, an
+# illegal macro or an unconnected supply; the floorplan check then holds the placed
+# partition to its targets.
+PAIR_BUILD := $(BUILD)/$(PAIR)
+
+ci-flow: $(PAIR_BUILD)/place.odb
+	$(call layout_environment,$(PAIR),$<,) \
+	  $(call run_layout,flow/common/flow_checks.tcl,$(PAIR_BUILD)/flow_checks.log)
+	@tail -n 1 $(PAIR_BUILD)/flow_checks.log
+	$(call layout_environment,$(PAIR),$<,) SETTINGS=flow/$(PAIR)/settings.tcl \
+	  $(call run_layout,flow/check_floorplan.tcl,$(PAIR_BUILD)/check_floorplan.log)
+	@tail -n 1 $(PAIR_BUILD)/check_floorplan.log
+
+# The floorplan check must fail on a partition whose pin has left its edge.
+CHECK_CASE := tests/cases/check_floorplan_pin_off_edge.tcl
+
+ci-check-case: $(PAIR_BUILD)/place.odb
+	@if $(call layout_environment,$(PAIR),$<,) SETTINGS=flow/$(PAIR)/settings.tcl \
+	    CHECK_CASE=$(CHECK_CASE) \
+	    $(call layout_command,flow/check_floorplan.tcl,$(PAIR_BUILD)/check_case.log); then \
+	  echo "the floorplan check passed $(CHECK_CASE)"; exit 1; \
+	fi
+	@grep -q '^FAIL  pins/' $(PAIR_BUILD)/check_case.log
+	@grep '^FAIL' $(PAIR_BUILD)/check_case.log
+	@echo "the floorplan check failed $(CHECK_CASE), as it must"
+
+# CI: the placed partition against its RTL
+# The scan ports come off both sides and scan_en is held at 0, since the chains are
+# stitched in layout.
+EQUIV := $(PAIR_BUILD)/equiv
+
+ci-equiv: $(PAIR_BUILD)/place.odb $(PAIR_BUILD)/synth.v
+	@rm -rf "$$(readlink -m $(EQUIV))"
+	@mkdir -p $(EQUIV)/in
+	$(call layout_environment,$(PAIR),$<,$(EQUIV)/in/netlist.v) \
+	  $(call run_layout,flow/common/equiv_netlist.tcl,$(EQUIV)/netlist.log)
+	$(call write_reference,$(PAIR),$(call liberty_of,SS),scan_out,$(EQUIV)/in/reference.v,$(RTL_$(PAIR))) \
+	  >$(EQUIV)/reference.log 2>&1 $(call show_log_on_failure,$(EQUIV)/reference.log)
+	cp -r $(PAIR_BUILD)/synth_stages $(EQUIV)/in/stages
+	sed -e 's|@LIBERTY@|[$(subst $(space),$(comma)$(space),$(strip $(call liberty_of,SS)))]|' \
+	  -e 's|@THREADS@|$(THREADS)|' $(call equivalence_job,$(PAIR)) >$(EQUIV)/job.yaml
+	$(call run_equivalence,"$$(readlink -m $(EQUIV))",job.yaml,equiv.log)
+	@tail -n 3 $(EQUIV)/equiv.log
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+ci: ci-flow ci-check-case ci-equiv
+
+.PHONY: ci ci-flow ci-check-case ci-equiv FORCE

@@ -1,0 +1,23 @@
+# One view of a placed partition: its abstract, or the timing model of one corner
+
+source [file join [file dirname [info script]] stage.tcl]
+
+set view $::env(VIEW)
+read_db $::env(INPUT)
+
+if {$view eq "LEF"} {
+  write_abstract_lef -bloat_occupied_layers $::env(OUTPUT)
+} else {
+  # Only this corner's libraries are loaded, since with several the fast model takes the
+  # slow clock-to-output. make strips set_driving_cell from the constraints, because
+  # the model would count the clock port's driver into every arc. ::timing_view is the
+  # constraints' own switch for views.
+  read_corner_liberty $view
+  set ::timing_view 1
+  read_constraints $::env(SDC_FILE)
+  if {[llength $unmatched_queries] > 0} {
+    error "constraints that match nothing: $unmatched_queries"
+  }
+  estimate_parasitics -placement
+  write_timing_model -library_name ${design}_$view -cell_name $design $::env(OUTPUT)
+}
