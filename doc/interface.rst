@@ -409,9 +409,12 @@ When registers take effect
    * - Setting
      - Transmit
      - Receive
-   * - WIDTH, REVERSE, RATE
+   * - WIDTH, RATE
      - At the retrain that the write starts
      - Alignment is dropped at the write and restarts on the next SDS
+   * - REVERSE
+     - At the retrain that the write starts
+     - Alignment is dropped at the write; each lane's seed follows in that lane while it is in reset or disabled
    * - SCRAMBLE
      - At the EIEOS of the retrain that the write starts
      - In each lane while that lane is in reset or disabled
@@ -425,7 +428,7 @@ When registers take effect
      -
      - At once, through the lane's synchronizer
 
-To change seeds or the scramble enable while the link runs, software disables the receive lanes, writes the settings, enables the lanes again and has both ends retrain.
+To change seeds, REVERSE or the scramble enable while the link runs, software disables the receive lanes, writes the settings, waits at least 150 cycles so that no earlier SDS is still in the channel, enables the lanes again and has both ends retrain.
 An end whose receive lanes are down asks the far end, through the link layer, to write ``CTRL.RETRAIN``, and every active lane then realigns on the far end's SDS.
 
 Resets
@@ -472,7 +475,7 @@ Where requests meet
    * - Read response and receive data in one cycle
      - The data beat goes out; the response waits for the first cycle without one
    * - Configuration write of WIDTH, REVERSE, RATE or SCRAMBLE during traffic
-     - Beats accepted before it are sent with the old settings, then EIEOS and SDS; receive beats after the write are dropped until the next SDS alignment
+     - Beats accepted before it, and those accepted until the end of the current block, are sent with the old settings, then EIEOS and SDS; receive beats from the edge at which the write takes effect are dropped until the next SDS alignment
    * - Configuration write of a seed during traffic
      - Transmit uses it from the next EIEOS; receive lanes take it only while in reset or disabled
    * - RETRAIN while an SKP ordered set is due
@@ -481,6 +484,8 @@ Where requests meet
      - Zero data goes out in its lane words, ``MISSING`` counts it and ``STATUS.MISSING`` is set
    * - Status event and a W1C write to the same bit in one cycle
      - The bit stays set
+   * - Missing beat and a write to ``MISSING`` in one cycle
+     - The count restarts at 1
    * - Read of a register written by the previous configuration beat
      - Returns the new value
    * - Deskew SRAM read and write on one address

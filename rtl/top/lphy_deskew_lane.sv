@@ -1,0 +1,212 @@
+// Write side and pointers of one lane's deskew buffer.
+// Each word from the partition is registered and written into the lane's SRAM one cycle later, while its marker flag
+// goes straight into a flop beside the SRAM, so that the SRAM's 64 bits carry data alone. The read pointer advances
+// on the steps of the deskew control, and the lane reports to it how many words it holds and which of the next three
+// carry a marker or the lane's latest SDS marker. The hold to the elastic buffer keeps the SRAM from ever holding
+// more than 63 words.
+module lphy_deskew_lane
+  import lphy_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // Partition
+  input  logic [63:0] rx_data,
+  input  logic        rx_valid,
+  input  logic [1:0]  rx_marker,
+  input  logic        rx_up,
+  input  logic        rx_overflow,
+  input  logic        rx_underflow,
+  output logic        rx_hold,
+
+  // Deskew control
+  input  logic        active,
+  input  logic        step,
+  input  logic        forget,
+  output logic [2:0]  status_words,
+  output logic [2:0]  status_marker,
+  output logic [2:0]  status_sds,
+  output logic        status_sds_arrived,
+  output logic        status_up,
+  output logic        event_overflow,
+  output logic        event_underflow,
+
+  // SRAM
+  output logic        ram_write_enable,
+  output logic [5:0]  ram_write_address,
+  output logic [63:0] ram_write_data,
+  output logic        ram_read_enable,
+  output logic [5:0]  ram_read_address
+);
+
+  logic        step_taken;
+  logic        forget_taken;
+  logic        capture;
+  logic        capture_sds;
+  logic [5:0]  write_pointer;
+  logic [5:0]  read_pointer;
+  logic [5:0]  write_next;
+  logic [5:0]  read_stepped;
+  logic [5:0]  read_next;
+  logic [63:0] flags;
+  logic [5:0]  sds_address;
+  logic        sds_valid;
+  logic [5:0]  sds_address_next;
+  logic        sds_valid_next;
+  logic        sds_consumed;
+  logic [5:0]  count_next;
+  logic [5:0]  sds_distance;
+  logic [5:0]  window_pointer;
+  logic [5:0]  window_base;
+  logic [5:0]  write_distance;
+  logic [127:0] flags_twice;
+  logic [4:0]  window_stored;
+  logic [4:0]  window;
+  logic [1:0]  window_shift;
+  logic [2:0]  window_next;
+
+  // Commands from the deskew control
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      step_taken <= 1'b0;
+      forget_taken <= 1'b0;
+    end else begin
+      step_taken <= step && active;
+      forget_taken <= forget;
+    end
+  end
+
+  // Words of a lane outside the active set are dropped, and its buffer is kept empty.
+  assign capture = rx_valid && active;
+  assign capture_sds = capture && rx_marker == MARKER_SDS;
+  assign write_next = write_pointer + {5'd0, capture};
+  assign read_stepped = read_pointer + {5'd0, step_taken};
+  assign read_next = active ? read_stepped : write_pointer;
+
+  // Marker flags
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < 64; entry++) begin
+      if (capture && write_pointer == 6'(entry)) begin
+        flags[entry] <= rx_marker != MARKER_NONE;
+      end
+    end
+  end
+
+  // Latest SDS marker; an older one left in the buffer counts as a plain marker
+  assign sds_consumed = step_taken && sds_valid && read_pointer == sds_address;
+
+  always_comb begin
+    sds_address_next = sds_address;
+    sds_valid_next = sds_valid;
+    if (capture_sds) begin
+      sds_address_next = write_pointer;
+      sds_valid_next = 1'b1;
+    end else if (forget_taken || sds_consumed || !active) begin
+      sds_valid_next = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= 6'd0;
+      read_pointer <= 6'd0;
+      window_pointer <= 6'd0;
+      sds_valid <= 1'b0;
+    end else begin
+      write_pointer <= write_next;
+      read_pointer <= read_next;
+      window_pointer <= read_next;
+      sds_valid <= sds_valid_next;
+    end
+    sds_address <= sds_address_next;
+  end
+
+  // SRAM write, one cycle behind the pointer
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ram_write_enable <= 1'b0;
+    end else begin
+      ram_write_enable <= capture;
+    end
+    ram_write_address <= write_pointer;
+    ram_write_data <= rx_data;
+  end
+
+  assign ram_read_enable = step_taken;
+  assign ram_read_address = read_pointer;
+
+  // Status after this cycle's capture and step
+  // The window of flags is read through a copy of the read pointer, at the even entry below it, from the stored
+  // flags, with the word captured now put in beside them. Its last shift by the pointer's low bit and the step
+  // is one 3:1 choice, so that neither the capture's decode nor the step is in series with the rotation.
+  assign count_next = write_next - read_stepped;
+  assign sds_distance = sds_address_next - read_stepped;
+  assign window_base = {window_pointer[5:1], 1'b0};
+  assign write_distance = write_pointer - window_base;
+  assign flags_twice = {flags, flags};
+  assign window_stored = flags_twice[{1'b0, window_base} +: 5];
+
+  always_comb begin
+    for (int offset = 0; offset < 5; offset++) begin
+      if (capture && write_distance == 6'(offset)) begin
+        window[offset] = rx_marker != MARKER_NONE;
+      end else begin
+        window[offset] = window_stored[offset];
+      end
+    end
+  end
+
+  assign window_shift = {1'b0, window_pointer[0]} + {1'b0, step_taken};
+
+  always_comb begin
+    case (window_shift)
+      2'd0: window_next = window[2:0];
+      2'd1: window_next = window[3:1];
+      default: window_next = window[4:2];
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      status_words <= 3'd0;
+      status_sds <= 3'd0;
+      status_sds_arrived <= 1'b0;
+      status_up <= 1'b0;
+    end else begin
+      status_words[0] <= active && count_next != 6'd0;
+      status_words[1] <= active && count_next >= 6'd2;
+      status_words[2] <= active && count_next >= 6'd3;
+      status_sds[0] <= sds_valid_next && sds_distance == 6'd0;
+      status_sds[1] <= sds_valid_next && sds_distance == 6'd1;
+      status_sds[2] <= sds_valid_next && sds_distance == 6'd2;
+      status_sds_arrived <= capture_sds;
+      status_up <= rx_up;
+    end
+    status_marker <= window_next;
+  end
+
+  // Hold to the elastic buffer
+  // From the buffer's read to the SRAM write a word passes the partition's output register and this lane's write
+  // register, so three words can be in flight. count_next counts the SRAM and both registers, but not the word
+  // that the buffer may read in this cycle while the hold is low. The buffer may read in the next cycle only if
+  // count_next + (hold low) + 1 <= 63, so the hold goes high at count_next + (hold low) >= 63.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rx_hold <= 1'b0;
+    end else begin
+      rx_hold <= active && ({1'b0, count_next} + {6'd0, !rx_hold}) >= 7'd63;
+    end
+  end
+
+  // Buffer events toward the registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      event_overflow <= 1'b0;
+      event_underflow <= 1'b0;
+    end else begin
+      event_overflow <= rx_overflow;
+      event_underflow <= rx_underflow;
+    end
+  end
+
+endmodule
