@@ -1,0 +1,195 @@
+# rugby_lphy placement, with a global route of the result for congestion
+
+set here [file dirname [info script]]
+source $here/../common/stage.tcl
+source $here/settings.tcl
+
+read_db $::env(INPUT)
+read_corner_liberty SS
+read_constraints $::env(SDC_FILE)
+if {[llength $unmatched_queries] > 0} {
+  puts "constraints that match nothing: $unmatched_queries"
+}
+
+set block [ord::get_db_block]
+proc um {value} { return [ord::dbu_to_microns $value] }
+
+# Timing set-up
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+
+# Link-layer registers under their pins
+# Each ll_* port that meets one register, straight or through single-input cells, gets
+# that register right below its pin before anything else is placed, so the path across
+# the channel stays at the edge and the lane map's long wires start from there. They
+# stay fixed through global placement and are legalized with the rest.
+proc single_input_cell {inst} {
+  set inputs 0
+  set outputs 0
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      incr inputs
+    } elseif {[$iterm isOutputSignal]} {
+      incr outputs
+    }
+  }
+  return [expr {$inputs == 1 && $outputs == 1 && ![[$inst getMaster] isSequential]}]
+}
+
+proc port_register {port} {
+  set net [$port getNet]
+  for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+    set ends {}
+    foreach iterm [$net getITerms] {
+      if {([$port getIoType] eq "INPUT") == [$iterm isInputSignal]} {
+        lappend ends $iterm
+      }
+    }
+    if {[llength $ends] != 1} {
+      return {}
+    }
+    set inst [[lindex $ends 0] getInst]
+    if {[[$inst getMaster] isSequential]} {
+      return $inst
+    }
+    if {![single_input_cell $inst]} {
+      return {}
+    }
+    set next "NULL"
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne $net && [[$iterm getMTerm] getSigType] ni {POWER GROUND} && [$iterm getNet] ne "NULL"} {
+        set next [$iterm getNet]
+      }
+    }
+    set net $next
+  }
+  return {}
+}
+
+set core_top [[$block getCoreArea] yMax]
+set row_dbu [ord::microns_to_dbu $row_height]
+set edge_registers {}
+foreach port [$block getBTerms] {
+  if {![string match ll_* [$port getName]]} {
+    continue
+  }
+  set register [port_register $port]
+  if {$register eq {} || [$register getPlacementStatus] eq "FIRM"} {
+    continue
+  }
+  set x [expr {[[$port getBBox] xCenter] - [[$register getMaster] getWidth] / 2}]
+  $register setLocation $x [expr {$core_top - 2 * $row_dbu}]
+  $register setPlacementStatus FIRM
+  lappend edge_registers $register
+}
+puts "link-layer registers under their pins: [llength $edge_registers]"
+
+# First placement, by wire length alone, for the scan chains
+global_placement -density $place_density -skip_routability
+source $here/scan_stitch.tcl
+
+# Timing-driven placement of the stitched netlist
+global_placement -timing_driven -density $place_density
+
+foreach register $edge_registers {
+  $register setPlacementStatus PLACED
+}
+
+# Port buffers
+# Every switching port needs a buffer of its own. They go in after global placement,
+# which would take them out again as inner buffers, and land by their ports. buffer_ports
+# leaves out clock inputs, which may meet one cell directly, and inputs under case
+# analysis, which get theirs here.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
+set clock_sources {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_sources [get_full_name $source]
+  }
+}
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {$net eq "NULL" || [$port getSigType] in {POWER GROUND} || [$port getIoType] ne "INPUT"} {
+    continue
+  }
+  if {[$port getName] in $clock_sources || [llength [$net getITerms]] == 0} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [[[[lindex $loads 0] getInst] getMaster] getName] eq $port_buffer} {
+    continue
+  }
+  insert_buffer -buffer_cell $port_buffer -net [$net getName] \
+    -buffer_name [$port getName]_port -net_name [$port getName]_buffered
+}
+
+# Repair
+# The top's long wires are only timed fairly once they are buffered for delay and not
+# just for slew, so setup is repaired here already, with ideal clocks.
+estimate_parasitics -placement
+repair_design -case_ports
+repair_timing -setup
+
+# Legal placement
+detailed_placement
+check_placement -verbose
+
+save_stage
+write_verilog -remove_cells [list $tap_cell] [file rootname $::env(OUTPUT)].v
+
+# Reports
+estimate_parasitics -placement
+report_design_area > $reports/place_area.rpt
+report_worst_slack -max -digits 1 > $reports/place_wns.rpt
+report_tns -max -digits 1 >> $reports/place_wns.rpt
+
+# Slack by clock
+# With ideal clocks the PHY transmit outputs miss by the partition's clock-to-output,
+# which the built tree gives back to tx_fclk, so each clock is shown on its own.
+set groups [dict create]
+foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+  set clock unclocked
+  catch {set clock [get_name [get_property $path endpoint_clock]]}
+  set slack [get_property $path slack]
+  dict update groups $clock entry {
+    if {![info exists entry]} {
+      set entry [list 0 0.0 0.0]
+    }
+    lassign $entry count worst total
+    set entry [list [incr count] [expr {min($worst, $slack)}] [expr {$total + $slack}]]
+  }
+}
+set channel [open $reports/place_wns.rpt a]
+puts $channel [format "%-12s %9s %10s %12s" clock endpoints wns_ps tns_ps]
+foreach clock [lsort -dictionary [dict keys $groups]] {
+  lassign [dict get $groups $clock] count worst total
+  puts $channel [format "%-12s %9d %10.1f %12.1f" $clock $count $worst $total]
+}
+close $channel
+report_checks -path_delay max -group_path_count 10 -format end -digits 1 > $reports/place_endpoints.rpt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 \
+  > $reports/place_paths.rpt
+
+# Macros, west to east
+set placed {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend placed [list [[$inst getBBox] xMin] $inst]
+  }
+}
+set macros [open $reports/place_macros.rpt w]
+foreach entry [lsort -integer -index 0 $placed] {
+  set inst [lindex $entry 1]
+  set box [$inst getBBox]
+  puts $macros [format "%-36s %-18s %-3s %9.3f %8.3f %9.3f %8.3f" [$inst getName] [[$inst getMaster] getName] \
+    [$inst getOrient] [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+close $macros
+
+source $here/supply_drop.tcl
+source $here/congestion.tcl
