@@ -28,9 +28,17 @@ module fakeregfile_64x64 (
   end
 
   // The macro gives no defined result for a read and a write of one address at one edge. The check samples
-  // at rclk, so it holds for a design that runs both clocks from one source.
+  // at rclk, so it holds for a design that runs both clocks from one source. It starts after the first edge
+  // with both ports idle, because before reset has acted the enables come from flops in any state.
+  logic checking;
+
+  initial checking = 1'b0;
+
   always_ff @(posedge rclk) begin
-    if (ren_in && wen_in && raddr_in == waddr_in) begin
+    if (!ren_in && !wen_in) begin
+      checking <= 1'b1;
+    end
+    if (checking && ren_in && wen_in && raddr_in == waddr_in) begin
       $error("fakeregfile_64x64: read and write of address %0d at one edge", raddr_in);
     end
   end

@@ -1,0 +1,1929 @@
+// Self-checking testbench of rugby_lphy
+`timescale 1ns/1fs
+
+module tb_rugby_lphy;
+  import lphy_reference_pkg::*;
+
+  localparam int LINK_STREAM = 1;
+  localparam int FAR_STREAM = 2;
+  localparam int HISTORY = 1024;
+
+  // Clocks, resets and pins
+
+  real core_period = 1.0;
+  logic core_clk = 0;
+  logic core_rst_n = 1;
+  logic rx_clk [16];
+  logic rx_rst_n [16];
+  logic [63:0] phy_rx_data [16];
+  logic [1:0] phy_rx_hdr [16];
+  logic phy_rx_valid [16];
+  logic phy_rx_start [16];
+  wire [15:0] tx_fclk;
+  wire [15:0][63:0] phy_tx_data;
+  wire [15:0][1:0] phy_tx_hdr;
+  wire [15:0] phy_tx_valid;
+  wire [15:0] phy_tx_start;
+  logic [1023:0] ll_tx_data = '0;
+  logic ll_tx_valid = 0;
+  logic ll_tx_cfg = 0;
+  wire ll_tx_ready;
+  wire ll_tx_cfg_ready;
+  wire [1023:0] ll_rx_data;
+  wire ll_rx_valid;
+  wire [31:0] ll_rx_flit_start;
+  wire ll_rx_cfg;
+  logic scan_clk = 0;
+  logic scan_mode = 0;
+  logic scan_en = 0;
+  logic [31:0] scan_in = '0;
+  wire [31:0] scan_out;
+
+  rugby_lphy dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .rx_clk_0(rx_clk[0]),
+    .rx_rst_n_0(rx_rst_n[0]),
+    .phy_rx_data_0(phy_rx_data[0]),
+    .phy_rx_hdr_0(phy_rx_hdr[0]),
+    .phy_rx_valid_0(phy_rx_valid[0]),
+    .phy_rx_start_0(phy_rx_start[0]),
+    .rx_clk_1(rx_clk[1]),
+    .rx_rst_n_1(rx_rst_n[1]),
+    .phy_rx_data_1(phy_rx_data[1]),
+    .phy_rx_hdr_1(phy_rx_hdr[1]),
+    .phy_rx_valid_1(phy_rx_valid[1]),
+    .phy_rx_start_1(phy_rx_start[1]),
+    .rx_clk_2(rx_clk[2]),
+    .rx_rst_n_2(rx_rst_n[2]),
+    .phy_rx_data_2(phy_rx_data[2]),
+    .phy_rx_hdr_2(phy_rx_hdr[2]),
+    .phy_rx_valid_2(phy_rx_valid[2]),
+    .phy_rx_start_2(phy_rx_start[2]),
+    .rx_clk_3(rx_clk[3]),
+    .rx_rst_n_3(rx_rst_n[3]),
+    .phy_rx_data_3(phy_rx_data[3]),
+    .phy_rx_hdr_3(phy_rx_hdr[3]),
+    .phy_rx_valid_3(phy_rx_valid[3]),
+    .phy_rx_start_3(phy_rx_start[3]),
+    .rx_clk_4(rx_clk[4]),
+    .rx_rst_n_4(rx_rst_n[4]),
+    .phy_rx_data_4(phy_rx_data[4]),
+    .phy_rx_hdr_4(phy_rx_hdr[4]),
+    .phy_rx_valid_4(phy_rx_valid[4]),
+    .phy_rx_start_4(phy_rx_start[4]),
+    .rx_clk_5(rx_clk[5]),
+    .rx_rst_n_5(rx_rst_n[5]),
+    .phy_rx_data_5(phy_rx_data[5]),
+    .phy_rx_hdr_5(phy_rx_hdr[5]),
+    .phy_rx_valid_5(phy_rx_valid[5]),
+    .phy_rx_start_5(phy_rx_start[5]),
+    .rx_clk_6(rx_clk[6]),
+    .rx_rst_n_6(rx_rst_n[6]),
+    .phy_rx_data_6(phy_rx_data[6]),
+    .phy_rx_hdr_6(phy_rx_hdr[6]),
+    .phy_rx_valid_6(phy_rx_valid[6]),
+    .phy_rx_start_6(phy_rx_start[6]),
+    .rx_clk_7(rx_clk[7]),
+    .rx_rst_n_7(rx_rst_n[7]),
+    .phy_rx_data_7(phy_rx_data[7]),
+    .phy_rx_hdr_7(phy_rx_hdr[7]),
+    .phy_rx_valid_7(phy_rx_valid[7]),
+    .phy_rx_start_7(phy_rx_start[7]),
+    .rx_clk_8(rx_clk[8]),
+    .rx_rst_n_8(rx_rst_n[8]),
+    .phy_rx_data_8(phy_rx_data[8]),
+    .phy_rx_hdr_8(phy_rx_hdr[8]),
+    .phy_rx_valid_8(phy_rx_valid[8]),
+    .phy_rx_start_8(phy_rx_start[8]),
+    .rx_clk_9(rx_clk[9]),
+    .rx_rst_n_9(rx_rst_n[9]),
+    .phy_rx_data_9(phy_rx_data[9]),
+    .phy_rx_hdr_9(phy_rx_hdr[9]),
+    .phy_rx_valid_9(phy_rx_valid[9]),
+    .phy_rx_start_9(phy_rx_start[9]),
+    .rx_clk_10(rx_clk[10]),
+    .rx_rst_n_10(rx_rst_n[10]),
+    .phy_rx_data_10(phy_rx_data[10]),
+    .phy_rx_hdr_10(phy_rx_hdr[10]),
+    .phy_rx_valid_10(phy_rx_valid[10]),
+    .phy_rx_start_10(phy_rx_start[10]),
+    .rx_clk_11(rx_clk[11]),
+    .rx_rst_n_11(rx_rst_n[11]),
+    .phy_rx_data_11(phy_rx_data[11]),
+    .phy_rx_hdr_11(phy_rx_hdr[11]),
+    .phy_rx_valid_11(phy_rx_valid[11]),
+    .phy_rx_start_11(phy_rx_start[11]),
+    .rx_clk_12(rx_clk[12]),
+    .rx_rst_n_12(rx_rst_n[12]),
+    .phy_rx_data_12(phy_rx_data[12]),
+    .phy_rx_hdr_12(phy_rx_hdr[12]),
+    .phy_rx_valid_12(phy_rx_valid[12]),
+    .phy_rx_start_12(phy_rx_start[12]),
+    .rx_clk_13(rx_clk[13]),
+    .rx_rst_n_13(rx_rst_n[13]),
+    .phy_rx_data_13(phy_rx_data[13]),
+    .phy_rx_hdr_13(phy_rx_hdr[13]),
+    .phy_rx_valid_13(phy_rx_valid[13]),
+    .phy_rx_start_13(phy_rx_start[13]),
+    .rx_clk_14(rx_clk[14]),
+    .rx_rst_n_14(rx_rst_n[14]),
+    .phy_rx_data_14(phy_rx_data[14]),
+    .phy_rx_hdr_14(phy_rx_hdr[14]),
+    .phy_rx_valid_14(phy_rx_valid[14]),
+    .phy_rx_start_14(phy_rx_start[14]),
+    .rx_clk_15(rx_clk[15]),
+    .rx_rst_n_15(rx_rst_n[15]),
+    .phy_rx_data_15(phy_rx_data[15]),
+    .phy_rx_hdr_15(phy_rx_hdr[15]),
+    .phy_rx_valid_15(phy_rx_valid[15]),
+    .phy_rx_start_15(phy_rx_start[15]),
+    .tx_fclk_0(tx_fclk[0]),
+    .phy_tx_data_0(phy_tx_data[0]),
+    .phy_tx_hdr_0(phy_tx_hdr[0]),
+    .phy_tx_valid_0(phy_tx_valid[0]),
+    .phy_tx_start_0(phy_tx_start[0]),
+    .tx_fclk_1(tx_fclk[1]),
+    .phy_tx_data_1(phy_tx_data[1]),
+    .phy_tx_hdr_1(phy_tx_hdr[1]),
+    .phy_tx_valid_1(phy_tx_valid[1]),
+    .phy_tx_start_1(phy_tx_start[1]),
+    .tx_fclk_2(tx_fclk[2]),
+    .phy_tx_data_2(phy_tx_data[2]),
+    .phy_tx_hdr_2(phy_tx_hdr[2]),
+    .phy_tx_valid_2(phy_tx_valid[2]),
+    .phy_tx_start_2(phy_tx_start[2]),
+    .tx_fclk_3(tx_fclk[3]),
+    .phy_tx_data_3(phy_tx_data[3]),
+    .phy_tx_hdr_3(phy_tx_hdr[3]),
+    .phy_tx_valid_3(phy_tx_valid[3]),
+    .phy_tx_start_3(phy_tx_start[3]),
+    .tx_fclk_4(tx_fclk[4]),
+    .phy_tx_data_4(phy_tx_data[4]),
+    .phy_tx_hdr_4(phy_tx_hdr[4]),
+    .phy_tx_valid_4(phy_tx_valid[4]),
+    .phy_tx_start_4(phy_tx_start[4]),
+    .tx_fclk_5(tx_fclk[5]),
+    .phy_tx_data_5(phy_tx_data[5]),
+    .phy_tx_hdr_5(phy_tx_hdr[5]),
+    .phy_tx_valid_5(phy_tx_valid[5]),
+    .phy_tx_start_5(phy_tx_start[5]),
+    .tx_fclk_6(tx_fclk[6]),
+    .phy_tx_data_6(phy_tx_data[6]),
+    .phy_tx_hdr_6(phy_tx_hdr[6]),
+    .phy_tx_valid_6(phy_tx_valid[6]),
+    .phy_tx_start_6(phy_tx_start[6]),
+    .tx_fclk_7(tx_fclk[7]),
+    .phy_tx_data_7(phy_tx_data[7]),
+    .phy_tx_hdr_7(phy_tx_hdr[7]),
+    .phy_tx_valid_7(phy_tx_valid[7]),
+    .phy_tx_start_7(phy_tx_start[7]),
+    .tx_fclk_8(tx_fclk[8]),
+    .phy_tx_data_8(phy_tx_data[8]),
+    .phy_tx_hdr_8(phy_tx_hdr[8]),
+    .phy_tx_valid_8(phy_tx_valid[8]),
+    .phy_tx_start_8(phy_tx_start[8]),
+    .tx_fclk_9(tx_fclk[9]),
+    .phy_tx_data_9(phy_tx_data[9]),
+    .phy_tx_hdr_9(phy_tx_hdr[9]),
+    .phy_tx_valid_9(phy_tx_valid[9]),
+    .phy_tx_start_9(phy_tx_start[9]),
+    .tx_fclk_10(tx_fclk[10]),
+    .phy_tx_data_10(phy_tx_data[10]),
+    .phy_tx_hdr_10(phy_tx_hdr[10]),
+    .phy_tx_valid_10(phy_tx_valid[10]),
+    .phy_tx_start_10(phy_tx_start[10]),
+    .tx_fclk_11(tx_fclk[11]),
+    .phy_tx_data_11(phy_tx_data[11]),
+    .phy_tx_hdr_11(phy_tx_hdr[11]),
+    .phy_tx_valid_11(phy_tx_valid[11]),
+    .phy_tx_start_11(phy_tx_start[11]),
+    .tx_fclk_12(tx_fclk[12]),
+    .phy_tx_data_12(phy_tx_data[12]),
+    .phy_tx_hdr_12(phy_tx_hdr[12]),
+    .phy_tx_valid_12(phy_tx_valid[12]),
+    .phy_tx_start_12(phy_tx_start[12]),
+    .tx_fclk_13(tx_fclk[13]),
+    .phy_tx_data_13(phy_tx_data[13]),
+    .phy_tx_hdr_13(phy_tx_hdr[13]),
+    .phy_tx_valid_13(phy_tx_valid[13]),
+    .phy_tx_start_13(phy_tx_start[13]),
+    .tx_fclk_14(tx_fclk[14]),
+    .phy_tx_data_14(phy_tx_data[14]),
+    .phy_tx_hdr_14(phy_tx_hdr[14]),
+    .phy_tx_valid_14(phy_tx_valid[14]),
+    .phy_tx_start_14(phy_tx_start[14]),
+    .tx_fclk_15(tx_fclk[15]),
+    .phy_tx_data_15(phy_tx_data[15]),
+    .phy_tx_hdr_15(phy_tx_hdr[15]),
+    .phy_tx_valid_15(phy_tx_valid[15]),
+    .phy_tx_start_15(phy_tx_start[15]),
+    .ll_tx_data(ll_tx_data),
+    .ll_tx_valid(ll_tx_valid),
+    .ll_tx_cfg(ll_tx_cfg),
+    .ll_tx_ready(ll_tx_ready),
+    .ll_tx_cfg_ready(ll_tx_cfg_ready),
+    .ll_rx_data(ll_rx_data),
+    .ll_rx_valid(ll_rx_valid),
+    .ll_rx_flit_start(ll_rx_flit_start),
+    .ll_rx_cfg(ll_rx_cfg),
+    .scan_clk(scan_clk),
+    .scan_mode(scan_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Models
+
+  lphy_registers registers;
+  far_end_tx far_tx;
+  far_end_rx far_rx;
+  rx_scoreboard scoreboard;
+  bit models_ready = 0;
+
+  string test_name = "";
+  longint trace_from = -1;
+  longint trace_to = -1;
+  int seed_value = 1;
+  real watchdog_us = 400.0;
+
+  // Core clock and edge history
+
+  longint cycle = 0;
+  bit reset_at [HISTORY];
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 1.0;
+    forever begin
+      #(core_period / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    cycle = cycle + 1;
+    reset_at[cycle % HISTORY] = (core_rst_n !== 1'b1);
+  end
+
+  // Receive clocks, one per lane, each with its own offset
+
+  real rx_period [16];
+  real rx_edge [16];
+  real rx_input_delay [16];
+  bit rx_stopped [16];
+  longint rx_edges_seen [16];
+
+  // Each lane drives its word 0.12 to 0.40 ns after its own rx_clk edge. The far end keeps its pace
+  // while a stopped clock hides the edges from the pins. The clock falls when the word changes, so its
+  // high time is the input delay: the design uses rising edges only, and every time slot saved counts,
+  // since the simulator evaluates all of the design's clock triggers in each one.
+  for (genvar n = 0; n < 16; n++) begin : lane
+    real edge_time;
+    lane_slot_t slot;
+
+    initial begin
+      rx_clk[n] = 0;
+      rx_rst_n[n] = 1;
+      phy_rx_data[n] = '0;
+      phy_rx_hdr[n] = '0;
+      phy_rx_valid[n] = 0;
+      phy_rx_start[n] = 0;
+      wait (models_ready);
+      forever begin
+        if (rx_edge[n] > $realtime)
+          #(rx_edge[n] - $realtime);
+        if (rx_edge[n] <= $realtime + 1.0e-6) begin
+          edge_time = $realtime;
+          if (!rx_stopped[n]) begin
+            rx_clk[n] = 1;
+            rx_edges_seen[n]++;
+          end
+          rx_edge[n] = rx_edge[n] + rx_period[n];
+          #(rx_input_delay[n]);
+          slot = far_tx.next_slot(n, edge_time);
+          phy_rx_valid[n] = slot.valid;
+          phy_rx_start[n] = slot.start;
+          phy_rx_hdr[n] = slot.hdr;
+          phy_rx_data[n] = slot.data;
+          rx_clk[n] = 0;
+        end
+      end
+    end
+  end
+
+  // Transmit lanes at the far end
+
+  bit tx_checking = 0;
+
+  // Words launched at a core_clk edge are captured on tx_fclk, which rises at the falling core_clk edge;
+  // the capture waits a little past it so that every lane's forwarded clock has settled
+  initial begin
+    wait (models_ready);
+    forever begin
+      @(negedge core_clk);
+      #(core_period * 0.05);
+      capture_lanes();
+    end
+  end
+
+  function automatic void capture_lanes();
+    longint launch;
+    launch = cycle;
+    if (!tx_checking)
+      return;
+    if (tx_fclk !== 16'hFFFF)
+      report_error($sformatf("tx_fclk %h while core_clk is low", tx_fclk));
+    if (launch >= trace_from && launch <= trace_to)
+      $display("TRACE lane0 edge %0d: valid %b start %b hdr %b data %h | lane15 valid %b data %h", launch,
+               phy_tx_valid[0], phy_tx_start[0], phy_tx_hdr[0], phy_tx_data[0], phy_tx_valid[15], phy_tx_data[15]);
+    for (int n = 0; n < 16; n++) begin
+      if (reset_at[launch % HISTORY]) begin
+        if (phy_tx_valid[n] !== 1'b0)
+          report_error($sformatf("phy_tx_valid_%0d high during core reset (edge %0d)", n, launch));
+      end else begin
+        far_rx.capture(n, launch, phy_tx_valid[n], phy_tx_start[n], phy_tx_hdr[n], phy_tx_data[n]);
+      end
+    end
+  endfunction
+
+  // Link layer: configuration requests
+
+  typedef struct {
+    bit write;
+    int address;
+    logic [31:0] data;
+    bit explicit;
+    logic [31:0] expect_value;
+    logic [31:0] care;
+    int tolerance;
+  } config_item_t;
+
+  typedef struct {
+    int address;
+    longint accepted;
+    logic [31:0] expect_value;
+    logic [31:0] care;
+    int tolerance;
+    longint first_free;
+  } pending_read_t;
+
+  config_item_t config_queue [$];
+  pending_read_t reads [$];
+  longint responses = 0;
+  longint response_latency_min = 1000;
+  longint response_latency_max = 0;
+  localparam int RESPONSE_PIPELINE = 4;
+
+  // Link layer: state of the current cycle
+
+  bit shown_valid = 0;
+  bit shown_cfg = 0;
+  bit shown_beat = 0;
+  bit shown_item = 0;
+  bit shown_ready = 0;
+  bit shown_cfg_ready = 0;
+  bit previous_ready = 0;
+  longint tx_next = 0;
+  bit link_checking = 0;
+  bit core_in_reset = 0;
+  bit core_up = 0;
+  bit up_late_reported = 0;
+  longint release_edge = 0;
+  bit held_mode = 0;
+  bit garbage_mode = 0;
+  int drop_beats = 0;
+  int drop_spacing = 0;
+  int drop_wait = 0;
+
+  // A settings write takes effect at the edge after its acceptance, and the ready signals are registered,
+  // so beats accepted up to two edges after the write were granted under the old settings and go first
+  bit retrain_waiting = 0;
+  longint retrain_due = 0;
+  bit retrain_changes_lanes = 0;
+  logic [31:0] scheduler_ctrl = 32'h008;
+  logic [31:0] retrain_ctrl = 32'h008;
+
+  // Status predictions
+
+  longint missing_model = 0;
+  bit missing_flag = 0;
+  longint last_missing_edge = -1000;
+  int deskew_state = 0;
+  bit overflow_possible = 0;
+  int realign_state = 0;
+
+  // Receive loss tracking
+
+  typedef struct {
+    longint at;
+    int epoch;
+    longint sent;
+  } sent_snapshot_t;
+
+  sent_snapshot_t snapshots [$];
+  longint last_interrupt = 0;
+  bit loss_check = 1;
+  localparam int LOSS_SLACK = 200;
+
+  // Figures
+
+  bit measuring = 0;
+  longint rx_run_length = 0;
+  longint rx_run_flits = 0;
+  longint rx_run_first = 0;
+  longint rx_run_last = 0;
+  longint rx_best_length = 0;
+  real rx_best_cycles = 0.0;
+  longint tx_run_length = 0;
+  longint tx_run_beats = 0;
+  longint tx_best_length = 0;
+  real tx_best_cycles = 0.0;
+
+  function automatic void interrupt_receive(longint at, int drain);
+    scoreboard.interrupt(at, drain);
+    if (at + drain > last_interrupt)
+      last_interrupt = at + drain;
+  endfunction
+
+  // Garbage beats come from a pool, which is far cheaper than drawing 1024 random bits a cycle
+  logic [1023:0] garbage_pool [64];
+
+  function automatic logic [1023:0] random_beat();
+    return garbage_pool[$urandom_range(63)];
+  endfunction
+
+  typedef struct packed {
+    logic [31:0] value;
+    logic [31:0] care;
+  } prediction_t;
+
+  // Value and meaningful bits of a register read accepted at edge at
+  function automatic prediction_t predict(int address, longint at);
+    logic [31:0] value;
+    logic [31:0] care;
+    prediction_t result;
+    bit settled;
+    settled = (at - last_missing_edge) >= 8;
+    care = 32'hFFFF_FFFF;
+    if (!registers.exists(address)) begin
+      result.value = 0;
+      result.care = care;
+      return result;
+    end
+    value = registers.value(address) & registers.readable_mask(address);
+    case (address)
+      ADDR_STATUS: begin
+        value = 0;
+        value[0] = (deskew_state == 1);
+        value[1] = missing_flag;
+        care[0] = (deskew_state != 2);
+        care[1] = settled;
+        value[2] = (realign_state == 1);
+        care[2] = (realign_state != 2);
+      end
+      ADDR_EB_OVERFLOW: begin
+        value = 0;
+        if (overflow_possible)
+          care[15:0] = 0;
+      end
+      ADDR_EB_UNDERFLOW: begin
+        value = 0;
+        care[15:0] = 0;
+      end
+      ADDR_LANE_STATUS: begin
+        value = 0;
+        care[16:0] = 0;
+      end
+      ADDR_MISSING: begin
+        value = (missing_model > 16'hFFFF) ? 32'hFFFF : 32'(missing_model);
+        if (!settled)
+          care[15:0] = 0;
+      end
+      default: begin
+        if (address >= ADDR_SKEW && address < ADDR_SKEW + 16) begin
+          value = 0;
+          care[6:0] = 0;
+        end
+      end
+    endcase
+    result.value = value;
+    result.care = care;
+    return result;
+  endfunction
+
+  function automatic void apply_write(config_item_t item, longint at);
+    logic [31:0] previous;
+    logic [31:0] changed;
+    case (item.address)
+      ADDR_CTRL: begin
+        previous = registers.ctrl;
+        registers.write(ADDR_CTRL, item.data);
+        changed = (previous ^ registers.ctrl) & 32'hF;
+        if (changed != 0 || item.data[8]) begin
+          if (retrain_waiting)
+            far_rx.add(ENTRY_RETRAIN, retrain_due - 2, at, retrain_changes_lanes);
+          retrain_waiting = 1;
+          retrain_due = at + 2;
+          retrain_changes_lanes = (changed != 0);
+        end
+        retrain_ctrl = registers.ctrl;
+        if ((changed & 32'h7) != 0 || item.data[8])
+          interrupt_receive(at, 8);
+      end
+      ADDR_SKP_INTERVAL: begin
+        registers.write(ADDR_SKP_INTERVAL, item.data);
+        far_rx.note_interval(at, int'(item.data[11:0]));
+      end
+      ADDR_LANE_DISABLE: begin
+        previous = registers.lane_disable;
+        registers.write(ADDR_LANE_DISABLE, item.data);
+        if (((previous ^ registers.lane_disable) & 32'(active_mask(registers.x8(), registers.reverse()))) != 0)
+          interrupt_receive(at, 24);
+      end
+      ADDR_STATUS: begin
+        if (item.data[0])
+          deskew_state = 0;
+        if (item.data[1])
+          missing_flag = 0;
+        if (item.data[2])
+          realign_state = 0;
+      end
+      ADDR_MISSING: begin
+        missing_model = 0;
+      end
+      default: registers.write(item.address, item.data);
+    endcase
+  endfunction
+
+  function automatic void accept_config(longint at);
+    config_item_t item;
+    pending_read_t read;
+    if (at >= trace_from && at <= trace_to && config_queue.size() > 0)
+      $display("TRACE config edge %0d: %s 0x%03h data %h", at, config_queue[0].write ? "write" : "read",
+               config_queue[0].address, config_queue[0].data);
+    if (!shown_item || config_queue.size() == 0) begin
+      report_error($sformatf("a configuration beat that was not offered was accepted at edge %0d", at));
+      return;
+    end
+    item = config_queue.pop_front();
+    if (item.write) begin
+      apply_write(item, at);
+      return;
+    end
+    read.address = item.address;
+    read.accepted = at;
+    read.tolerance = item.tolerance;
+    read.first_free = -1;
+    if (item.explicit) begin
+      read.expect_value = item.expect_value;
+      read.care = item.care;
+    end else begin
+      prediction_t guess;
+      guess = predict(item.address, at);
+      read.expect_value = guess.value;
+      read.care = guess.care;
+    end
+    reads.push_back(read);
+  endfunction
+
+  function automatic void check_response(longint at);
+    pending_read_t read;
+    logic [1023:0] other;
+    logic [31:0] value;
+    bit exists;
+    if (reads.size() == 0) begin
+      report_error($sformatf("read response at cycle %0d with no read outstanding", at));
+      return;
+    end
+    read = reads.pop_front();
+    exists = registers.exists(read.address);
+    if (at >= trace_from && at <= trace_to)
+      $display("TRACE response edge %0d: 0x%03h = %h", at, read.address, ll_rx_data[31:0]);
+    value = ll_rx_data[31:0];
+    if (read.tolerance > 0) begin
+      int seen;
+      int wanted;
+      seen = int'(value & read.care);
+      wanted = int'(read.expect_value & read.care);
+      if (seen > wanted + read.tolerance || seen + read.tolerance < wanted)
+        report_error($sformatf("read of 0x%03h returned %0d, expected %0d within %0d", read.address, seen, wanted,
+                     read.tolerance));
+    end else if ((value & read.care) !== (read.expect_value & read.care)) begin
+      report_error($sformatf("read of 0x%03h accepted at edge %0d returned %h, expected %h (bits %h)", read.address,
+                   read.accepted, value, read.expect_value & read.care, read.care));
+    end
+    if (ll_rx_data[43:32] !== 12'(read.address))
+      report_error($sformatf("read response carries address 0x%03h, expected 0x%03h", ll_rx_data[43:32], read.address));
+    if (ll_rx_data[48] !== !exists)
+      report_error($sformatf("read response of 0x%03h has bit 48 = %b", read.address, ll_rx_data[48]));
+    other = ll_rx_data;
+    other[31:0] = '0;
+    other[43:32] = '0;
+    other[48] = 1'b0;
+    if (other !== '0)
+      report_error($sformatf("read response of 0x%03h has stray bits set", read.address));
+    if (ll_rx_flit_start !== 32'h0)
+      report_error($sformatf("read response with ll_rx_flit_start %h", ll_rx_flit_start));
+    if (read.first_free >= 0 && read.first_free < at)
+      report_error($sformatf("read response of 0x%03h waited past the free receive cycle %0d (sent at %0d)",
+                   read.address, read.first_free, at));
+    if (at - read.accepted < response_latency_min)
+      response_latency_min = at - read.accepted;
+    if (at - read.accepted > response_latency_max)
+      response_latency_max = at - read.accepted;
+    responses++;
+  endfunction
+
+  function automatic void note_receive_figures(longint at, bit beat);
+    if (beat) begin
+      if (rx_run_length == 0) begin
+        rx_run_flits = 0;
+      end
+      rx_run_length++;
+      if (ll_rx_flit_start[0]) begin
+        if (rx_run_flits == 0)
+          rx_run_first = at;
+        rx_run_last = at;
+        rx_run_flits++;
+      end
+    end else if (rx_run_length > 0) begin
+      if (measuring && rx_run_flits > 2 && rx_run_length > rx_best_length) begin
+        rx_best_length = rx_run_length;
+        rx_best_cycles = real'(rx_run_last - rx_run_first) / real'(rx_run_flits - 1);
+      end
+      rx_run_length = 0;
+    end
+  endfunction
+
+  function automatic void note_transmit_figures(bit ready, bit accepted);
+    if (ready) begin
+      tx_run_length++;
+      if (accepted)
+        tx_run_beats++;
+    end else if (tx_run_length > 0) begin
+      if (measuring && tx_run_beats > 4 && tx_run_length > tx_best_length) begin
+        tx_best_length = tx_run_length;
+        tx_best_cycles = 2.0 * real'(tx_run_length) / real'(tx_run_beats);
+      end
+      tx_run_length = 0;
+      tx_run_beats = 0;
+    end
+  endfunction
+
+  function automatic void check_losses(longint at);
+    if (at % 32 == 0) begin
+      sent_snapshot_t snapshot;
+      snapshot.at = at;
+      snapshot.epoch = far_tx.epoch;
+      snapshot.sent = far_tx.beats_sent(far_tx.epoch);
+      snapshots.push_back(snapshot);
+    end
+    while (snapshots.size() > 0 && snapshots[0].at + LOSS_SLACK <= at) begin
+      sent_snapshot_t snapshot;
+      snapshot = snapshots.pop_front();
+      if (loss_check && far_tx.epoch == snapshot.epoch && last_interrupt < snapshot.at - LOSS_SLACK
+          && scoreboard.epoch_live(snapshot.epoch) && scoreboard.delivered(snapshot.epoch) < snapshot.sent)
+        report_error($sformatf("receive behind: epoch %0d had %0d beats at the pins by cycle %0d, %0d delivered by cycle %0d",
+                     snapshot.epoch, snapshot.sent, snapshot.at, scoreboard.delivered(snapshot.epoch), at));
+    end
+  endfunction
+
+  // One core_clk cycle of the link layer: what edge `cycle` accepted, what the outputs show now, and
+  // what to present for the next edge
+  function automatic void link_cycle();
+    longint at;
+    bit in_reset;
+    bit ready_now;
+    bit cfg_ready_now;
+    bit accepted;
+    at = cycle;
+    in_reset = reset_at[at % HISTORY];
+    accepted = 0;
+
+    if (in_reset) begin
+      if (!core_in_reset) begin
+        core_in_reset = 1;
+        link_checking = 1;
+        tx_checking = 1;
+        core_up = 0;
+        up_late_reported = 0;
+        far_rx.add(ENTRY_RESET, 0, at, 1);
+        far_rx.core_reset(far_rx.entry_end());
+        far_rx.note_interval(at, SKP_INTERVAL_RESET);
+        registers.reset();
+        retrain_waiting = 0;
+        scheduler_ctrl = 32'h008;
+        retrain_ctrl = 32'h008;
+        reads.delete();
+        missing_model = 0;
+        missing_flag = 0;
+        deskew_state = 0;
+        realign_state = 0;
+      end
+      interrupt_receive(at, 0);
+    end else if (link_checking) begin
+      if (core_in_reset) begin
+        core_in_reset = 0;
+        release_edge = at;
+      end
+      if (shown_valid && !shown_cfg && shown_ready) begin
+        if (!shown_beat)
+          report_error($sformatf("a data beat that was not offered was accepted at edge %0d", at));
+        far_rx.add(ENTRY_DATA, tx_next, at, 0);
+        tx_next++;
+        accepted = 1;
+      end else if (shown_ready) begin
+        far_rx.add(ENTRY_ZERO, 0, at, 0);
+        missing_model++;
+        missing_flag = 1;
+        last_missing_edge = at;
+      end
+      if (retrain_waiting && at >= retrain_due) begin
+        far_rx.add(ENTRY_RETRAIN, retrain_due - 2, at, retrain_changes_lanes);
+        retrain_waiting = 0;
+      end
+      if (at >= retrain_due)
+        scheduler_ctrl = retrain_ctrl;
+      if (shown_valid && shown_cfg && shown_cfg_ready)
+        accept_config(at);
+      note_transmit_figures(shown_ready, accepted);
+    end
+
+    if (tx_checking && tx_fclk !== 16'h0000)
+      report_error($sformatf("tx_fclk %h while core_clk is high", tx_fclk));
+    ready_now = (ll_tx_ready === 1'b1);
+    cfg_ready_now = (ll_tx_cfg_ready === 1'b1);
+    if (link_checking) begin
+      if (in_reset) begin
+        if (ll_tx_ready !== 1'b0 || ll_tx_cfg_ready !== 1'b0 || ll_rx_valid !== 1'b0)
+          report_error($sformatf("cycle %0d in core reset: ll_tx_ready %b ll_tx_cfg_ready %b ll_rx_valid %b", at,
+                       ll_tx_ready, ll_tx_cfg_ready, ll_rx_valid));
+      end else begin
+        if (ll_tx_ready !== 1'b0 && ll_tx_ready !== 1'b1)
+          report_error($sformatf("ll_tx_ready unknown at cycle %0d", at));
+        if (ready_now && cfg_ready_now)
+          report_error($sformatf("ll_tx_ready and ll_tx_cfg_ready both high at cycle %0d", at));
+        if (scheduler_ctrl[0] && ready_now && previous_ready)
+          report_error($sformatf("ll_tx_ready high in consecutive cycles in x8 at cycle %0d", at));
+        if (!core_up) begin
+          if (cfg_ready_now) begin
+            core_up = 1;
+          end else if (at - release_edge > 6 && !up_late_reported) begin
+            report_error($sformatf("ll_tx_cfg_ready still low %0d cycles after core reset", at - release_edge));
+            up_late_reported = 1;
+            core_up = 1;
+          end
+        end
+        if (core_up && cfg_ready_now != (!ready_now && reads.size() == 0))
+          report_error($sformatf("ll_tx_cfg_ready %b at cycle %0d with ll_tx_ready %b and %0d reads outstanding",
+                       cfg_ready_now, at, ready_now, reads.size()));
+        if (ll_rx_valid === 1'b1) begin
+          if (ll_rx_cfg === 1'b1) begin
+            check_response(at);
+            note_receive_figures(at, 0);
+          end else begin
+            if (ll_rx_cfg !== 1'b0)
+              report_error("ll_rx_cfg unknown");
+            scoreboard.deliver(at, ll_rx_data, ll_rx_flit_start);
+            note_receive_figures(at, 1);
+          end
+        end else begin
+          if (ll_rx_valid !== 1'b0)
+            report_error("ll_rx_valid unknown");
+          for (int i = 0; i < reads.size(); i++)
+            if (reads[i].first_free < 0 && at >= reads[i].accepted + RESPONSE_PIPELINE)
+              reads[i].first_free = at;
+          note_receive_figures(at, 0);
+        end
+        for (int i = 0; i < reads.size(); i++)
+          if (at - reads[i].accepted == 4000)
+            report_error($sformatf("no response to the read of 0x%03h after 4000 cycles", reads[i].address));
+        check_losses(at);
+      end
+    end
+    previous_ready = ready_now;
+    if (at >= trace_from && at <= trace_to)
+      $display("TRACE link edge %0d: accepted %b shown %b/%b ready %b cfg_ready %b reads %0d rx_valid %b rx_cfg %b queue %0d",
+               at, accepted, shown_valid, shown_cfg, ready_now, cfg_ready_now, reads.size(), ll_rx_valid, ll_rx_cfg,
+               config_queue.size());
+
+    // What to present for the next edge
+    shown_ready = ready_now;
+    shown_cfg_ready = cfg_ready_now;
+    shown_beat = 0;
+    shown_item = 0;
+    if (drop_wait > 0)
+      drop_wait--;
+    if (garbage_mode || (in_reset && config_queue.size() == 0)) begin
+      shown_valid = 1'($urandom());
+      shown_cfg = 1'($urandom());
+      ll_tx_data = random_beat();
+    end else if (!in_reset && ready_now && !(drop_beats > 0 && drop_wait == 0)) begin
+      show_beat();
+    end else if (!in_reset && ready_now) begin
+      drop_beats--;
+      drop_wait = drop_spacing;
+      shown_valid = 0;
+      shown_cfg = 1'($urandom());
+      ll_tx_data = random_beat();
+    end else if (config_queue.size() > 0 && (cfg_ready_now || in_reset || !core_up)) begin
+      show_item();
+    end else if (held_mode && config_queue.size() == 0 && !in_reset) begin
+      show_beat();
+    end else begin
+      shown_valid = 0;
+      shown_cfg = 1'($urandom());
+      ll_tx_data = random_beat();
+    end
+    ll_tx_valid = shown_valid;
+    ll_tx_cfg = shown_cfg;
+  endfunction
+
+  function automatic void show_beat();
+    shown_valid = 1;
+    shown_cfg = 0;
+    shown_beat = 1;
+    ll_tx_data = beat_value(LINK_STREAM, 0, tx_next);
+  endfunction
+
+  function automatic void show_item();
+    config_item_t item;
+    logic [1023:0] beat;
+    item = config_queue[0];
+    beat = random_beat();
+    beat[63:0] = config_word(item.write, item.address, item.write ? item.data : $urandom());
+    shown_valid = 1;
+    shown_cfg = 1;
+    shown_item = 1;
+    ll_tx_data = beat;
+  endfunction
+
+  initial begin
+    wait (models_ready);
+    forever begin
+      @(posedge core_clk);
+      #(core_period * 0.4);
+      link_cycle();
+    end
+  end
+
+  // Test steps
+
+  int subtest_errors = 0;
+  string subtest_name = "";
+  int subtest_count = 0;
+
+  function automatic string choose(bit condition, string yes, string no);
+    return condition ? yes : no;
+  endfunction
+
+  task automatic subtest(string name);
+    subtest_name = name;
+    subtest_errors = error_count;
+  endtask
+
+  task automatic subtest_done();
+    subtest_count++;
+    $display("SUBTEST %s %s (%0d errors, cycle %0d)", subtest_name, error_count == subtest_errors ? "PASS" : "FAIL",
+             error_count - subtest_errors, cycle);
+  endtask
+
+  task automatic cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic to_phase(real fraction);
+    @(posedge core_clk);
+    #(core_period * fraction);
+  endtask
+
+  function automatic real random_fraction();
+    return real'($urandom_range(999)) / 1000.0;
+  endfunction
+
+  function automatic void queue_access(bit write, int address, logic [31:0] data, bit explicit,
+                                       logic [31:0] value, logic [31:0] care, int tolerance);
+    config_item_t item;
+    item.write = write;
+    item.address = address;
+    item.data = data;
+    item.explicit = explicit;
+    item.expect_value = value;
+    item.care = care;
+    item.tolerance = tolerance;
+    config_queue.push_back(item);
+  endfunction
+
+  function automatic void queue_write(int address, logic [31:0] data);
+    queue_access(1, address, data, 0, 0, 0, 0);
+  endfunction
+
+  function automatic void queue_read(int address);
+    queue_access(0, address, 0, 0, 0, 0, 0);
+  endfunction
+
+  function automatic void queue_expect(int address, logic [31:0] value, logic [31:0] care, int tolerance);
+    queue_access(0, address, 0, 1, value, care, tolerance);
+  endfunction
+
+  task automatic config_wait();
+    int waited;
+    waited = 0;
+    while ((config_queue.size() > 0 || reads.size() > 0) && waited < 8000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (waited >= 8000) begin
+      report_error($sformatf("%0d configuration accesses still waiting after 8000 cycles", config_queue.size()));
+      config_queue.delete();
+    end
+  endtask
+
+  // Receive clocks
+
+  function automatic real next_core_edge(real after);
+    real count;
+    count = $floor(after / core_period - 0.5) + 1.0;
+    return (count + 0.5) * core_period;
+  endfunction
+
+  // Phase is the offset in ns of the lane's rising edges from core_clk's
+  task automatic set_lane_clock(int n, real ppm, real phase);
+    rx_period[n] = 1.0 / (1.0 + ppm * 1.0e-6);
+    rx_edge[n] = next_core_edge($realtime + 3.0) + phase;
+    rx_input_delay[n] = 0.12 + 0.28 * random_fraction();
+  endtask
+
+  task automatic random_clocks(int ppm_low, int ppm_high);
+    for (int n = 0; n < 16; n++)
+      set_lane_clock(n, real'(ppm_low + int'($urandom_range(ppm_high - ppm_low))), random_fraction());
+  endtask
+
+  task automatic random_delays(int most_ns);
+    for (int l = 0; l < 16; l++)
+      far_tx.delay_ns[l] = real'($urandom_range(most_ns * 100)) / 100.0;
+  endtask
+
+  // Far end
+
+  task automatic far_retrain();
+    int waited;
+    waited = 0;
+    while (!far_tx.retrain()) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited == 4000) begin
+        report_error("far end never ready to retrain");
+        return;
+      end
+    end
+    scoreboard.open_epoch(far_tx.epoch, far_tx.rate32);
+  endtask
+
+  task automatic far_stop();
+    int waited;
+    far_tx.restart_at(1.0e30);
+    waited = 0;
+    while (!far_tx.all_idle() && waited < 200) begin
+      @(posedge core_clk);
+      waited++;
+    end
+  endtask
+
+  task automatic far_start(real gap);
+    far_tx.start_epoch_at($realtime + gap);
+    scoreboard.open_epoch(far_tx.epoch, far_tx.rate32);
+  endtask
+
+  task automatic wait_receive(int e, longint beats, int limit, output bit ok);
+    int waited;
+    waited = 0;
+    while (scoreboard.delivered(e) < beats && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    ok = scoreboard.delivered(e) >= beats;
+  endtask
+
+  task automatic expect_receive(longint beats, int limit);
+    bit ok;
+    wait_receive(far_tx.epoch, beats, limit, ok);
+    if (!ok)
+      report_error($sformatf("receive did not come up on the far end's epoch %0d: %0d beats after %0d cycles",
+                   far_tx.epoch, scoreboard.delivered(far_tx.epoch), limit));
+  endtask
+
+  // Retrain the far end and expect receive back. A retrain that starts within 16 cycles of a reset's end
+  // may be missed by a lane, which then needs the next one; the lanes that caught the SDS wait meanwhile,
+  // so DESKEW may be set until receive is back.
+  task automatic recover(int after_release);
+    bit ok;
+    deskew_state = 2;
+    if (after_release < 16)
+      overflow_possible = 1;
+    if (after_release < 16)
+      loss_check = 0;
+    far_retrain();
+    wait_receive(far_tx.epoch, 16, (after_release < 16) ? 400 : 1500, ok);
+    if (!ok && after_release < 16) begin
+      $display("NOTE retrain %0d cycles after reset missed at cycle %0d, retrying", after_release, cycle);
+      interrupt_receive(cycle, 0);
+      loss_check = 1;
+      far_retrain();
+      wait_receive(far_tx.epoch, 16, 1500, ok);
+    end
+    loss_check = 1;
+    if (after_release < 16)
+      $display("NOTE receive back at cycle %0d", cycle);
+    if (!ok)
+      report_error($sformatf("receive did not recover on the far end's epoch %0d (%0d beats)", far_tx.epoch,
+                   scoreboard.delivered(far_tx.epoch)));
+    queue_write(ADDR_STATUS, STATUS_DESKEW);
+    if (overflow_possible) begin
+      queue_write(ADDR_EB_OVERFLOW, 32'hFFFF);
+      config_wait();
+      overflow_possible = 0;
+    end
+  endtask
+
+  // Bring-up
+
+  typedef struct {
+    bit x8;
+    bit reverse;
+    bit rate32;
+    bit scramble;
+    int dut_interval;
+    int far_interval;
+    int jitter;
+    bit unique_seeds;
+    bit expect_receive;
+    bit aligned_start;
+  } setup_t;
+
+  function automatic setup_t default_setup();
+    setup_t setup;
+    setup.x8 = 0;
+    setup.reverse = 0;
+    setup.rate32 = 0;
+    setup.scramble = 1;
+    setup.dut_interval = 32;
+    setup.far_interval = 48;
+    setup.jitter = 0;
+    setup.unique_seeds = 0;
+    setup.expect_receive = 1;
+    setup.aligned_start = 0;
+    return setup;
+  endfunction
+
+  task automatic wait_rx_edges(logic [15:0] lanes, longint since [16], int count);
+    int waited;
+    waited = 0;
+    for (int n = 0; n < 16; n++)
+      while (lanes[n] && rx_edges_seen[n] < since[n] + count && waited < 1000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+  endtask
+
+  task automatic wait_core_up();
+    int waited;
+    waited = 0;
+    while (!(core_up && !core_in_reset) && waited < 100) begin
+      @(posedge core_clk);
+      waited++;
+    end
+  endtask
+
+  task automatic bring_up(setup_t setup);
+    logic [31:0] control;
+    longint since [16];
+    longint first_beat;
+    int waited;
+
+    far_tx.restart_at(1.0e30);
+    to_phase(0.1 + 0.8 * random_fraction());
+    core_rst_n = 0;
+    for (int n = 0; n < 16; n++) begin
+      rx_rst_n[n] = 0;
+      since[n] = rx_edges_seen[n];
+    end
+    cycles(16);
+    wait_rx_edges(16'hFFFF, since, 8);
+    queue_write(ADDR_SKP_INTERVAL, setup.dut_interval);
+    queue_read(ADDR_CTRL);
+    #(core_period * (0.05 + 0.9 * random_fraction()));
+    core_rst_n = 1;
+    wait_core_up();
+
+    first_beat = tx_next;
+    waited = 0;
+    while (tx_next < first_beat + 4 && waited < 2000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+
+    far_tx.x8 = setup.x8;
+    far_tx.wired_reversed = setup.reverse;
+    far_tx.rate32 = setup.rate32;
+    far_tx.scramble = setup.scramble;
+    far_tx.skp_interval = setup.far_interval;
+    far_tx.skp_jitter = setup.jitter;
+    for (int l = 0; l < 16; l++) begin
+      far_tx.seed[l] = default_seed(l);
+      if (setup.unique_seeds) begin
+        far_tx.seed[l] = 23'($urandom()) | 23'h1;
+        queue_write(ADDR_SEED + l, 32'(far_tx.seed[l]));
+      end
+    end
+    control = 0;
+    control[0] = setup.x8;
+    control[1] = setup.reverse;
+    control[2] = setup.rate32;
+    control[3] = setup.scramble;
+    if (control != 32'h008)
+      queue_write(ADDR_CTRL, control);
+    config_wait();
+
+    // The last write takes effect at the next edge; the lanes leave reset after it
+    cycles(2);
+
+    for (int n = 0; n < 16; n++) begin
+      if ($urandom_range(3) == 0)
+        #(core_period * random_fraction());
+      rx_rst_n[n] = 1;
+    end
+    cycles(20);
+    if (setup.aligned_start)
+      far_start(next_core_edge($realtime + 2.0) - 0.04 - $realtime);
+    else
+      far_start(2.0);
+    if (setup.expect_receive)
+      expect_receive(8, 1000);
+  endtask
+
+  // Receive at the end of a subtest: pins drained on transmit, no overflow and no deskew error
+  task automatic settle();
+    cycles(60);
+    if (!far_rx.drained(cycle - 40))
+      report_error("transmit: beats accepted 40 cycles ago have not left on every lane");
+    queue_read(ADDR_EB_OVERFLOW);
+    queue_read(ADDR_STATUS);
+    config_wait();
+  endtask
+
+  function automatic logic [31:0] lane_status_up(bit x8, bit reverse);
+    return {15'h0, 1'b1, active_mask(x8, reverse)};
+  endfunction
+
+  // Tests
+
+  task automatic test_workload();
+    setup_t setup;
+    setup = default_setup();
+    setup.dut_interval = SKP_INTERVAL_RESET;
+    setup.far_interval = SKP_INTERVAL_RESET;
+    subtest("workload_bring_up");
+    for (int n = 0; n < 16; n++)
+      set_lane_clock(n, real'(20 + $urandom_range(280)), random_fraction());
+    random_delays(6);
+    bring_up(setup);
+    subtest_done();
+
+    subtest("workload_traffic");
+    measuring = 1;
+    far_rx.clear_figures();
+    $display("FIGURE workload_start_ns %0.1f", $realtime);
+    for (int i = 0; i < 5; i++) begin
+      cycles(900);
+      case (i)
+        0: queue_expect(ADDR_LANE_STATUS, 32'h1FFFF, 32'hFFFF_FFFF, 0);
+        1: queue_read(ADDR_STATUS);
+        2: queue_read(ADDR_MISSING);
+        3: queue_read(ADDR_EB_OVERFLOW);
+        default: queue_read(ADDR_SEED + i);
+      endcase
+    end
+    config_wait();
+    measuring = 0;
+    $display("FIGURE workload_end_ns %0.1f", $realtime);
+    settle();
+    if (rx_best_length < 200)
+      report_error($sformatf("longest receive window only %0d beats", rx_best_length));
+    if (tx_best_length < 200)
+      report_error($sformatf("longest transmit window only %0d cycles", tx_best_length));
+    if (rx_best_cycles > 2.0 || tx_best_cycles > 2.0)
+      report_error("throughput below one 256-byte flit per two cycles");
+    $display("FIGURE rx_flit_cycles %0.3f", rx_best_cycles);
+    $display("FIGURE tx_flit_cycles %0.3f", tx_best_cycles);
+    $display("FIGURE tx_latency_cycles %0d", far_rx.latency_max);
+    $display("NOTE windows: receive %0d beats, transmit %0d cycles; latency %0d to %0d; %0d lane words, %0d SKP and %0d EIEOS checked",
+             rx_best_length, tx_best_length, far_rx.latency_min, far_rx.latency_max, far_rx.words_checked, far_rx.skp_seen,
+             far_rx.eieos_seen);
+    subtest_done();
+  endtask
+
+  task automatic test_flit68();
+    setup_t setup;
+    int lengths [5];
+    setup = default_setup();
+    setup.rate32 = 1;
+    setup.jitter = 2;
+    setup.far_interval = 24;
+    setup.dut_interval = 40;
+
+    subtest("flit68_x16_first_flit");
+    random_clocks(-300, 300);
+    random_delays(10);
+    bring_up(setup);
+    cycles(2500);
+        queue_read(ADDR_STATUS);
+    queue_expect(ADDR_LANE_STATUS, 32'h1FFFF, 32'hFFFF_FFFF, 0);
+    settle();
+    for (int k = 1; k <= 4; k++) begin
+      lengths[k] = 0;
+      for (int l = 0; l < 16; l++)
+        lengths[k] += far_tx.skp_lengths[l][k];
+      if (lengths[k] == 0)
+        report_error($sformatf("no SKP ordered set of %0d words was sent", k));
+    end
+    $display("NOTE SKP lengths sent: %0d of 1 word, %0d of 2, %0d of 3, %0d of 4; %0d beats received",
+             lengths[1], lengths[2], lengths[3], lengths[4], scoreboard.delivered_total);
+    subtest_done();
+
+    subtest("flit68_retrain");
+    queue_write(ADDR_CTRL, CTRL_RATE | CTRL_SCRAMBLE | CTRL_RETRAIN);
+    config_wait();
+    cycles(10);
+    far_retrain();
+    expect_receive(40, 1500);
+    cycles(600);
+    settle();
+    subtest_done();
+
+    subtest("flit68_rate_change_in_traffic");
+    queue_write(ADDR_CTRL, CTRL_SCRAMBLE);
+    config_wait();
+    far_stop();
+    far_tx.rate32 = 0;
+    far_start(5.0);
+    expect_receive(40, 1500);
+    cycles(400);
+    queue_write(ADDR_CTRL, CTRL_SCRAMBLE | CTRL_RATE);
+    config_wait();
+    far_stop();
+    far_tx.rate32 = 1;
+    far_start(5.0);
+    expect_receive(40, 1500);
+    cycles(500);
+    settle();
+    subtest_done();
+  endtask
+
+  task automatic test_reversed();
+    setup_t setup;
+    setup = default_setup();
+    setup.reverse = 1;
+    setup.unique_seeds = 1;
+
+    subtest("reversed_x16_unreversed_far_end");
+    random_clocks(-300, 300);
+    random_delays(10);
+    bring_up(setup);
+    cycles(1000);
+    queue_expect(ADDR_LANE_STATUS, 32'h1FFFF, 32'hFFFF_FFFF, 0);
+    settle();
+    subtest_done();
+
+    // Seeds change as software would: lanes off, new seeds, lanes on, both ends retrain
+    subtest("reversed_seed_change");
+    queue_write(ADDR_LANE_DISABLE, 32'hFFFF);
+    config_wait();
+    cycles(30);
+    for (int l = 0; l < 16; l++) begin
+      far_tx.seed[l] = 23'($urandom()) | 23'h2;
+      queue_write(ADDR_SEED + l, 32'(far_tx.seed[l]));
+    end
+    config_wait();
+    cycles(30);
+    queue_write(ADDR_LANE_DISABLE, 32'h0);
+    queue_write(ADDR_CTRL, CTRL_SCRAMBLE | CTRL_REVERSE | CTRL_RETRAIN);
+    config_wait();
+    cycles(30);
+    far_retrain();
+    expect_receive(40, 1500);
+    cycles(800);
+    queue_expect(ADDR_LANE_STATUS, 32'h1FFFF, 32'hFFFF_FFFF, 0);
+    settle();
+    subtest_done();
+  endtask
+
+  task automatic test_x8();
+    setup_t setup;
+    for (int reverse = 0; reverse < 2; reverse++) begin
+      setup = default_setup();
+      setup.x8 = 1;
+      setup.reverse = reverse;
+      subtest(choose(reverse, "x8_reversed_back_to_back", "x8_back_to_back"));
+      random_clocks(-300, 300);
+      random_delays(10);
+      far_tx.chaos_inactive = 1;
+      far_rx.clear_figures();
+      bring_up(setup);
+      cycles(1000);
+      queue_expect(ADDR_LANE_STATUS, lane_status_up(1, reverse), {15'h0, 1'b1, active_mask(1, reverse)}, 0);
+      settle();
+      if (far_rx.latency_second_max != 6 || far_rx.latency_second_min != 6)
+        report_error($sformatf("second halves left %0d to %0d cycles after acceptance", far_rx.latency_second_min,
+                     far_rx.latency_second_max));
+      $display("NOTE x8 latency: first half %0d, second half %0d", far_rx.latency_max, far_rx.latency_second_max);
+      far_tx.chaos_inactive = 0;
+      subtest_done();
+    end
+  endtask
+
+  task automatic test_tx_gaps();
+    setup_t setup;
+    setup = default_setup();
+    setup.dut_interval = 40;
+
+    subtest("tx_gaps_config_at_64");
+    random_clocks(0, 300);
+    random_delays(8);
+    bring_up(setup);
+    for (int i = 0; i < 24; i++) begin
+      case (i % 4)
+        0: queue_write(ADDR_SEED + i % 16, $urandom());
+        1: queue_read(ADDR_SEED + (i - 1) % 16);
+        2: queue_write(ADDR_SKP_INTERVAL, 34 + $urandom_range(12));
+        default: queue_read(ADDR_SKP_INTERVAL);
+      endcase
+    end
+    config_wait();
+    cycles(300);
+
+    // Intervals below 32 act as 32
+    queue_write(ADDR_SKP_INTERVAL, 5);
+    config_wait();
+    cycles(300);
+    queue_write(ADDR_SKP_INTERVAL, 40);
+    settle();
+    subtest_done();
+
+    subtest("tx_gaps_missing_beats");
+    queue_write(ADDR_SKP_INTERVAL, 40);
+    config_wait();
+    drop_spacing = 37;
+    drop_beats = 3;
+    cycles(400);
+    queue_read(ADDR_MISSING);
+    queue_read(ADDR_STATUS);
+    config_wait();
+    if (missing_model != 3)
+      report_error($sformatf("bench dropped %0d beats, meant 3", missing_model));
+    queue_write(ADDR_STATUS, STATUS_MISSING);
+    queue_read(ADDR_STATUS);
+    queue_read(ADDR_MISSING);
+    queue_write(ADDR_MISSING, 32'h1234);
+    queue_read(ADDR_MISSING);
+    config_wait();
+    settle();
+    subtest_done();
+
+    // A waiting configuration beat takes only gaps, so every ready cycle still carries a data beat
+    subtest("tx_gaps_config_waiting_at_full_rate");
+    for (int i = 0; i < 6; i++) begin
+      queue_write(ADDR_SEED + 3, $urandom());
+      queue_read(ADDR_CTRL);
+    end
+    config_wait();
+    if (missing_model != 0)
+      report_error("a data slot went without a beat");
+    cycles(100);
+    settle();
+    subtest_done();
+
+    subtest("tx_gaps_config_and_skp_at_32");
+    setup.rate32 = 1;
+    setup.dut_interval = 33;
+    bring_up(setup);
+    for (int i = 0; i < 20; i++) begin
+      if (i % 2 == 0)
+        queue_write(ADDR_SEED + i % 16, $urandom());
+      else
+        queue_read(ADDR_SEED + (i - 1) % 16);
+    end
+    config_wait();
+    held_mode = 1;
+    cycles(400);
+    held_mode = 0;
+    queue_read(ADDR_MISSING);
+    settle();
+    subtest_done();
+  endtask
+
+  task automatic skew_case(int late, real late_delay);
+    setup_t setup;
+    int early;
+    early = 15 - late;
+    setup = default_setup();
+    setup.aligned_start = 1;
+    for (int n = 0; n < 16; n++) begin
+      set_lane_clock(n, real'(int'($urandom_range(4)) - 2), random_fraction());
+      far_tx.delay_ns[n] = real'($urandom_range(int'(late_delay)));
+    end
+    set_lane_clock(early, 1.0, -0.03);
+    set_lane_clock(late, -1.0, 0.03);
+    far_tx.delay_ns[early] = 0.0;
+    far_tx.delay_ns[late] = late_delay;
+    setup.expect_receive = (late_delay <= 64.0);
+    bring_up(setup);
+  endtask
+
+  task automatic test_skew();
+    for (int way = 0; way < 2; way++) begin
+      int late;
+      late = way ? 0 : 15;
+      subtest(choose(way, "skew_64ns_lane0_late", "skew_64ns_lane15_late"));
+      skew_case(late, 64.0);
+      cycles(1000);
+      for (int n = 0; n < 16; n++)
+        queue_expect(ADDR_SKEW + n, 32'(int'(far_tx.delay_ns[n])), 32'h7F, 1);
+      queue_read(ADDR_STATUS);
+      queue_read(ADDR_EB_OVERFLOW);
+      settle();
+      subtest_done();
+    end
+
+    subtest("skew_beyond_capacity");
+    deskew_state = 2;
+    overflow_possible = 1;
+    loss_check = 0;
+    skew_case(15, 100.0);
+    cycles(800);
+    if (scoreboard.delivered(far_tx.epoch) != 0)
+      report_error("receive delivered beats with 100 ns of skew");
+    deskew_state = 1;
+    queue_read(ADDR_STATUS);
+    config_wait();
+    far_stop();
+    random_delays(20);
+    interrupt_receive(cycle, 0);
+    loss_check = 1;
+    far_start(5.0);
+    expect_receive(40, 1500);
+    cycles(400);
+    queue_write(ADDR_STATUS, STATUS_DESKEW);
+    queue_write(ADDR_EB_OVERFLOW, 32'hFFFF);
+    config_wait();
+    overflow_possible = 0;
+    settle();
+    subtest_done();
+  endtask
+
+  task automatic test_sds_align();
+    setup_t setup;
+    string name;
+    for (int variant = 0; variant < 4; variant++) begin
+      setup = default_setup();
+      setup.rate32 = variant[0];
+      setup.x8 = variant[1];
+      setup.reverse = (variant == 3);
+      setup.scramble = (variant != 3);
+      setup.far_interval = SKP_INTERVAL_RESET;
+      name = choose(setup.rate32, "sds_align_32gt", "sds_align_64gt");
+      name = {name, choose(setup.x8, "_x8", "_x16")};
+      if (setup.reverse)
+        name = {name, "_reversed_unscrambled"};
+      subtest(name);
+      random_clocks(-300, 300);
+      random_delays(40);
+      bring_up(setup);
+      far_rx.clear_figures();
+      cycles(400);
+      for (int l = 0; l < 16; l++)
+        for (int k = 1; k <= 4; k++)
+          if (far_tx.skp_lengths[l][k] != 0)
+            report_error("an SKP was sent before the end of the check");
+      queue_expect(ADDR_LANE_STATUS, lane_status_up(setup.x8, setup.reverse),
+                   {15'h0, 1'b1, active_mask(setup.x8, setup.reverse)}, 0);
+      settle();
+      if (setup.x8)
+        $display("NOTE transmit latency: first half %0d to %0d, second half %0d to %0d cycles", far_rx.latency_min,
+                 far_rx.latency_max, far_rx.latency_second_min, far_rx.latency_second_max);
+      subtest_done();
+    end
+
+    // One lane leaves out the block before an SKP, so its marker comes early and the deskew realigns it
+    subtest("realign_after_lane_slip");
+    setup = default_setup();
+    random_clocks(0, 300);
+    random_delays(10);
+    bring_up(setup);
+    cycles(200);
+    far_tx.slip_lane = $urandom_range(15);
+    while (!far_tx.slip_done)
+      @(posedge core_clk);
+    scoreboard.allow_gap(far_tx.epoch, far_tx.slip_word, far_tx.slip_word + 2, 16'h1 << far_tx.slip_lane);
+    $display("NOTE lane %0d left out beats %0d and %0d", far_tx.slip_lane, far_tx.slip_word, far_tx.slip_word + 1);
+    realign_state = 2;
+    cycles(300);
+    if (scoreboard.delivered(far_tx.epoch) <= far_tx.slip_word + 2)
+      report_error("receive did not continue after the slipped lane's SKP marker");
+    realign_state = 1;
+    queue_read(ADDR_STATUS);
+    queue_write(ADDR_STATUS, STATUS_REALIGN);
+    queue_read(ADDR_STATUS);
+    settle();
+    far_tx.slip_lane = -1;
+    subtest_done();
+  endtask
+
+  task automatic test_cfg_reads();
+    setup_t setup;
+    int addresses [$];
+    setup = default_setup();
+    setup.x8 = 1;
+
+    subtest("cfg_register_map");
+    random_clocks(-300, 300);
+    random_delays(8);
+    bring_up(setup);
+    for (int a = 0; a < 'h30; a++)
+      queue_read(a);
+    queue_read('h0FF);
+    queue_read('h7FF);
+    queue_read('hFFF);
+    config_wait();
+    subtest_done();
+
+    subtest("cfg_register_writes");
+    queue_write(ADDR_SKP_INTERVAL, 32'hFFFF_FFFF);
+    queue_read(ADDR_SKP_INTERVAL);
+    queue_write(ADDR_SKP_INTERVAL, 7);
+    queue_read(ADDR_SKP_INTERVAL);
+    queue_write(ADDR_SKP_INTERVAL, 36);
+    for (int l = 0; l < 16; l++) begin
+      queue_write(ADDR_SEED + l, 32'hFFFF_FFFF);
+      queue_read(ADDR_SEED + l);
+      queue_write(ADDR_SEED + l, 32'(default_seed(l)));
+    end
+    queue_write(ADDR_STATUS, 32'h0);
+    queue_read(ADDR_STATUS);
+    queue_write(ADDR_MISSING, 32'hFFFF_FFFF);
+    queue_read(ADDR_MISSING);
+    queue_write('h00A, 32'hFFFF_FFFF);
+    queue_read('h00A);
+    queue_write(ADDR_CTRL, 32'hFFFF_FEF9);
+    queue_read(ADDR_CTRL);
+    config_wait();
+    cycles(20);
+    far_retrain();
+    expect_receive(16, 1500);
+    queue_write(ADDR_LANE_DISABLE, 32'hFFFF_FFFF);
+    queue_read(ADDR_LANE_DISABLE);
+    queue_write(ADDR_EB_UNDERFLOW, 32'hFFFF);
+    config_wait();
+    cycles(20);
+    queue_expect(ADDR_EB_UNDERFLOW, 0, 32'hFFFF_FFFF, 0);
+    queue_expect(ADDR_LANE_STATUS, 0, 32'hFFFF_FFFF, 0);
+    queue_write(ADDR_LANE_DISABLE, 32'h0);
+    config_wait();
+    cycles(30);
+    far_retrain();
+    expect_receive(16, 1500);
+    settle();
+    subtest_done();
+
+    subtest("cfg_sixteen_reads_at_full_receive");
+    setup = default_setup();
+    setup.far_interval = 32;
+    bring_up(setup);
+    addresses = '{ADDR_CTRL, ADDR_SKP_INTERVAL, ADDR_SEED + 0, ADDR_SEED + 7, ADDR_LANE_DISABLE, ADDR_STATUS,
+                  ADDR_SEED + 9, ADDR_MISSING, ADDR_SEED + 15, ADDR_EB_OVERFLOW, 'h0FE, ADDR_SEED + 4, ADDR_CTRL,
+                  ADDR_SEED + 12, ADDR_SKP_INTERVAL, ADDR_SEED + 1};
+    foreach (addresses[i])
+      queue_read(addresses[i]);
+    response_latency_min = 1000;
+    response_latency_max = 0;
+    config_wait();
+    $display("NOTE %0d read responses so far, the last sixteen %0d to %0d cycles after acceptance", responses,
+             response_latency_min, response_latency_max);
+    settle();
+    subtest_done();
+  endtask
+
+  task automatic test_rx_reset();
+    setup_t setup;
+    setup = default_setup();
+    subtest("rx_reset_bring_up");
+    random_clocks(-300, 300);
+    random_delays(8);
+    bring_up(setup);
+    settle();
+    subtest_done();
+    for (int n = 0; n < 16; n++) begin
+      bit stop;
+      int delay;
+      longint since [16];
+      stop = (n % 4 == 3);
+      delay = (n % 3 == 0) ? 0 : 20 + int'($urandom_range(40));
+      subtest($sformatf("rx_reset_lane%0d%s", n, choose(stop, "_clock_stopped", "")));
+      cycles(100 + $urandom_range(100));
+      to_phase(random_fraction());
+      if (stop) begin
+        rx_stopped[n] = 1;
+        #(0.7);
+      end
+      rx_rst_n[n] = 0;
+      interrupt_receive(cycle, 24);
+      deskew_state = 2;
+      since[n] = rx_edges_seen[n];
+      cycles(16);
+      if (delay > 0)
+        queue_expect(ADDR_LANE_STATUS, 0, (32'h1 << n) | 32'h10000, 0);
+      if (stop) begin
+        config_wait();
+        rx_stopped[n] = 0;
+        since[n] = rx_edges_seen[n];
+      end
+      wait_rx_edges(16'h1 << n, since, 8);
+      #(core_period * random_fraction());
+      rx_rst_n[n] = 1;
+      interrupt_receive(cycle, 24);
+      if (delay > 0) begin
+        config_wait();
+        cycles(delay);
+      end
+      recover(delay);
+      queue_expect(ADDR_LANE_STATUS, 32'h1FFFF, 32'hFFFF_FFFF, 0);
+      queue_read(ADDR_EB_OVERFLOW);
+      config_wait();
+      subtest_done();
+    end
+    subtest("rx_reset_end");
+    settle();
+    subtest_done();
+  endtask
+
+  task automatic core_reset_pulse(logic [15:0] stop, int restart_after, bit first_access);
+    to_phase(0.05 + 0.9 * random_fraction());
+    for (int n = 0; n < 16; n++)
+      if (stop[n])
+        rx_stopped[n] = 1;
+    core_rst_n = 0;
+    cycles(1);
+    if (first_access) begin
+      queue_write(ADDR_SKP_INTERVAL, 32);
+      queue_read(ADDR_CTRL);
+      queue_read(ADDR_SEED + $urandom_range(15));
+      queue_read(ADDR_LANE_DISABLE);
+    end
+    cycles(15);
+    #(core_period * (0.05 + 0.9 * random_fraction()));
+    core_rst_n = 1;
+    fork
+      begin
+        cycles(restart_after);
+        for (int n = 0; n < 16; n++)
+          rx_stopped[n] = 0;
+      end
+    join_none
+  endtask
+
+  task automatic test_core_reset();
+    setup_t setup;
+    setup = default_setup();
+    subtest("core_reset_bring_up");
+    random_clocks(-300, 300);
+    random_delays(8);
+    bring_up(setup);
+    settle();
+    subtest_done();
+    for (int i = 0; i < 6; i++) begin
+      logic [15:0] stop;
+      int restart;
+      int delay;
+      stop = (i % 2 == 1) ? 16'(1 << $urandom_range(15)) | 16'(1 << $urandom_range(15)) : 16'h0;
+      restart = $urandom_range(30);
+
+      // A lane whose clock is still stopped cannot see the far end's retrain, so it starts after the restart
+      delay = (i % 3 == 0) ? 0 : restart + 20 + int'($urandom_range(40));
+      subtest($sformatf("core_reset_%0d%s", i, choose(stop != 0, "_rx_clock_stopped", "")));
+      cycles(150 + $urandom_range(150));
+      core_reset_pulse(stop, restart, 1);
+      cycles(delay);
+      recover(delay);
+      config_wait();
+      queue_expect(ADDR_LANE_STATUS, 32'h1FFFF, 32'hFFFF_FFFF, 0);
+      settle();
+      subtest_done();
+    end
+  endtask
+
+  task automatic test_reset_sweep();
+    setup_t setup;
+    longint since [16];
+    setup = default_setup();
+
+    // Random start: no reset yet, garbage on every input
+    garbage_mode = 1;
+    far_tx.chaos = 1;
+    random_clocks(-300, 300);
+    random_delays(8);
+    cycles(60);
+    garbage_mode = 0;
+    far_tx.chaos = 0;
+    subtest("reset_sweep_first_bring_up");
+    bring_up(setup);
+    subtest_done();
+
+    // The release sweeps three core_clk cycles in steps of a sixth, across the buffers' transfers
+    for (int i = 0; i < 18; i++) begin
+      int kind;
+      string kind_name;
+      logic [15:0] lanes;
+      real release_at;
+      int delay;
+      kind = i % 3;
+      lanes = (kind == 0) ? 16'h0 : ((i % 4 == 1) ? 16'hFFFF : 16'($urandom()) | 16'h1);
+      release_at = (1.0 + 2.0 * real'(i)) / 12.0;
+      delay = (i % 4 == 3) ? 0 : 16 + int'($urandom_range(40));
+      kind_name = choose(kind == 0, "core", choose(kind == 1, "rx", "core_and_rx"));
+      subtest($sformatf("reset_sweep_%0d_%s_release_%0.3f", i, kind_name, release_at));
+      cycles(60 + $urandom_range(120));
+      to_phase(random_fraction());
+      if (kind != 0 && i % 2 == 0) begin
+        far_tx.chaos = 1;
+        far_tx.restart_at(1.0e30);
+      end
+      if (kind != 1)
+        core_rst_n = 0;
+      for (int n = 0; n < 16; n++)
+        if (lanes[n]) begin
+          if (kind == 2 && $urandom_range(1))
+            #(core_period * random_fraction());
+          rx_rst_n[n] = 0;
+          since[n] = rx_edges_seen[n];
+        end
+      interrupt_receive(cycle, 24);
+      if (kind != 1) begin
+        cycles(1);
+        queue_write(ADDR_SKP_INTERVAL, 32);
+        queue_read(ADDR_CTRL);
+        queue_read(ADDR_SEED + $urandom_range(15));
+        queue_read(ADDR_LANE_DISABLE);
+        cycles(15);
+      end else begin
+        cycles(16);
+      end
+      wait_rx_edges(lanes, since, 8);
+      @(posedge core_clk);
+      #(core_period * release_at);
+      core_rst_n = 1;
+      for (int n = 0; n < 16; n++)
+        if (lanes[n])
+          rx_rst_n[n] = 1;
+      interrupt_receive(cycle, 24);
+      far_tx.chaos = 0;
+      if (delay > 0)
+        config_wait();
+      cycles(delay);
+      if (delay < 16)
+        loss_check = 0;
+      if (far_tx.all_idle() || !far_tx.retrain()) begin
+        far_stop();
+        deskew_state = 2;
+        far_start(2.0);
+        loss_check = 1;
+        expect_receive(16, 1500);
+        queue_write(ADDR_STATUS, STATUS_DESKEW);
+      end else begin
+        scoreboard.open_epoch(far_tx.epoch, far_tx.rate32);
+        recover_wait(delay);
+      end
+      cycles(100);
+      config_wait();
+      if (!far_rx.drained(cycle - 40))
+        report_error("transmit: beats accepted 40 cycles ago have not left on every lane");
+      subtest_done();
+    end
+    subtest("reset_sweep_end");
+    settle();
+    subtest_done();
+  endtask
+
+  task automatic recover_wait(int after_release);
+    bit ok;
+    deskew_state = 2;
+    if (after_release < 16)
+      overflow_possible = 1;
+    wait_receive(far_tx.epoch, 16, (after_release < 16) ? 400 : 1500, ok);
+    if (!ok && after_release < 16) begin
+      $display("NOTE retrain %0d cycles after reset missed at cycle %0d, retrying", after_release, cycle);
+      interrupt_receive(cycle, 0);
+      loss_check = 1;
+      far_retrain();
+      wait_receive(far_tx.epoch, 16, 1500, ok);
+    end
+    loss_check = 1;
+    if (after_release < 16)
+      $display("NOTE receive back at cycle %0d", cycle);
+    if (!ok)
+      report_error($sformatf("receive did not recover on the far end's epoch %0d (%0d beats)", far_tx.epoch,
+                   scoreboard.delivered(far_tx.epoch)));
+    queue_write(ADDR_STATUS, STATUS_DESKEW);
+    if (overflow_possible) begin
+      queue_write(ADDR_EB_OVERFLOW, 32'hFFFF);
+      config_wait();
+      overflow_possible = 0;
+    end
+  endtask
+
+  task automatic test_ppm();
+    setup_t setup;
+    for (int variant = 0; variant < 4; variant++) begin
+      setup = default_setup();
+      setup.far_interval = SKP_INTERVAL_RESET;
+      setup.jitter = -1;
+      setup.rate32 = (variant == 3);
+      case (variant)
+        0: subtest("ppm_all_lanes_plus_300");
+        1: subtest("ppm_all_lanes_minus_300");
+        2: subtest("ppm_lanes_at_both_limits");
+        default: subtest("ppm_lanes_at_both_limits_32gt");
+      endcase
+      for (int n = 0; n < 16; n++) begin
+        real ppm;
+        ppm = (variant == 0) ? 300.0 : ((variant == 1) ? -300.0 : ((n % 2) ? 300.0 : -300.0));
+        set_lane_clock(n, ppm, random_fraction());
+      end
+      random_delays(8);
+      bring_up(setup);
+      cycles(1000);
+      settle();
+      subtest_done();
+    end
+  endtask
+
+  // Run control
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed_value));
+    void'($value$plusargs("trace_from=%d", trace_from));
+    void'($value$plusargs("trace_to=%d", trace_to));
+    void'($urandom(seed_value));
+    build_scrambler_tables();
+    for (int i = 0; i < 64; i++)
+      for (int k = 0; k < 32; k++)
+        garbage_pool[i][32 * k +: 32] = $urandom();
+    registers = new();
+    far_tx = new(FAR_STREAM);
+    far_rx = new(registers, LINK_STREAM);
+    scoreboard = new(FAR_STREAM);
+    for (int n = 0; n < 16; n++) begin
+      rx_period[n] = 1.0;
+      rx_edge[n] = 0.31 + 0.043 * n;
+      rx_input_delay[n] = 0.2;
+      rx_stopped[n] = 0;
+      rx_edges_seen[n] = 0;
+    end
+    models_ready = 1;
+    $display("NOTE test %s, seed %0d, core_clk period %0.3f ns", test_name, seed_value, core_period);
+    case (test_name)
+      "workload": test_workload();
+      "flit68": test_flit68();
+      "reversed": test_reversed();
+      "x8": test_x8();
+      "tx_gaps": test_tx_gaps();
+      "skew": test_skew();
+      "sds_align": test_sds_align();
+      "cfg_reads": test_cfg_reads();
+      "rx_reset": test_rx_reset();
+      "core_reset": test_core_reset();
+      "reset_sweep": test_reset_sweep();
+      "ppm": test_ppm();
+      default: report_error($sformatf("unknown test '%s'", test_name));
+    endcase
+    if (subtest_count == 0)
+      report_error("no subtest ran");
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", error_count);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+  initial begin
+    #(watchdog_us * 1000.0);
+    report_error("watchdog: the test did not finish");
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
