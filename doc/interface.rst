@@ -199,7 +199,7 @@ Byte 0 of a word is bits 7:0.
 A block whose first word is none of these is a data block.
 Data words are scrambled.
 At 32 GT/s the transmitter uses 32 of every 65 cycles.
-Counting cycles from c = 0 after the transmitter starts, cycle c carries a word when (32 c mod 65) < 32.
+Counting cycles from c = 0 at the release of core reset, and never restarting, cycle c carries a word when (32 c mod 65) < 32.
 
 Scrambler
 ---------
@@ -270,7 +270,7 @@ It is 5 cycles in x16 at both rates.
 In x8, the first half leaves after 5 cycles and the second half in the lane's next slot: 6 cycles at 64 GT/s, and 7 (once in 65 cycles 8) at 32 GT/s, where a lane's slots are two cycles apart and once in a period three.
 
 After core reset, after a ``CTRL.RETRAIN`` command, and after a write that changes ``CTRL.WIDTH``, ``CTRL.REVERSE``, ``CTRL.RATE`` or ``CTRL.SCRAMBLE``, every active lane sends one EIEOS block and one SDS block before its next data.
-Every beat accepted before the command or write goes out first, with the old settings.
+Beats accepted up to two edges after the command or write, and those that complete the block then being filled, go out first with the old settings; no later beat does, and an SKP ordered set already due may come before the EIEOS.
 An SKP ordered set follows every ``SKP_INTERVAL`` data blocks on each lane, counted from the SDS.
 An EIEOS reloads the scrambler of each active lane from the seed of its logical lane as the registers hold it at that moment.
 
@@ -396,7 +396,7 @@ W1C bits are cleared by writing 1; an event in the same cycle keeps the bit set.
      - 6:0
      - RO
      - 0
-     - Words by which lane N's alignment marker followed the earliest active lane's, at the last alignment
+     - Words by which lane N's alignment marker followed the earliest active lane's, at the last alignment (at 32 GT/s counted in paced words, within one)
 
 The seeds reset to these values, for l and l + 8: 0x1DBFBC, 0x0607BB, 0x1EC760, 0x18C0DB, 0x010F12, 0x19CFC9, 0x0277CE and 0x1BB807 for l = 0 to 7.
 
@@ -457,6 +457,9 @@ core_clk must run during ``core_rst_n``.
 While ``core_rst_n`` is low, ``ll_tx_ready``, ``ll_tx_cfg_ready``, ``ll_rx_valid`` and every ``phy_tx_valid_N`` are low from the first core_clk edge.
 While ``rx_rst_n_N`` is low, lane N's received words are dropped.
 rx_clk_N may be stopped during its reset, and its 8 edges may come after it restarts.
+``LANE_STATUS.UP[N]`` clears within 4 core_clk cycles of ``rx_rst_n_N`` falling, whether rx_clk_N runs or not, and receive stops within 24 cycles of a receive reset or a ``LANE_DISABLE`` change.
+A far-end retrain that starts 16 or more cycles after a reset ends brings receive back; ``STATUS.DESKEW`` and ``EB_OVERFLOW`` may be set on the way and are cleared by software.
+Receive settings written while a lane is in reset reach that lane if its reset ends at least 2 cycles after the write is accepted.
 
 The two pointers of an elastic buffer are never reset separately.
 Whenever either side leaves reset, the read side loads its pointer from the synchronized write pointer, and the write side writes only once it has seen the read side out of reset.
@@ -475,7 +478,7 @@ Where requests meet
    * - Read response and receive data in one cycle
      - The data beat goes out; the response waits for the first cycle without one
    * - Configuration write of WIDTH, REVERSE, RATE or SCRAMBLE during traffic
-     - Beats accepted before it, and those accepted until the end of the current block, are sent with the old settings, then EIEOS and SDS; receive beats from the edge at which the write takes effect are dropped until the next SDS alignment
+     - Beats accepted up to two edges after it, and those that complete the block then being filled, are sent with the old settings, then EIEOS and SDS; receive beats from the edge at which the write takes effect are dropped until the next SDS alignment
    * - Configuration write of a seed during traffic
      - Transmit uses it from the next EIEOS; receive lanes take it only while in reset or disabled
    * - RETRAIN while an SKP ordered set is due
