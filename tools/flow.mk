@@ -21,9 +21,10 @@ run_synthesis = $(SYNTHESIS_TOOL) tools/synth.tcl >$(1) 2>&1 $(call show_log_on_
 layout_command = $(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS) $(1) >$(2) 2>&1
 run_layout = $(call layout_command,$(1),$(2)) $(call show_log_on_failure,$(2))
 
-# $(call draw_layout,log): a picture by OpenROAD, which reads the DEF, not laypnr's database
-draw_layout = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/common/picture.tcl >$(1) 2>&1 \
-  $(call show_log_on_failure,$(1))
+# $(call draw_layout,script,log): a picture by OpenROAD, which reads the DEF, not laypnr's
+# database
+draw_layout = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash $(1) >$(2) 2>&1 \
+  $(call show_log_on_failure,$(2))
 
 # $(call write_reference,top,libraries,removed ports,output,sources)
 write_reference = $(SYNTHESIS_TOOL) ref --top $(1) $(addprefix --lib ,$(2)) \
