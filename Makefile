@@ -71,6 +71,8 @@ SYNTH_LEFS_$(PAIR) :=
 SYNTH_LEFS_$(TOP) := $(PLATFORM_DIR)/lef/$(SRAM).lef
 
 COMMON := flow/common/platform.tcl flow/common/stage.tcl
+PICTURE_$(PAIR) := flow/common/picture.tcl
+PICTURE_$(TOP) := flow/$(TOP)/picture.tcl
 LAYOUT_COMMON := $(COMMON) flow/common/scan_swap.tcl flow/common/scan_stitch.tcl
 
 # $(call content_stamp,files,values): the hash of the files' content and the values,
@@ -142,16 +144,21 @@ $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/stamps/place
 	  $$(call run_layout,flow/$(1)/place.tcl,$(BUILD)/$(1)/place.log)
 	@cat $(BUILD)/$(1)/reports/place_wns.rpt
 
-$(BUILD)/$(1)/place.png: $(BUILD)/$(1)/place.odb flow/common/picture.tcl
+$(BUILD)/$(1)/place.png: $(BUILD)/$(1)/place.odb $(PICTURE_$(1))
 	INPUT=$(BUILD)/$(1)/place.def OUTPUT=$$@ MACRO_LEFS="$(MACRO_LEFS_$(1))" \
-	  $$(call draw_layout,$(BUILD)/$(1)/picture.log)
+	  $$(call draw_layout,$(PICTURE_$(1)),$(BUILD)/$(1)/picture.log)
+
+$(1)-check-floorplan: $(BUILD)/$(1)/place.odb
+	$(call layout_environment,$(1),$$<,) SETTINGS=flow/$(1)/settings.tcl \
+	  $$(call run_layout,flow/check_floorplan.tcl,$(BUILD)/$(1)/check_floorplan.log)
+	@tail -n 1 $(BUILD)/$(1)/check_floorplan.log
 
 $(1)-synth: $(BUILD)/$(1)/synth.v
 $(1)-floorplan: $(BUILD)/$(1)/floorplan.odb
 $(1)-pdn: $(BUILD)/$(1)/pdn.odb
 $(1)-place: $(BUILD)/$(1)/place.odb
 $(1)-picture: $(BUILD)/$(1)/place.png
-.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place $(1)-picture
+.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place $(1)-picture $(1)-check-floorplan
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
@@ -186,18 +193,33 @@ views: $(PAIR_VIEWS)
 .PHONY: views
 
 # CI: the partition through placement
-# The flow stops on a constraint that matches nothing, an unconstrained endpoint, an
-# illegal macro or an unconnected supply; the floorplan check then holds the placed
-# partition to its targets.
+# The flow checks stop on a constraint that matches nothing, an unconstrained endpoint,
+# an illegal macro or an unconnected supply.
 PAIR_BUILD := $(BUILD)/$(PAIR)
 
 ci-flow: $(PAIR_BUILD)/place.odb
 	$(call layout_environment,$(PAIR),$<,) \
 	  $(call run_layout,flow/common/flow_checks.tcl,$(PAIR_BUILD)/flow_checks.log)
+	@grep '^exempt: ' $(PAIR_BUILD)/flow_checks.log || true
 	@tail -n 1 $(PAIR_BUILD)/flow_checks.log
-	$(call layout_environment,$(PAIR),$<,) SETTINGS=flow/$(PAIR)/settings.tcl \
-	  $(call run_layout,flow/check_floorplan.tcl,$(PAIR_BUILD)/check_floorplan.log)
-	@tail -n 1 $(PAIR_BUILD)/check_floorplan.log
+
+# The flow checks must fail on constraints that leave one output without a delay.
+FLOW_CASE := tests/cases/flow_checks_output_delay_missing.sdc
+FLOW_CASE_BUILD := $(BUILD)/flow_ci/flow_case
+
+ci-flow-case: $(PAIR_BUILD)/place.odb
+	@mkdir -p $(FLOW_CASE_BUILD)
+	@if $(call layout_environment,$(PAIR),$<,) SDC_FILE=$(FLOW_CASE) REPORTS=$(FLOW_CASE_BUILD) \
+	    $(call layout_command,flow/common/flow_checks.tcl,$(FLOW_CASE_BUILD)/flow_checks.log); then \
+	  echo "the flow checks passed $(FLOW_CASE)"; exit 1; \
+	fi
+	@grep '^FLOW CHECK FAIL' $(FLOW_CASE_BUILD)/flow_checks.log
+	@test "$$(grep '^FLOW CHECK FAIL' $(FLOW_CASE_BUILD)/flow_checks.log)" = \
+	  "FLOW CHECK FAIL: unconstrained endpoint: rx_valid_0"
+	@echo "the flow checks failed $(FLOW_CASE), as they must"
+
+# CI: the placed partition against its floorplan and scan targets
+ci-floorplan: $(PAIR)-check-floorplan
 
 # The floorplan check must fail on a partition whose pin has left its edge.
 CHECK_CASE := tests/cases/check_floorplan_pin_off_edge.tcl
@@ -234,6 +256,44 @@ empty :=
 space := $(empty) $(empty)
 comma := ,
 
-ci: ci-flow ci-check-case ci-equiv
+# CI: sign-off on the sources, and early on what CI builds of each level
+# The partition is judged on its placed DEF. The top, which CI does not place, is judged
+# on its netlist, with the partition's views made from the placed partition.
+SIGNOFF := $(BUILD)/signoff
+EARLY_INPUT_$(PAIR) := $(PAIR_BUILD)/place.def
+EARLY_INPUT_$(TOP) := $(BUILD)/$(TOP)/synth.v
+EARLY_DEPS_$(PAIR) := $(PAIR_BUILD)/place.odb
+EARLY_DEPS_$(TOP) := $(BUILD)/$(TOP)/synth.v $(PAIR_VIEWS)
 
-.PHONY: ci ci-flow ci-check-case ci-equiv FORCE
+define signoff_rules
+ci-sources-$(1): | $(BUILD)/.made
+	signoff run signoff/$(1).toml -j $(THREADS) --only lock,design,bench --out $(SIGNOFF)/ci_$(1)
+
+ci-early-$(1): $(EARLY_DEPS_$(1)) | $(BUILD)/.made
+	signoff run signoff/$(1).toml -j $(THREADS) --early $(EARLY_INPUT_$(1)) --out $(SIGNOFF)/early_$(1)
+
+.PHONY: ci-sources-$(1) ci-early-$(1)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call signoff_rules,$(level))))
+
+# CI
+# Every step runs, even after one has failed, and the last line counts them.
+CI_STEPS := $(LEVELS:%=ci-sources-%) ci-flow ci-equiv $(LEVELS:%=ci-early-%) \
+  ci-floorplan ci-check-case ci-flow-case
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); outcome=passed; \
+	  else \
+	    failed=$$((failed + 1)); outcome=FAILED; \
+	  fi; \
+	  echo "ci step $$step $$outcome in $$(($$(date +%s) - start)) s"; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+.PHONY: ci ci-flow ci-flow-case ci-floorplan ci-check-case ci-equiv FORCE

@@ -15,12 +15,52 @@ foreach query $unmatched_queries {
   lappend failures "constraint matches nothing: $query"
 }
 
+# Unconstrained endpoints
+# Two kinds are exempt, each found by query and listed with its reason. Every other
+# endpoint that check_setup names stops the flow.
 check_setup -verbose -unconstrained_endpoints > $reports/unconstrained.rpt
 set channel [open $reports/unconstrained.rpt]
-set unconstrained [string trim [read $channel]]
+set endpoints {}
+set listing 0
+foreach line [split [read $channel] "\n"] {
+  if {[string match "*unconstrained endpoint*" $line]} {
+    set listing 1
+  } elseif {$listing && [regexp {^\s+(\S+)$} $line -> name]} {
+    lappend endpoints $name
+  } else {
+    set listing 0
+  }
+}
 close $channel
-if {$unconstrained ne {}} {
-  lappend failures "unconstrained endpoints, see $reports/unconstrained.rpt"
+
+set clock_sources {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    dict set clock_sources [get_full_name $source] [get_name $clock]
+  }
+}
+
+set unconstrained {}
+foreach name $endpoints {
+  set port [get_ports -quiet $name]
+  set pin [expr {$port eq {} ? [sta::find_pin $name] : {}}]
+  if {$port ne {} && [dict exists $clock_sources $name]} {
+    # Exempt: a port that is the source of a clock (a forwarded clock) times its lane's outputs, not data of its own.
+    puts "exempt: $name carries clock [dict get $clock_sources $name], which times its lane's outputs"
+  } elseif {$pin ni {{} NULL} && [sta::pin_sim_logic_value $pin] in {0 1} &&
+            [get_property $pin direction] eq "input" && ![get_property $pin is_register_clock] &&
+            [get_property [get_lib_cells -of_objects [get_property $pin instance]] is_sequential]} {
+    # Exempt: a register input on a constant net (a reset synchronizer's first stage, tied high) has no data to time.
+    puts "exempt: $name is held at [sta::pin_sim_logic_value $pin] by net [get_full_name [get_nets -of_objects $pin]]"
+  } else {
+    lappend unconstrained $name
+  }
+}
+foreach name [lrange $unconstrained 0 9] {
+  lappend failures "unconstrained endpoint: $name"
+}
+if {[llength $unconstrained] > 10} {
+  lappend failures "[expr {[llength $unconstrained] - 10}] more unconstrained endpoints, see $reports/unconstrained.rpt"
 }
 
 # Macros: placed and fixed, on the manufacturing grid, inside the core, apart
@@ -89,4 +129,4 @@ if {[llength $failures] > 0} {
   }
   exit 1
 }
-puts "flow checks: [llength $macros] macros, supplies joined, every endpoint constrained"
+puts "flow checks: [llength $macros] macros, supplies joined, every endpoint constrained or exempt"

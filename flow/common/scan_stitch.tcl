@@ -95,6 +95,9 @@ foreach inst [$block getInsts] {
 # Order by location
 # Bands of scan_band_height, north to south, each run alternately east and west
 set band [expr {round($scan_band_height * [$block getDbUnitsPerMicron])}]
+if {![info exists scan_tail_exclusions]} {
+  set scan_tail_exclusions {}
+}
 set chain_index 0
 foreach members $chains {
   set keyed {}
@@ -109,15 +112,17 @@ foreach members $chains {
     lappend order [lindex $entry 2]
   }
 
-  # A chain must not end on a synchronizer's first stage: the last flop that is
-  # none goes to the end.
+  # A chain must not end on a synchronizer's first stage, nor on a flop that the stage
+  # names in scan_tail_exclusions, whose output must not carry the wire to the scan
+  # output. The last flop that is neither goes to the end.
   for {set last [expr {[llength $order] - 1}]} {$last >= 0} {incr last -1} {
-    if {![is_synchronizer_first_stage [lindex $order $last]]} {
+    set inst [lindex $order $last]
+    if {![is_synchronizer_first_stage $inst] && $inst ni $scan_tail_exclusions} {
       break
     }
   }
   if {$last < 0} {
-    error "chain $chain_index holds only synchronizer first stages"
+    error "chain $chain_index holds no flop that may end it"
   }
   set tail [lindex $order $last]
   set order [linsert [lreplace $order $last $last] end $tail]

@@ -71,6 +71,10 @@ set place_density 0.66
 set port_buffer BUFx3_ASAP7_75t_L
 set place_utilization_max 0.70
 
+# A lane's 68 transmit launch flops (1.35 um each) share its 44.5 um of pins, so they
+# take three rows, counted from the core's south edge. Row 0 is left to the port buffers.
+set launch_rows {1 2 3}
+
 # Scan
 # Chain k runs from scan_in[k] to scan_out[k] and holds the flops of the k-th clock.
 set scan_chain_clocks {rx_clk_0 rx_clk_1 core_clk}
