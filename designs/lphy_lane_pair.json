@@ -37,12 +37,24 @@
       "rtl/top/*.sv",
       "model/fakeregfile_64x64.sv",
       "model/lphy_reference_pkg.sv",
-      "tb/*.sv"
+      "tb/tb_rugby_lphy.sv"
     ],
     "inc": [],
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=flit68",
+      "+test=reversed",
+      "+test=x8",
+      "+test=tx_gaps",
+      "+test=skew",
+      "+test=sds_align",
+      "+test=cfg_reads",
+      "+test=rx_reset +seed=4",
+      "+test=core_reset",
+      "+test=reset_sweep",
+      "+test=ppm"
+    ],
+    "seconds": 40
   },
   "spec": "doc/interface.rst",
   "model": "model/lphy_reference_pkg.sv",
