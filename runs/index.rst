@@ -1,0 +1,66 @@
+Runs
+====
+
+One row per run that decided something, newest last.
+Timing is setup at SS with 5% OCV and 30 ps uncertainty, as each stage's own report gives it; hold is not judged before the clock tree.
+Overflow is the count of global-route edges over capacity.
+The record of each run is in the file named in the first column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - :doc:`01-first-synthesis`
+     - partition
+     - 3ac193d
+     - synthesis
+     - +5
+     - 0
+     -
+     -
+     -
+     - 9,132
+     - 1,813
+   * - :doc:`01-first-synthesis`
+     - top
+     - c1c87c2
+     - synthesis
+     - +23
+     - 0
+     -
+     -
+     -
+     - 38,813
+     -
+   * - :doc:`02-partition-trial-placement`
+     - partition
+     - 0c86c3a
+     - placement
+     - -60.9
+     - -6,232
+     -
+     -
+     -
+     - 10,338
+     - 2,247
+   * - :doc:`03-top-trial-placement`
+     - top
+     - c1c87c2
+     - global route
+     - -283.8
+     - -97,057
+     -
+     - 350
+     -
+     - 68,940
+     -
