@@ -128,10 +128,50 @@ foreach port [$block getBTerms] {
     -buffer_name [$port getName]_port -net_name [$port getName]_buffered
 }
 
+# Forwarded clocks
+# Each tx_fclk_N leaves its partition from the clock leaf of that lane's launch flops,
+# through the partition's matched delay and the top's port buffer. With ideal clocks that
+# delay would count for nothing while the launch flops' clock-to-output counts, and every
+# PHY output would seem to miss by it. Until the tree is built, each generated clock takes
+# the delay of the partition's forward arc and its port buffer as source latency, read
+# with the ideal clock's zero slew at the partition's clock pin.
+proc count_forwarded_clocks {} {
+  foreach clock [all_clocks] {
+    if {![get_property $clock is_generated]} {
+      continue
+    }
+    set port [get_property $clock sources]
+    set buffer_out [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == output"]
+    set buffer_in [get_pins -of_objects [get_cells -of_objects $buffer_out] -filter "direction == input"]
+    set partition_out [get_pins -of_objects [get_nets -of_objects $buffer_in] -filter "direction == output"]
+    set clock_pin [get_pins [get_full_name [get_cells -of_objects $partition_out]]/core_clk]
+    set_assigned_transition 0 $clock_pin
+    set late 0.0
+    set early 0.0
+    foreach {from to} [list $clock_pin $partition_out $buffer_in $buffer_out] {
+      set arc_late {}
+      set arc_early {}
+      foreach edge [get_timing_edges -from $from -to $to] {
+        lappend arc_late [get_property $edge delay_max_rise] [get_property $edge delay_max_fall]
+        lappend arc_early [get_property $edge delay_min_rise] [get_property $edge delay_min_fall]
+      }
+      if {$arc_late eq {}} {
+        error "no timing arc from [get_full_name $from] to [get_full_name $to] for [get_name $clock]"
+      }
+      set late [expr {$late + [tcl::mathfunc::max {*}$arc_late]}]
+      set early [expr {$early + [tcl::mathfunc::min {*}$arc_early]}]
+    }
+    set_clock_latency -source -late $late $clock
+    set_clock_latency -source -early $early $clock
+    puts "forwarded clock [get_name $clock]: source latency $early to $late ps"
+  }
+}
+
 # Repair
 # The top's long wires are only timed fairly once they are buffered for delay and not
 # just for slew, so setup is repaired here already, with ideal clocks.
 estimate_parasitics -placement
+count_forwarded_clocks
 repair_design -case_ports
 repair_timing -setup
 
