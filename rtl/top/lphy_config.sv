@@ -1,18 +1,18 @@
 // Configuration registers, written and read by configuration beats on ll_tx.
 // A beat accepted at one edge sits in the low word of the transmit input register for a cycle, and a write takes
 // effect at the next edge. A read passes three register stages and waits as a response until the receive port sends
-// it. A write that changes CTRL or LANE_DISABLE is already seen at the accepting edge, so that transmit retrains and
-// receive drops its beats from the edge at which the write takes effect.
+// it. A write that changes CTRL or LANE_DISABLE is decoded from the input register in the cycle before it takes
+// effect, so that transmit retrains and receive drops its beats from that edge on. Nothing here reads the ll_tx
+// pins, which sit far from this logic at the west end.
 module lphy_config (
   input  logic              clk,
   input  logic              rst_n,
 
   // Link layer, at the pins and in the input register; a beat leaves bits 62:44 unused
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [63:0]       ll_tx_word,
   input  logic              ll_tx_valid,
   input  logic              ll_tx_cfg,
   input  logic              ll_tx_cfg_ready,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [63:0]       input_word,
   /* verilator lint_on UNUSEDSIGNAL */
 
@@ -26,6 +26,9 @@ module lphy_config (
   input  logic              aligned,
   input  logic [6:0]        skew_read,
   output logic [3:0]        read_lane,
+
+  // A read in the input register
+  output logic              read_taken,
 
   // Settings
   output logic              ctrl_width,
@@ -44,6 +47,7 @@ module lphy_config (
 
   // Read response
   input  logic              response_sent,
+  output logic              response_load,
   output logic              response_valid,
   output logic [48:0]       response_bits
 );
@@ -74,9 +78,10 @@ module lphy_config (
   logic [3:0]  ctrl;
   logic [3:0]  ctrl_after;
   logic [15:0] lane_disable_after;
-  logic        pin_write;
-  logic        pin_ctrl_change;
-  logic        pin_disable_change;
+  logic [3:0]  ctrl_copy;
+  logic [15:0] lane_disable_copy;
+  logic        ctrl_differs;
+  logic        disable_differs;
   logic [2:0]  status;
   logic [15:0] eb_overflow;
   logic [15:0] eb_underflow;
@@ -108,6 +113,7 @@ module lphy_config (
   assign beat_address = input_word[43:32];
   assign beat_data = input_word[22:0];
   assign read_lane = beat_address[3:0];
+  assign read_taken = beat_taken && !beat_write;
 
   assign write_ctrl = beat_taken && beat_write && beat_address == ADDRESS_CTRL;
   assign write_skp_interval = beat_taken && beat_write && beat_address == ADDRESS_SKP_INTERVAL;
@@ -127,20 +133,25 @@ module lphy_config (
   assign setting_rate = ctrl_after[2];
   assign setting_scramble = ctrl_after[3];
 
-  // Changes seen at the pins, against the values that hold when this beat is taken
-  assign pin_write = ll_tx_valid && ll_tx_cfg && ll_tx_cfg_ready && ll_tx_word[63];
-  assign pin_ctrl_change = pin_write && ll_tx_word[43:32] == ADDRESS_CTRL
-                         && (ll_tx_word[8] || ll_tx_word[3:0] != ctrl_after);
-  assign pin_disable_change = pin_write && ll_tx_word[43:32] == ADDRESS_LANE_DISABLE
-                            && ll_tx_word[15:0] != lane_disable_after;
+  // Changes that retrain transmit and drop receive alignment, in the cycle before the write takes effect
+  // The input register sits under its pins at the west end, so the beat is compared there, against copies of CTRL
+  // and LANE_DISABLE kept beside it, and only the two results cross to the middle of the die.
+  assign ctrl_differs = beat_write && beat_address == ADDRESS_CTRL && (beat_data[8] || beat_data[3:0] != ctrl_copy);
+  assign disable_differs = beat_write && beat_address == ADDRESS_LANE_DISABLE && beat_data[15:0] != lane_disable_copy;
+  assign retrain = beat_taken && ctrl_differs;
+  assign drop = beat_taken && (ctrl_differs || disable_differs);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      retrain <= 1'b0;
-      drop <= 1'b0;
+      ctrl_copy <= 4'b1000;
+      lane_disable_copy <= 16'd0;
     end else begin
-      retrain <= pin_ctrl_change;
-      drop <= pin_ctrl_change || pin_disable_change;
+      if (write_ctrl) begin
+        ctrl_copy <= beat_data[3:0];
+      end
+      if (write_lane_disable) begin
+        lane_disable_copy <= beat_data[15:0];
+      end
     end
   end
 
@@ -222,7 +233,7 @@ module lphy_config (
     if (!rst_n) begin
       read_first <= 1'b0;
     end else begin
-      read_first <= beat_taken && !beat_write;
+      read_first <= read_taken;
     end
     address_first <= beat_address;
   end
@@ -265,6 +276,8 @@ module lphy_config (
       end
     endcase
   end
+
+  assign response_load = read_second;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

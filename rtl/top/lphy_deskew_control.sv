@@ -1,22 +1,28 @@
-// Deskew control: steps the read side of the sixteen deskew buffers, in lockstep while receive is aligned.
-// While waiting for SDS every active lane discards words until its head carries its latest SDS marker, and alignment
-// is reached when every active lane is up and waits there. While aligned, every active lane gives one word per step;
-// a lane whose head carries a marker waits for the others, and lanes that are not at a marker while another is
-// discard up to their next one. Lane status arrives two steps late, so each lane is judged at the word that its
-// steps in flight will leave at its head.
+// Deskew control: steps the read side of the sixteen deskew buffers in lockstep.
+// While receive is not aligned, every active lane discards words on its own until its head carries its latest SDS
+// marker, and alignment is reached when every active lane is up and waits there. While aligned, every active lane
+// gives one word per step; when some lanes reach a marker and others do not, the others discard up to their next one.
+// The control sits in the middle of the die, and both ways across it are a register to register: lane status reaches
+// its own registers here one cycle after the lanes register it, and the commands go out from here to each lane's
+// registers. Lane status is therefore up to three lockstep steps late, and every lane is judged at the word that
+// those steps leave at its head. The lanes' reports are reduced over all lanes for each of the four possible heads,
+// and only the choice among the four results waits for the last step, so that the decision loop stays within this
+// logic wherever the lanes' status registers here are placed.
 module lphy_deskew_control (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic [15:0]      active,
+  input  logic [15:0]      active_next,
   input  logic             drop,
   input  logic             rate,
-  input  logic [15:0][2:0] status_words,
-  input  logic [15:0][2:0] status_marker,
-  input  logic [15:0][2:0] status_sds,
+  input  logic [15:0][3:0] status_words,
+  input  logic [15:0][3:0] status_marker,
+  input  logic [15:0][3:0] status_sds,
   input  logic [15:0]      status_sds_arrived,
   input  logic [15:0]      status_up,
   input  logic [3:0]       read_lane,
-  output logic [15:0]      step,
+  output logic             step,
+  output logic             skip_to_sds,
+  output logic             skip_to_marker,
   output logic             forget,
   output logic             deliver,
   output logic             first,
@@ -29,29 +35,51 @@ module lphy_deskew_control (
   // A lane may wait at a marker for 64 cycles of channel skew, 3 of synchronizer spread in the elastic buffers
   // and the cycle in which this control sees the last marker, 68 in all. The markers of all lanes reach this control
   // through equal pipelines, so the pipeline adds to the words that the earliest lane must hold, not to its wait.
+  // A lane that waits at its SDS marker is also held to 68 words since that marker arrived. Words that were ahead of
+  // the marker in its buffer delay the start of its wait but not of its filling, and without this bound a lane that
+  // never comes up would let the others overflow their elastic buffers before the wait ran out.
   localparam logic [6:0] WAIT_LIMIT = 7'd68;
 
-  logic [15:0]       step_last;
+  logic [15:0]       active;
+  logic [15:0][3:0]  words_seen;
+  logic [15:0][3:0]  marker_seen;
+  logic [15:0][3:0]  sds_seen;
+  logic [15:0]       sds_arrived;
+  logic [15:0]       up;
+  logic [15:0]       overdue;
+  logic              step_kept;
+  logic              step_last;
+  logic              step_before;
+  logic              forget_kept;
   logic              forget_last;
-  logic [15:0]       lane_words;
-  logic [15:0]       lane_marker;
-  logic [15:0]       lane_sds;
-  logic [15:0]       head_sds;
-  logic [15:0]       head_marker;
-  logic [15:0]       head_plain;
+  logic              forget_before;
+  logic              forget_window;
+  logic              drop_seen;
+  logic [3:0]        all_words;
+  logic [3:0]        all_marker;
+  logic [3:0]        any_marker;
+  logic [3:0]        any_plain;
+  logic [3:0]        all_sds;
+  logic [3:0]        any_sds;
+  logic [3:0]        any_overdue;
+  logic [3:0]        in_flight;
+  logic              head_all_words;
+  logic              head_all_marker;
+  logic              head_any_marker;
+  logic              head_any_plain;
+  logic              head_all_sds;
+  logic              head_any_sds;
+  logic              head_any_overdue;
   logic              any_active;
   logic              all_up;
-  logic              all_sds;
-  logic              all_words;
-  logic              all_marker;
-  logic              any_marker;
-  logic              any_sds;
   logic              align;
   logic              leave;
   logic              deliver_step;
+  logic              realign;
+  logic              any_waiting;
+  logic              wait_ended;
   logic              timeout;
-  logic [15:0]       waiting;
-  logic [15:0]       step_next;
+  logic              step_next;
   logic [6:0]        wait_count;
   logic [6:0]        word_phase;
   logic [7:0]        word_time;
@@ -67,92 +95,138 @@ module lphy_deskew_control (
   logic [7:0]        read_age;
   logic [7:0]        skew_selected;
 
-  // Each lane at the word that its steps in flight leave at its head
-  always_comb begin
-    for (int lane = 0; lane < 16; lane++) begin
-      case ({step[lane], step_last[lane]})
-        2'b00: begin
-          lane_words[lane] = status_words[lane][0];
-          lane_marker[lane] = status_marker[lane][0];
-          lane_sds[lane] = status_sds[lane][0];
-        end
-        2'b11: begin
-          lane_words[lane] = status_words[lane][2];
-          lane_marker[lane] = status_marker[lane][2];
-          lane_sds[lane] = status_sds[lane][2];
-        end
-        default: begin
-          lane_words[lane] = status_words[lane][1];
-          lane_marker[lane] = status_marker[lane][1];
-          lane_sds[lane] = status_sds[lane][1];
-        end
-      endcase
-    end
-  end
-
-  assign head_sds = active & lane_words & lane_sds;
-  assign head_marker = active & lane_words & lane_marker;
-  assign head_plain = active & lane_words & ~lane_marker;
-
-  assign any_active = |active;
-  assign all_up = &(~active | status_up);
-  assign all_sds = &(~active | head_sds);
-  assign all_words = &(~active | lane_words);
-  assign all_marker = &(~active | head_marker);
-  assign any_marker = |head_marker;
-  assign any_sds = |head_sds;
-
-  // Decision
-  // After a timeout the lanes' status shows the abandoned SDS markers for two more cycles, until the forget has
-  // reached them, so alignment waits that long.
-  assign align = !aligned && any_active && all_up && all_sds && !forget && !forget_last;
-  assign leave = aligned && (!all_up || any_sds);
-  assign deliver_step = aligned && all_words && (all_marker || !any_marker);
-
-  always_comb begin
-    if (!aligned) begin
-      waiting = align ? 16'd0 : head_sds;
-      step_next = align ? active : active & lane_words & ~lane_sds;
-    end else if (leave) begin
-      waiting = 16'd0;
-      step_next = 16'd0;
-    end else if (deliver_step) begin
-      waiting = 16'd0;
-      step_next = active;
-    end else if (any_marker) begin
-      waiting = head_marker;
-      step_next = head_plain;
-    end else begin
-      waiting = 16'd0;
-      step_next = 16'd0;
-    end
-  end
-
-  assign timeout = |waiting && wait_count == WAIT_LIMIT;
-
+  // Each lane's enable, loaded at the same edge as the lane's own copy
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      step <= 16'd0;
-      step_last <= 16'd0;
+      active <= 16'd0;
+    end else begin
+      active <= active_next;
+    end
+  end
+
+  // Lane status, one cycle across the die
+  always_ff @(posedge clk) begin
+    words_seen <= status_words;
+    marker_seen <= status_marker;
+    sds_seen <= status_sds;
+    sds_arrived <= status_sds_arrived;
+    up <= status_up;
+  end
+
+  // All lanes at each of the four words that the steps in flight may leave at their heads
+  always_comb begin
+    for (int head = 0; head < 4; head++) begin
+      all_words[head] = 1'b1;
+      all_marker[head] = 1'b1;
+      any_marker[head] = 1'b0;
+      any_plain[head] = 1'b0;
+      all_sds[head] = 1'b1;
+      any_sds[head] = 1'b0;
+      any_overdue[head] = 1'b0;
+      for (int lane = 0; lane < 16; lane++) begin
+        if (active[lane]) begin
+          all_words[head] &= words_seen[lane][head];
+          all_marker[head] &= words_seen[lane][head] && marker_seen[lane][head];
+          any_marker[head] |= words_seen[lane][head] && marker_seen[lane][head];
+          any_plain[head] |= words_seen[lane][head] && !marker_seen[lane][head];
+          all_sds[head] &= words_seen[lane][head] && sds_seen[lane][head];
+          any_sds[head] |= words_seen[lane][head] && sds_seen[lane][head];
+          any_overdue[head] |= words_seen[lane][head] && sds_seen[lane][head] && overdue[lane] && !sds_arrived[lane];
+        end
+      end
+    end
+  end
+
+  assign any_active = |active;
+  assign all_up = &(~active | up);
+
+  // Steps in flight: the one the lanes take at the next edge, and the two they took that their status does not show
+  // yet. step goes out to the lanes and an equal copy stays here.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      step_last <= 1'b0;
+      step_before <= 1'b0;
+    end else begin
+      step_last <= step_kept;
+      step_before <= step_last;
+    end
+  end
+
+  always_comb begin
+    case ({1'b0, step_kept} + {1'b0, step_last} + {1'b0, step_before})
+      2'd0: in_flight = 4'b0001;
+      2'd1: in_flight = 4'b0010;
+      2'd2: in_flight = 4'b0100;
+      default: in_flight = 4'b1000;
+    endcase
+  end
+
+  assign head_all_words = |(in_flight & all_words);
+  assign head_all_marker = |(in_flight & all_marker);
+  assign head_any_marker = |(in_flight & any_marker);
+  assign head_any_plain = |(in_flight & any_plain);
+  assign head_all_sds = |(in_flight & all_sds);
+  assign head_any_sds = |(in_flight & any_sds);
+  assign head_any_overdue = |(in_flight & any_overdue);
+
+  // Decision
+  // After a timeout the lanes' status shows the abandoned SDS markers for three more cycles, until the forget has
+  // reached them and come back, so alignment waits that long.
+  assign forget_window = forget_kept || forget_last || forget_before;
+  assign align = !aligned && any_active && all_up && head_all_sds && !forget_window;
+  assign leave = aligned && (!all_up || head_any_sds);
+  assign deliver_step = aligned && head_all_words && (head_all_marker || !head_any_marker);
+  assign realign = aligned && !leave && !deliver_step && head_any_marker;
+  assign any_waiting = aligned ? realign : head_any_sds && !align;
+  assign wait_ended = wait_count == WAIT_LIMIT;
+  assign timeout = any_waiting && (wait_ended || (!aligned && !forget_window && head_any_overdue));
+  assign step_next = align || (deliver_step && !leave);
+
+  // A write that drops receive alignment is seen here one cycle after it takes effect, which keeps its decode at the
+  // west end of the die out of the decision loop. The receive map drops the beat delivered in that cycle, and an
+  // alignment made in it is dropped too, as one made on markers that came before the write.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drop_seen <= 1'b0;
+    end else begin
+      drop_seen <= drop;
+    end
+  end
+
+  // Commands
+  // Without alignment the lanes skip to their SDS markers, and they skip to their next marker while another lane
+  // waits at one. Neither skip runs with a step, so the lanes' own discards never meet the steps in flight.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      step <= 1'b0;
+      step_kept <= 1'b0;
+      skip_to_sds <= 1'b0;
+      skip_to_marker <= 1'b0;
       aligned <= 1'b0;
       deliver <= 1'b0;
       first <= 1'b0;
       forget <= 1'b0;
+      forget_kept <= 1'b0;
       forget_last <= 1'b0;
+      forget_before <= 1'b0;
       wait_count <= 7'd0;
       event_deskew <= 1'b0;
       event_realign <= 1'b0;
     end else begin
-      step <= (drop || timeout) ? 16'd0 : step_next;
-      step_last <= step;
-      aligned <= aligned ? !(leave || timeout || drop) : align && !drop;
-      deliver <= (align || (deliver_step && !leave)) && !drop && !timeout;
-      first <= align && !drop;
+      step <= step_next && !drop_seen && !timeout;
+      step_kept <= step_next && !drop_seen && !timeout;
+      skip_to_sds <= aligned ? leave || timeout || drop_seen : !align || drop_seen;
+      skip_to_marker <= realign && !timeout && !drop_seen;
+      aligned <= aligned ? !(leave || timeout || drop_seen) : align && !drop_seen;
+      deliver <= step_next && !drop_seen && !timeout;
+      first <= align && !drop_seen;
       forget <= timeout;
-      forget_last <= forget;
-      wait_count <= (|waiting && !timeout) ? wait_count + 7'd1 : 7'd0;
+      forget_kept <= timeout;
+      forget_last <= forget_kept;
+      forget_before <= forget_last;
+      wait_count <= (any_waiting && !timeout) ? wait_count + 7'd1 : 7'd0;
       event_deskew <= timeout;
-      event_realign <= aligned && !leave && !deliver_step && any_marker && |head_plain;
+      event_realign <= realign && head_any_plain;
     end
   end
 
@@ -172,34 +246,43 @@ module lphy_deskew_control (
   // Arrival of each lane's latest SDS marker
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 16; lane++) begin
-      if (status_sds_arrived[lane]) begin
+      if (sds_arrived[lane]) begin
         mark_time[lane] <= word_time;
       end
     end
   end
 
-  // Skew at alignment: each lane's marker age against the oldest. The last lane's marker can arrive in the cycle of
-  // the decision, before its time is recorded, and then has age 0.
+  // Lanes whose latest SDS marker arrived at least 67 words before the last cycle, so 68 by now at 64 GT/s. A marker
+  // that arrives meanwhile is not yet in mark_time, so it clears the flag for two cycles.
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 16; lane++) begin
+      overdue[lane] <= !sds_arrived[lane] && (word_time - mark_time[lane]) >= {1'b0, WAIT_LIMIT - 7'd1};
+    end
+  end
+
+  // Skew at alignment: each lane's marker age against the oldest, taken in the cycle after the alignment (first), so
+  // that the decision does not drive these registers. Every age then counts the same extra word, if any, and the
+  // last lane's marker, which can arrive in the cycle of the decision, is already in mark_time.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       age_stage <= 4'd0;
     end else begin
-      age_stage <= {age_stage[2:0], align && !drop};
+      age_stage <= {age_stage[2:0], first};
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lane_aligned <= 16'd0;
-    end else if (align && !drop) begin
+    end else if (first) begin
       lane_aligned <= active;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (align && !drop) begin
+    if (first) begin
       for (int lane = 0; lane < 16; lane++) begin
-        if (!active[lane] || status_sds_arrived[lane]) begin
+        if (!active[lane]) begin
           age[lane] <= 8'd0;
         end else begin
           age[lane] <= word_time - mark_time[lane];
@@ -208,7 +291,7 @@ module lphy_deskew_control (
     end
   end
 
-  // The largest age, one comparison a cycle; it is ready four cycles after the alignment, before its first beat.
+  // The largest age, one comparison a cycle; it is ready five cycles after the alignment, with its first beat.
   always_ff @(posedge clk) begin
     if (age_stage[0]) begin
       for (int index = 0; index < 8; index++) begin

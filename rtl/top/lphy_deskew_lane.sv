@@ -1,9 +1,10 @@
 // Write side and pointers of one lane's deskew buffer.
 // Each word from the partition is registered and written into the lane's SRAM one cycle later, while its marker flag
 // goes straight into a flop beside the SRAM, so that the SRAM's 64 bits carry data alone. The read pointer advances
-// on the steps of the deskew control, and the lane reports to it how many words it holds and which of the next three
-// carry a marker or the lane's latest SDS marker. The hold to the elastic buffer keeps the SRAM from ever holding
-// more than 63 words.
+// on the lockstep steps of the deskew control, and on the lane's own discards while the control asks it to skip to its
+// latest SDS marker or to its next marker. The lane reports how many words it holds and which of the next four carry
+// a marker or its latest SDS marker. The hold to the elastic buffer keeps the SRAM from ever holding more than 63
+// words.
 module lphy_deskew_lane
   import lphy_pkg::*;
 (
@@ -22,10 +23,12 @@ module lphy_deskew_lane
   // Deskew control
   input  logic        active,
   input  logic        step,
+  input  logic        skip_to_sds,
+  input  logic        skip_to_marker,
   input  logic        forget,
-  output logic [2:0]  status_words,
-  output logic [2:0]  status_marker,
-  output logic [2:0]  status_sds,
+  output logic [3:0]  status_words,
+  output logic [3:0]  status_marker,
+  output logic [3:0]  status_sds,
   output logic        status_sds_arrived,
   output logic        status_up,
   output logic        event_overflow,
@@ -40,7 +43,11 @@ module lphy_deskew_lane
 );
 
   logic        step_taken;
+  logic        sds_skip_taken;
+  logic        marker_skip_taken;
   logic        forget_taken;
+  logic        discard;
+  logic        advance;
   logic        capture;
   logic        capture_sds;
   logic [5:0]  write_pointer;
@@ -54,24 +61,34 @@ module lphy_deskew_lane
   logic [5:0]  sds_address_next;
   logic        sds_valid_next;
   logic        sds_consumed;
-  logic [5:0]  count_next;
+  logic [5:0]  count_held;
+  logic [6:0]  hold_count;
+  logic [4:0]  count_reaches;
   logic [5:0]  sds_distance;
+  logic [4:0]  sds_at;
+  logic        sds_live;
   logic [5:0]  window_pointer;
+  logic [5:1]  window_pointer_upper;
+  logic [5:0]  window_base_upper;
   logic [5:0]  window_base;
   logic [5:0]  write_distance;
   logic [127:0] flags_twice;
-  logic [4:0]  window_stored;
-  logic [4:0]  window;
-  logic [1:0]  window_shift;
-  logic [2:0]  window_next;
+  logic [5:0]  window_stored;
+  logic [5:0]  window;
+  logic [3:0]  window_held;
+  logic [3:0]  window_moved;
 
   // Commands from the deskew control
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       step_taken <= 1'b0;
+      sds_skip_taken <= 1'b0;
+      marker_skip_taken <= 1'b0;
       forget_taken <= 1'b0;
     end else begin
       step_taken <= step && active;
+      sds_skip_taken <= skip_to_sds;
+      marker_skip_taken <= skip_to_marker;
       forget_taken <= forget;
     end
   end
@@ -80,7 +97,7 @@ module lphy_deskew_lane
   assign capture = rx_valid && active;
   assign capture_sds = capture && rx_marker == MARKER_SDS;
   assign write_next = write_pointer + {5'd0, capture};
-  assign read_stepped = read_pointer + {5'd0, step_taken};
+  assign read_stepped = read_pointer + {5'd0, advance};
   assign read_next = active ? read_stepped : write_pointer;
 
   // Marker flags
@@ -93,7 +110,7 @@ module lphy_deskew_lane
   end
 
   // Latest SDS marker; an older one left in the buffer counts as a plain marker
-  assign sds_consumed = step_taken && sds_valid && read_pointer == sds_address;
+  assign sds_consumed = advance && sds_valid && read_pointer == sds_address;
 
   always_comb begin
     sds_address_next = sds_address;
@@ -111,11 +128,13 @@ module lphy_deskew_lane
       write_pointer <= 6'd0;
       read_pointer <= 6'd0;
       window_pointer <= 6'd0;
+      window_pointer_upper <= 5'd0;
       sds_valid <= 1'b0;
     end else begin
       write_pointer <= write_next;
       read_pointer <= read_next;
       window_pointer <= read_next;
+      window_pointer_upper <= read_next[5:1];
       sds_valid <= sds_valid_next;
     end
     sds_address <= sds_address_next;
@@ -135,19 +154,37 @@ module lphy_deskew_lane
   assign ram_read_enable = step_taken;
   assign ram_read_address = read_pointer;
 
-  // Status after this cycle's capture and step
-  // The window of flags is read through a copy of the read pointer, at the even entry below it, from the stored
-  // flags, with the word captured now put in beside them. Its last shift by the pointer's low bit and the step
-  // is one 3:1 choice, so that neither the capture's decode nor the step is in series with the rotation.
-  assign count_next = write_next - read_stepped;
-  assign sds_distance = sds_address_next - read_stepped;
+  // Status after this cycle's capture and step or discard
+  // The window of flags is read through two copies of the read pointer, one for each half, at the even entry below
+  // it, from the stored flags, with the word captured now put in beside them. Counts, distances and the window are taken from the read
+  // pointer as it stands, and this cycle's advance, which comes last, only chooses between neighbouring results. The
+  // control has three steps in flight when it reads this status, so the window is four words long.
+  assign count_held = write_next - read_pointer;
+  assign sds_distance = sds_address_next - read_pointer;
+  assign sds_live = capture_sds || (sds_valid && !forget_taken && active);
   assign window_base = {window_pointer[5:1], 1'b0};
   assign write_distance = write_pointer - window_base;
   assign flags_twice = {flags, flags};
-  assign window_stored = flags_twice[{1'b0, window_base} +: 5];
+  assign window_base_upper = {window_pointer_upper, 1'b0};
+  assign window_stored[2:0] = flags_twice[{1'b0, window_base} +: 3];
+  assign window_stored[5:3] = flags_twice[{1'b0, window_base_upper} + 7'd3 +: 3];
 
   always_comb begin
-    for (int offset = 0; offset < 5; offset++) begin
+    for (int reach = 0; reach < 5; reach++) begin
+      count_reaches[reach] = count_held > 6'(reach);
+      sds_at[reach] = sds_distance == 6'(reach);
+    end
+  end
+
+  // Discards
+  // Under either skip the control sends no steps, and a lane discards one word a cycle until its head is the target.
+  // The head's word, flag and SDS mark are position 0 of the status registered in the last cycle.
+  assign discard = active && status_words[0]
+                && ((sds_skip_taken && !status_sds[0]) || (marker_skip_taken && !status_marker[0]));
+  assign advance = step_taken || discard;
+
+  always_comb begin
+    for (int offset = 0; offset < 6; offset++) begin
       if (capture && write_distance == 6'(offset)) begin
         window[offset] = rx_marker != MARKER_NONE;
       end else begin
@@ -156,45 +193,36 @@ module lphy_deskew_lane
     end
   end
 
-  assign window_shift = {1'b0, window_pointer[0]} + {1'b0, step_taken};
-
-  always_comb begin
-    case (window_shift)
-      2'd0: window_next = window[2:0];
-      2'd1: window_next = window[3:1];
-      default: window_next = window[4:2];
-    endcase
-  end
+  assign window_held = window_pointer[0] ? window[4:1] : window[3:0];
+  assign window_moved = window_pointer[0] ? window[5:2] : window[4:1];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      status_words <= 3'd0;
-      status_sds <= 3'd0;
+      status_words <= 4'd0;
+      status_sds <= 4'd0;
       status_sds_arrived <= 1'b0;
       status_up <= 1'b0;
     end else begin
-      status_words[0] <= active && count_next != 6'd0;
-      status_words[1] <= active && count_next >= 6'd2;
-      status_words[2] <= active && count_next >= 6'd3;
-      status_sds[0] <= sds_valid_next && sds_distance == 6'd0;
-      status_sds[1] <= sds_valid_next && sds_distance == 6'd1;
-      status_sds[2] <= sds_valid_next && sds_distance == 6'd2;
+      status_words <= {4{active}} & (advance ? count_reaches[4:1] : count_reaches[3:0]);
+      status_sds <= {4{sds_live}} & (advance ? sds_at[4:1] : sds_at[3:0]);
       status_sds_arrived <= capture_sds;
       status_up <= rx_up;
     end
-    status_marker <= window_next;
+    status_marker <= advance ? window_moved : window_held;
   end
 
   // Hold to the elastic buffer
   // From the buffer's read to the SRAM write a word passes the partition's output register and this lane's write
-  // register, so three words can be in flight. count_next counts the SRAM and both registers, but not the word
-  // that the buffer may read in this cycle while the hold is low. The buffer may read in the next cycle only if
-  // count_next + (hold low) + 1 <= 63, so the hold goes high at count_next + (hold low) >= 63.
+  // register, so three words can be in flight. The count after this cycle's capture and advance counts the SRAM and
+  // both registers, but not the word that the buffer may read in this cycle while the hold is low. The buffer may read
+  // in the next cycle only if that count + (hold low) + 1 <= 63, so the hold goes high at count + (hold low) >= 63.
+  assign hold_count = {1'b0, count_held} + {6'd0, !rx_hold};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rx_hold <= 1'b0;
     end else begin
-      rx_hold <= active && ({1'b0, count_next} + {6'd0, !rx_hold}) >= 7'd63;
+      rx_hold <= active && (advance ? hold_count >= 7'd64 : hold_count >= 7'd63);
     end
   end
 

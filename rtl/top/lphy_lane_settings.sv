@@ -2,7 +2,8 @@
 // The seed of the logical lane that REVERSE assigns to this lane is picked in a middle register, which also drives
 // the partition's transmit seed. Receive keeps its own copy of seed and scramble enable, which follows only while
 // the lane's receive side is stopped (rx_ready low) and either disabled or in reset, because the partition reads
-// it without a synchronizer.
+// it without a synchronizer. The deskew control keeps its own copy of the receive enable, loaded from the middle
+// register at the same edge as this one.
 module lphy_lane_settings
   import lphy_pkg::*;
 #(
@@ -21,7 +22,8 @@ module lphy_lane_settings
   output logic [22:0] tx_seed,
   output logic [22:0] rx_seed,
   output logic        rx_scramble,
-  output logic        rx_enable
+  output logic        rx_enable,
+  output logic        enable_next
 );
 
   localparam logic [22:0] SEED_RESET = default_seed(4'(LANE));
@@ -47,6 +49,7 @@ module lphy_lane_settings
   end
 
   assign tx_seed = seed_pick;
+  assign enable_next = enable_pick;
 
   // Receive enable
   always_ff @(posedge clk) begin

@@ -1,11 +1,16 @@
 // Receive lane map and link-layer receive port.
-// The words that the deskew reads from the sixteen SRAMs are mapped from physical to logical lanes in the first
-// crossing register, which also takes the first half of an x8 beat from the gather register. A second crossing
-// register leads to the ll_rx output registers, where flit starts are added and a read response fills the first
-// cycle without a receive beat. A configuration change drops every beat still in this pipeline.
+// The words that the deskew reads from the sixteen SRAMs are registered beside each SRAM, then mapped from physical to
+// logical lanes in the crossing register, which also takes the first half of an x8 beat from the gather register.
+// The crossing register leads to the ll_rx output registers, and a read response fills the first cycle without a
+// receive beat.
+// Flit starts are found one stage ahead of the output and a response is chosen a cycle ahead, so that the output
+// registers along the north edge load from registers alone. A configuration change drops, at the ll_rx_valid register,
+// every beat still in this pipeline and the one more that the deskew delivers before it sees the change.
 module lphy_receive_map (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              port_rst_n,
+  input  logic [15:0]       lane_rst_n,
   input  logic              scan_en,
 
   // Deskew
@@ -20,6 +25,7 @@ module lphy_receive_map (
   input  logic              drop,
 
   // Read response
+  input  logic              response_load,
   input  logic              response_valid,
   input  logic [48:0]       response_bits,
 
@@ -39,11 +45,17 @@ module lphy_receive_map (
   logic              load_gather;
   logic              load_gather_reverse;
   logic              gather_reverse_next;
+  logic              route_straight;
+  logic              route_reverse;
+  logic              route_gather;
+  logic              route_gather_reverse;
+  logic              route_gather_load;
+  logic              route_gather_reverse_next;
   logic              beat_load;
   logic              beat_first;
   logic              gather_load;
   logic              kill;
-  logic [1:0]        drop_history;
+  logic [4:0]        drop_history;
   logic [15:0]       select_straight;
   logic [15:0]       select_reverse;
   logic [15:0]       select_gather;
@@ -53,18 +65,18 @@ module lphy_receive_map (
   logic              load_stage;
   logic              first_stage;
   logic [7:0][63:0]  gather;
-  logic [15:0][63:0] cross_first;
-  logic [15:0][63:0] cross_second;
+  logic [15:0][63:0] lane_held;
+  logic [15:0][63:0] cross_mapped;
   logic [1023:0]     cross_beat;
   logic              first_loaded;
-  logic              first_valid;
   logic              first_start;
-  logic              second_loaded;
   logic              second_valid;
-  logic              second_start;
   logic              beat_out;
-  logic              response_insert;
   logic [31:0]       flit_start;
+  logic [31:0]       flit_second;
+  logic [1:0]        insert;
+  logic [1:0]        inserted;
+  logic [1:0]        insert_next;
 
   // x8 pairing from the alignment step, and the lane map's choice for this step
   assign step_second = !first && second_pending;
@@ -102,17 +114,40 @@ module lphy_receive_map (
   end
 
   // Beats in flight when a configuration change arrives are dropped
+  // The deskew delivers for one more cycle after the change, and that beat reaches the output five cycles later.
   assign kill = drop || |drop_history;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      drop_history <= 2'd0;
+      drop_history <= 5'd0;
     end else begin
-      drop_history <= {drop_history[0], drop};
+      drop_history <= {drop_history[3:0], drop};
     end
   end
 
-  // Select registers, one set for each 64-bit word of the beat, aligned with the SRAM read data
+  // Beat flags of the SRAM read stage, and the lane map's choice one cycle later, for the words held beside the SRAMs
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      load_stage <= 1'b0;
+      first_stage <= 1'b0;
+      route_straight <= 1'b0;
+      route_reverse <= 1'b0;
+      route_gather <= 1'b0;
+      route_gather_reverse <= 1'b0;
+      route_gather_load <= 1'b0;
+    end else begin
+      load_stage <= beat_load;
+      first_stage <= beat_first;
+      route_straight <= load_straight;
+      route_reverse <= load_reverse;
+      route_gather <= load_gather;
+      route_gather_reverse <= load_gather_reverse;
+      route_gather_load <= gather_load;
+    end
+    route_gather_reverse_next <= gather_reverse_next;
+  end
+
+  // Select registers, one set for each 64-bit word of the beat, aligned with the held words
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       select_straight <= 16'd0;
@@ -120,18 +155,19 @@ module lphy_receive_map (
       select_gather <= 16'd0;
       select_gather_reverse <= 16'd0;
       gather_enable <= 1'b0;
-      load_stage <= 1'b0;
-      first_stage <= 1'b0;
     end else begin
-      select_straight <= {16{load_straight}};
-      select_reverse <= {16{load_reverse}};
-      select_gather <= {16{load_gather}};
-      select_gather_reverse <= {16{load_gather_reverse}};
-      gather_enable <= gather_load;
-      load_stage <= beat_load;
-      first_stage <= beat_first;
+      select_straight <= {16{route_straight}};
+      select_reverse <= {16{route_reverse}};
+      select_gather <= {16{route_gather}};
+      select_gather_reverse <= {16{route_gather_reverse}};
+      gather_enable <= route_gather_load;
     end
-    gather_reverse <= gather_reverse_next;
+    gather_reverse <= route_gather_reverse_next;
+  end
+
+  // SRAM read data, held beside each SRAM
+  always_ff @(posedge clk) begin
+    lane_held <= lane_data;
   end
 
   // Gather register for the first half of an x8 beat
@@ -146,84 +182,116 @@ module lphy_receive_map (
     );
 
     always_ff @(posedge gather_clk) begin
-      gather[word] <= gather_reverse ? lane_data[15 - word] : lane_data[word];
+      gather[word] <= gather_reverse ? lane_held[15 - word] : lane_held[word];
     end
   end
 
-  // First crossing register: the lane map
+  // Crossing register: the lane map
   // Word w < 8 takes lane w, lane 15 - w or the gathered first half. Word w >= 8 takes lane w, lane 15 - w,
   // or in x8 the second half from lane w - 8 (normal) or lane 23 - w (reversed).
   for (genvar word = 0; word < 16; word++) begin : gen_cross
     if (word < 8) begin : gen_low
       always_ff @(posedge clk) begin
-        cross_first[word] <= ({64{select_straight[word]}} & lane_data[word])
-                           | ({64{select_reverse[word]}} & lane_data[15 - word])
-                           | ({64{select_gather[word] || select_gather_reverse[word]}} & gather[word]);
+        cross_mapped[word] <= ({64{select_straight[word]}} & lane_held[word])
+                            | ({64{select_reverse[word]}} & lane_held[15 - word])
+                            | ({64{select_gather[word] || select_gather_reverse[word]}} & gather[word]);
       end
     end else begin : gen_high
       always_ff @(posedge clk) begin
-        cross_first[word] <= ({64{select_straight[word]}} & lane_data[word])
-                           | ({64{select_reverse[word]}} & lane_data[15 - word])
-                           | ({64{select_gather[word]}} & lane_data[word - 8])
-                           | ({64{select_gather_reverse[word]}} & lane_data[23 - word]);
+        cross_mapped[word] <= ({64{select_straight[word]}} & lane_held[word])
+                            | ({64{select_reverse[word]}} & lane_held[15 - word])
+                            | ({64{select_gather[word]}} & lane_held[word - 8])
+                            | ({64{select_gather_reverse[word]}} & lane_held[23 - word]);
       end
     end
   end
 
-  // Second crossing register
-  always_ff @(posedge clk) begin
-    cross_second <= cross_first;
-  end
-
-  // Beat flags; loaded tells that a crossing register holds a beat's data, even one that was dropped
+  // Beat flags; loaded tells that the held words are a beat's, even one that is dropped at the output
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       first_loaded <= 1'b0;
-      first_valid <= 1'b0;
       first_start <= 1'b0;
-      second_loaded <= 1'b0;
       second_valid <= 1'b0;
-      second_start <= 1'b0;
     end else begin
       first_loaded <= load_stage;
-      first_valid <= load_stage && !kill;
       first_start <= first_stage;
-      second_loaded <= first_loaded;
-      second_valid <= first_valid && !kill;
-      second_start <= first_start;
+      second_valid <= first_loaded;
     end
   end
 
-  // Flit starts
   assign beat_out = second_valid && !kill;
 
+  // Flit starts of the beat in the first crossing register
+  // A beat that is dropped at the output still moved the count, which does not matter, since the next beat
+  // delivered is the first of a new alignment.
   lphy_flit_tracker u_flit_tracker (
     .clk(clk),
     .rst_n(rst_n),
-    .beat(beat_out),
-    .beat_first(second_start),
+    .beat(first_loaded),
+    .beat_first(first_start),
     .rate(rate),
     .flit_start(flit_start)
   );
 
-  // A response goes out only over an empty crossing register, whose data are then zero.
-  assign response_insert = response_valid && !second_loaded && !ll_rx_cfg;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flit_second <= 32'd0;
+    end else begin
+      flit_second <= first_loaded ? flit_start : 32'd0;
+    end
+  end
 
-  // Output registers
-  assign cross_beat = cross_second;
+  // Read responses
+  // A response goes out only over an empty crossing register, whose data are then zero. The choice is made a cycle
+  // ahead in two equal copies, one for the control outputs in the middle of the north edge and one for bits 48:0 at
+  // its west end. Each copy keeps its own record of the response that it sent last cycle, which for the first copy
+  // is ll_rx_cfg itself.
+  assign inserted[0] = ll_rx_cfg;
+
+  always_comb begin
+    for (int copy = 0; copy < 2; copy++) begin
+      insert_next[copy] = (response_load || (response_valid && !inserted[copy])) && !first_loaded && !insert[copy];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      insert <= 2'd0;
+      inserted[1] <= 1'b0;
+    end else begin
+      insert <= insert_next;
+      inserted[1] <= insert[1];
+    end
+  end
+
+  // Output registers
+  // ll_rx_valid and ll_rx_cfg also take the reset synchronizer's own output, so that they are low from the first
+  // edge of a core reset, one edge before the rest of the top.
+  always_ff @(posedge clk) begin
+    if (!rst_n || !port_rst_n) begin
       ll_rx_valid <= 1'b0;
       ll_rx_cfg <= 1'b0;
-      ll_rx_flit_start <= 32'd0;
     end else begin
-      ll_rx_valid <= beat_out || response_insert;
-      ll_rx_cfg <= response_insert;
-      ll_rx_flit_start <= beat_out ? flit_start : 32'd0;
+      ll_rx_valid <= beat_out || insert[0];
+      ll_rx_cfg <= insert[0];
     end
+  end
+
+  for (genvar lane = 0; lane < 16; lane++) begin : gen_flit_output
+    always_ff @(posedge clk) begin
+      if (!lane_rst_n[lane]) begin
+        ll_rx_flit_start[2 * lane +: 2] <= 2'd0;
+      end else begin
+        ll_rx_flit_start[2 * lane +: 2] <= flit_second[2 * lane +: 2];
+      end
+    end
+  end
+
+  assign cross_beat = cross_mapped;
+
+  always_ff @(posedge clk) begin
     ll_rx_data[1023:49] <= cross_beat[1023:49];
-    ll_rx_data[48:0] <= cross_beat[48:0] | ({49{response_insert}} & response_bits);
+    ll_rx_data[48:0] <= cross_beat[48:0] | ({49{insert[1]}} & response_bits);
   end
 
 endmodule

@@ -8,6 +8,7 @@ module lphy_transmit_scheduler
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,
 
   // Settings as they hold from the next edge on
   input  logic        setting_width,
@@ -21,6 +22,7 @@ module lphy_transmit_scheduler
   input  logic        ll_tx_valid,
   input  logic        ll_tx_cfg,
   input  logic        ll_tx_write,
+  input  logic        read_taken,
   input  logic        response_sent,
   output logic        ll_tx_ready,
   output logic        ll_tx_cfg_ready,
@@ -62,9 +64,11 @@ module lphy_transmit_scheduler
   logic        interval_load;
   logic        ready_next;
   logic        upper_next;
-  logic        read_accept;
+  logic        config_offer;
+  logic        read_held;
+  logic        config_free;
+  logic        config_idle;
   logic        read_pending;
-  logic        read_pending_next;
 
   // Training takes the settings at a block boundary
   assign train_request = train_pending || retrain;
@@ -116,8 +120,13 @@ module lphy_transmit_scheduler
   assign upper_next = word_next && kind_next == OS_DATA && width_next && !block_next;
 
   // One read outstanding: from its acceptance until its response has been on ll_rx
-  assign read_accept = ll_tx_valid && ll_tx_cfg && ll_tx_cfg_ready && !ll_tx_write;
-  assign read_pending_next = read_accept || (read_pending && !response_sent);
+  // ll_tx_write enters above lane 0, about 700 um from the ready register under its pin here, with 470 ps left of
+  // the cycle. Only ll_tx_cfg_ready takes it from the pin, in its final gate, and only for the cycle after the read;
+  // from then on the read is known from the input register (read_taken) and kept in read_pending.
+  assign config_offer = ll_tx_valid && ll_tx_cfg && ll_tx_cfg_ready;
+  assign read_held = (read_pending && !response_sent) || read_taken;
+  assign config_free = !ready_next && !read_held;
+  assign config_idle = config_free && !config_offer;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -135,8 +144,6 @@ module lphy_transmit_scheduler
       slot_reverse <= 1'b0;
       slot_rate <= 1'b0;
       slot_scramble <= 1'b1;
-      ll_tx_ready <= 1'b0;
-      ll_tx_cfg_ready <= 1'b0;
       read_pending <= 1'b0;
       event_missing <= 1'b0;
     end else begin
@@ -158,10 +165,21 @@ module lphy_transmit_scheduler
       slot_reverse <= reverse_next;
       slot_rate <= rate_next;
       slot_scramble <= scramble_next;
-      ll_tx_ready <= ready_next;
-      ll_tx_cfg_ready <= !ready_next && !read_pending_next;
-      read_pending <= read_pending_next;
+      read_pending <= read_held;
       event_missing <= ll_tx_ready && !(ll_tx_valid && !ll_tx_cfg);
+    end
+  end
+
+  // Ready registers
+  // These also take the reset synchronizer's own output, so that they are low from the first edge of a core reset,
+  // one edge before the rest of the top.
+  always_ff @(posedge clk) begin
+    if (!rst_n || !port_rst_n) begin
+      ll_tx_ready <= 1'b0;
+      ll_tx_cfg_ready <= 1'b0;
+    end else begin
+      ll_tx_ready <= ready_next;
+      ll_tx_cfg_ready <= config_idle || (config_free && ll_tx_write);
     end
   end
 

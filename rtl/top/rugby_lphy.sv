@@ -237,6 +237,8 @@ module rugby_lphy (
 
   logic              clock;
   logic              reset_n;
+  logic              centre_reset_n;
+  logic [15:0]       lane_reset_n;
   logic [15:0]       rx_reset_n;
 
   // Partition connections by physical lane
@@ -260,14 +262,17 @@ module rugby_lphy (
   logic [15:0]       lane_rx_underflow;
 
   // Deskew
-  logic [15:0][2:0]  status_words;
-  logic [15:0][2:0]  status_marker;
-  logic [15:0][2:0]  status_sds;
+  logic [15:0][3:0]  status_words;
+  logic [15:0][3:0]  status_marker;
+  logic [15:0][3:0]  status_sds;
   logic [15:0]       status_sds_arrived;
   logic [15:0]       status_up;
   logic [15:0]       lane_overflow;
   logic [15:0]       lane_underflow;
-  logic [15:0]       deskew_step;
+  logic [15:0]       lane_enable_next;
+  logic              deskew_step;
+  logic              deskew_skip_to_sds;
+  logic              deskew_skip_to_marker;
   logic              deskew_forget;
   logic              deskew_deliver;
   logic              deskew_first;
@@ -304,6 +309,8 @@ module rugby_lphy (
   logic [15:0][22:0] seed;
   logic              retrain;
   logic              drop;
+  logic              read_taken;
+  logic              response_load;
   logic              response_valid;
   logic [48:0]       response_bits;
 
@@ -321,6 +328,16 @@ module rugby_lphy (
     .scan_mode(scan_mode),
     .reset_out_n(reset_n)
   );
+
+  // Reset copies
+  // Every other top flop takes its synchronous reset from one of these registers, one over each lane's column and
+  // one for the logic in the middle, so that no single net carries the reset across the die to every flop. They
+  // release the top one edge after reset_n, which the reset's minimum length covers. The link-layer handshake
+  // outputs also take reset_n itself, so that they are low from the first edge of a core reset.
+  always_ff @(posedge clock) begin
+    centre_reset_n <= reset_n;
+    lane_reset_n <= {16{reset_n}};
+  end
 
   assign rx_reset_n = {
     rx_rst_n_15,
@@ -347,7 +364,8 @@ module rugby_lphy (
   // Transmit
   lphy_transmit_scheduler u_transmit_scheduler (
     .clk(clock),
-    .rst_n(reset_n),
+    .rst_n(centre_reset_n),
+    .port_rst_n(reset_n),
     .setting_width(setting_width),
     .setting_reverse(setting_reverse),
     .setting_rate(setting_rate),
@@ -357,6 +375,7 @@ module rugby_lphy (
     .ll_tx_valid(ll_tx_valid),
     .ll_tx_cfg(ll_tx_cfg),
     .ll_tx_write(ll_tx_data[63]),
+    .read_taken(read_taken),
     .response_sent(ll_rx_cfg),
     .ll_tx_ready(ll_tx_ready),
     .ll_tx_cfg_ready(ll_tx_cfg_ready),
@@ -373,7 +392,8 @@ module rugby_lphy (
 
   lphy_transmit_map u_transmit_map (
     .clk(clock),
-    .rst_n(reset_n),
+    .rst_n(centre_reset_n),
+    .lane_rst_n(lane_reset_n),
     .scan_en(scan_en),
     .ll_tx_data(ll_tx_data),
     .ll_tx_valid(ll_tx_valid),
@@ -399,8 +419,7 @@ module rugby_lphy (
   // Configuration
   lphy_config u_config (
     .clk(clock),
-    .rst_n(reset_n),
-    .ll_tx_word(ll_tx_data[63:0]),
+    .rst_n(centre_reset_n),
     .ll_tx_valid(ll_tx_valid),
     .ll_tx_cfg(ll_tx_cfg),
     .ll_tx_cfg_ready(ll_tx_cfg_ready),
@@ -414,6 +433,7 @@ module rugby_lphy (
     .aligned(deskew_aligned),
     .skew_read(skew_read),
     .read_lane(read_lane),
+    .read_taken(read_taken),
     .ctrl_width(ctrl_width),
     .ctrl_reverse(ctrl_reverse),
     .ctrl_rate(ctrl_rate),
@@ -428,6 +448,7 @@ module rugby_lphy (
     .retrain(retrain),
     .drop(drop),
     .response_sent(ll_rx_cfg),
+    .response_load(response_load),
     .response_valid(response_valid),
     .response_bits(response_bits)
   );
@@ -442,7 +463,7 @@ module rugby_lphy (
 
     lphy_deskew_lane u_deskew_lane (
       .clk(clock),
-      .rst_n(reset_n),
+      .rst_n(lane_reset_n[lane]),
       .rx_data(lane_rx_data[lane]),
       .rx_valid(lane_rx_valid[lane]),
       .rx_marker(lane_rx_marker[lane]),
@@ -451,7 +472,9 @@ module rugby_lphy (
       .rx_underflow(lane_rx_underflow[lane]),
       .rx_hold(lane_rx_hold[lane]),
       .active(lane_rx_enable[lane]),
-      .step(deskew_step[lane]),
+      .step(deskew_step),
+      .skip_to_sds(deskew_skip_to_sds),
+      .skip_to_marker(deskew_skip_to_marker),
       .forget(deskew_forget),
       .status_words(status_words[lane]),
       .status_marker(status_marker[lane]),
@@ -481,7 +504,7 @@ module rugby_lphy (
       .LANE(lane)
     ) u_lane_settings (
       .clk(clock),
-      .rst_n(reset_n),
+      .rst_n(lane_reset_n[lane]),
       .seed_normal(seed[lane]),
       .seed_reversed(seed[15 - lane]),
       .width(ctrl_width),
@@ -493,15 +516,16 @@ module rugby_lphy (
       .tx_seed(lane_tx_seed[lane]),
       .rx_seed(lane_rx_seed[lane]),
       .rx_scramble(lane_rx_scramble[lane]),
-      .rx_enable(lane_rx_enable[lane])
+      .rx_enable(lane_rx_enable[lane]),
+      .enable_next(lane_enable_next[lane])
     );
   end
 
   // Receive
   lphy_deskew_control u_deskew_control (
     .clk(clock),
-    .rst_n(reset_n),
-    .active(lane_rx_enable),
+    .rst_n(centre_reset_n),
+    .active_next(lane_enable_next),
     .drop(drop),
     .rate(ctrl_rate),
     .status_words(status_words),
@@ -511,6 +535,8 @@ module rugby_lphy (
     .status_up(status_up),
     .read_lane(read_lane),
     .step(deskew_step),
+    .skip_to_sds(deskew_skip_to_sds),
+    .skip_to_marker(deskew_skip_to_marker),
     .forget(deskew_forget),
     .deliver(deskew_deliver),
     .first(deskew_first),
@@ -522,7 +548,9 @@ module rugby_lphy (
 
   lphy_receive_map u_receive_map (
     .clk(clock),
-    .rst_n(reset_n),
+    .rst_n(centre_reset_n),
+    .port_rst_n(reset_n),
+    .lane_rst_n(lane_reset_n),
     .scan_en(scan_en),
     .lane_data(ram_read_data),
     .deliver(deskew_deliver),
@@ -531,6 +559,7 @@ module rugby_lphy (
     .reverse(ctrl_reverse),
     .rate(ctrl_rate),
     .drop(drop),
+    .response_load(response_load),
     .response_valid(response_valid),
     .response_bits(response_bits),
     .ll_rx_data(ll_rx_data),
