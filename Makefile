@@ -163,6 +163,15 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
+# The README's picture of the placed top, drawn a little coarser than the stage's own
+doc/images/$(TOP)_place.png: $(BUILD)/$(TOP)/place.odb $(PICTURE_$(TOP))
+	@mkdir -p $(@D)
+	INPUT=$(BUILD)/$(TOP)/place.def OUTPUT=$@ MACRO_LEFS="$(MACRO_LEFS_$(TOP))" PICTURE_UM_PER_PIXEL=0.25 \
+	  $(call draw_layout,$(PICTURE_$(TOP)),$(BUILD)/$(TOP)/doc_picture.log)
+
+doc-picture: doc/images/$(TOP)_place.png
+.PHONY: doc-picture
+
 # Partition views
 # Each is written in a session of its own, the Liberty ones with their corner alone,
 # from the constraints without set_driving_cell.

@@ -64,3 +64,25 @@ The record of each run is in the file named in the first column.
      -
      - 68,940
      -
+   * - :doc:`04-partition-placement`
+     - partition
+     - 73d5991
+     - placement
+     - +26.8
+     - 0
+     -
+     -
+     -
+     - 10,338
+     - 2,252
+   * - :doc:`05-top-placement`
+     - top
+     - 30953e4
+     - global route
+     - -10.8
+     - -10.8
+     -
+     - 37 in the band
+     -
+     - 40,289 synthesized
+     - 47,977
