@@ -18,6 +18,7 @@ module lphy_deskew_lane
   input  logic        rx_up,
   input  logic        rx_overflow,
   input  logic        rx_underflow,
+  input  logic        rx_out_of_reset,
   output logic        rx_hold,
 
   // Deskew control
@@ -47,6 +48,7 @@ module lphy_deskew_lane
   logic        marker_skip_taken;
   logic        forget_taken;
   logic        discard;
+  logic        flush;
   logic        advance;
   logic        capture;
   logic        capture_sds;
@@ -68,7 +70,9 @@ module lphy_deskew_lane
   logic [4:0]  sds_at;
   logic        sds_live;
   logic [5:0]  window_pointer;
+  logic [5:1]  window_pointer_middle;
   logic [5:1]  window_pointer_upper;
+  logic [5:0]  window_base_middle;
   logic [5:0]  window_base_upper;
   logic [5:0]  window_base;
   logic [5:0]  write_distance;
@@ -98,7 +102,7 @@ module lphy_deskew_lane
   assign capture_sds = capture && rx_marker == MARKER_SDS;
   assign write_next = write_pointer + {5'd0, capture};
   assign read_stepped = read_pointer + {5'd0, advance};
-  assign read_next = active ? read_stepped : write_pointer;
+  assign read_next = (active && !flush) ? read_stepped : write_pointer;
 
   // Marker flags
   always_ff @(posedge clk) begin
@@ -110,6 +114,7 @@ module lphy_deskew_lane
   end
 
   // Latest SDS marker; an older one left in the buffer counts as a plain marker
+  // The marker is dropped once the lane has gone down or into reset, since it belongs to the training before.
   assign sds_consumed = advance && sds_valid && read_pointer == sds_address;
 
   always_comb begin
@@ -118,7 +123,7 @@ module lphy_deskew_lane
     if (capture_sds) begin
       sds_address_next = write_pointer;
       sds_valid_next = 1'b1;
-    end else if (forget_taken || sds_consumed || !active) begin
+    end else if (forget_taken || sds_consumed || !active || !status_up) begin
       sds_valid_next = 1'b0;
     end
   end
@@ -128,12 +133,14 @@ module lphy_deskew_lane
       write_pointer <= 6'd0;
       read_pointer <= 6'd0;
       window_pointer <= 6'd0;
+      window_pointer_middle <= 5'd0;
       window_pointer_upper <= 5'd0;
       sds_valid <= 1'b0;
     end else begin
       write_pointer <= write_next;
       read_pointer <= read_next;
       window_pointer <= read_next;
+      window_pointer_middle <= read_next[5:1];
       window_pointer_upper <= read_next[5:1];
       sds_valid <= sds_valid_next;
     end
@@ -155,10 +162,11 @@ module lphy_deskew_lane
   assign ram_read_address = read_pointer;
 
   // Status after this cycle's capture and step or discard
-  // The window of flags is read through two copies of the read pointer, one for each half, at the even entry below
-  // it, from the stored flags, with the word captured now put in beside them. Counts, distances and the window are taken from the read
-  // pointer as it stands, and this cycle's advance, which comes last, only chooses between neighbouring results. The
-  // control has three steps in flight when it reads this status, so the window is four words long.
+  // The window of flags is read through three copies of the read pointer, one for each pair of entries, at the even
+  // entry below it, from the stored flags, with the word captured now put in beside them. Counts, distances and the
+  // window are taken from the read pointer as it stands, and this cycle's advance, which comes last, only chooses
+  // between neighbouring results. The control has three steps in flight when it reads this status, so the window is
+  // four words long.
   assign count_held = write_next - read_pointer;
   assign sds_distance = sds_address_next - read_pointer;
   assign sds_live = capture_sds || (sds_valid && !forget_taken && active);
@@ -166,8 +174,10 @@ module lphy_deskew_lane
   assign write_distance = write_pointer - window_base;
   assign flags_twice = {flags, flags};
   assign window_base_upper = {window_pointer_upper, 1'b0};
-  assign window_stored[2:0] = flags_twice[{1'b0, window_base} +: 3];
-  assign window_stored[5:3] = flags_twice[{1'b0, window_base_upper} + 7'd3 +: 3];
+  assign window_base_middle = {window_pointer_middle, 1'b0};
+  assign window_stored[1:0] = flags_twice[{1'b0, window_base} +: 2];
+  assign window_stored[3:2] = flags_twice[{1'b0, window_base_middle} + 7'd2 +: 2];
+  assign window_stored[5:4] = flags_twice[{1'b0, window_base_upper} + 7'd4 +: 2];
 
   always_comb begin
     for (int reach = 0; reach < 5; reach++) begin
@@ -182,6 +192,11 @@ module lphy_deskew_lane
   assign discard = active && status_words[0]
                 && ((sds_skip_taken && !status_sds[0]) || (marker_skip_taken && !status_marker[0]));
   assign advance = step_taken || discard;
+
+  // A lane that skips to its SDS marker without holding one empties its buffer at once, keeping only the word
+  // captured now, which may carry the next SDS marker. Discarding one word a cycle would only keep pace with the
+  // writes, and a buffer left near full would hold the elastic buffer until it drops that marker.
+  assign flush = active && sds_skip_taken && !sds_valid;
 
   always_comb begin
     for (int offset = 0; offset < 6; offset++) begin
@@ -203,12 +218,22 @@ module lphy_deskew_lane
       status_sds_arrived <= 1'b0;
       status_up <= 1'b0;
     end else begin
-      status_words <= {4{active}} & (advance ? count_reaches[4:1] : count_reaches[3:0]);
-      status_sds <= {4{sds_live}} & (advance ? sds_at[4:1] : sds_at[3:0]);
+      if (flush) begin
+        status_words <= {3'd0, capture};
+        status_sds <= {3'd0, capture_sds};
+      end else begin
+        status_words <= {4{active}} & (advance ? count_reaches[4:1] : count_reaches[3:0]);
+        status_sds <= {4{sds_live}} & (advance ? sds_at[4:1] : sds_at[3:0]);
+      end
       status_sds_arrived <= capture_sds;
-      status_up <= rx_up;
+      // rx_up cannot fall while rx_clk is stopped, so the receive reset itself also takes the lane down.
+      status_up <= rx_up && rx_out_of_reset;
     end
-    status_marker <= advance ? window_moved : window_held;
+    if (flush) begin
+      status_marker <= {3'd0, capture && rx_marker != MARKER_NONE};
+    end else begin
+      status_marker <= advance ? window_moved : window_held;
+    end
   end
 
   // Hold to the elastic buffer
@@ -222,7 +247,7 @@ module lphy_deskew_lane
     if (!rst_n) begin
       rx_hold <= 1'b0;
     end else begin
-      rx_hold <= active && (advance ? hold_count >= 7'd64 : hold_count >= 7'd63);
+      rx_hold <= active && !flush && (advance ? hold_count >= 7'd64 : hold_count >= 7'd63);
     end
   end
 

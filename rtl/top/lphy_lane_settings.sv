@@ -3,7 +3,8 @@
 // the partition's transmit seed. Receive keeps its own copy of seed and scramble enable, which follows only while
 // the lane's receive side is stopped (rx_ready low) and either disabled or in reset, because the partition reads
 // it without a synchronizer. The deskew control keeps its own copy of the receive enable, loaded from the middle
-// register at the same edge as this one.
+// register at the same edge as this one. The synchronized receive reset also goes to the deskew lane, since the
+// partition's lane status cannot fall while rx_clk is stopped.
 module lphy_lane_settings
   import lphy_pkg::*;
 #(
@@ -23,6 +24,7 @@ module lphy_lane_settings
   output logic [22:0] rx_seed,
   output logic        rx_scramble,
   output logic        rx_enable,
+  output logic        rx_out_of_reset,
   output logic        enable_next
 );
 
@@ -68,6 +70,7 @@ module lphy_lane_settings
   );
 
   assign rx_stopped = !rx_ready && (!rx_enable || !rx_running_reset_n);
+  assign rx_out_of_reset = rx_running_reset_n;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

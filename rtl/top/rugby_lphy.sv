@@ -260,6 +260,7 @@ module rugby_lphy (
   logic [15:0]       lane_rx_ready;
   logic [15:0]       lane_rx_overflow;
   logic [15:0]       lane_rx_underflow;
+  logic [15:0]       lane_rx_out_of_reset;
 
   // Deskew
   logic [15:0][3:0]  status_words;
@@ -470,6 +471,7 @@ module rugby_lphy (
       .rx_up(lane_rx_up[lane]),
       .rx_overflow(lane_rx_overflow[lane]),
       .rx_underflow(lane_rx_underflow[lane]),
+      .rx_out_of_reset(lane_rx_out_of_reset[lane]),
       .rx_hold(lane_rx_hold[lane]),
       .active(lane_rx_enable[lane]),
       .step(deskew_step),
@@ -517,6 +519,7 @@ module rugby_lphy (
       .rx_seed(lane_rx_seed[lane]),
       .rx_scramble(lane_rx_scramble[lane]),
       .rx_enable(lane_rx_enable[lane]),
+      .rx_out_of_reset(lane_rx_out_of_reset[lane]),
       .enable_next(lane_enable_next[lane])
     );
   end
