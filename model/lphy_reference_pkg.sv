@@ -41,6 +41,9 @@ package lphy_reference_pkg;
   localparam int SKP_INTERVAL_RESET = 370;
   localparam int SKP_INTERVAL_FLOOR = 32;
 
+  // Edges before an EIEOS leaves within which a seed write may or may not reach it
+  localparam int SEED_WINDOW = 8;
+
   localparam logic [22:0] SEED_RESET [8] = '{23'h1DBFBC, 23'h0607BB, 23'h1EC760, 23'h18C0DB,
                                             23'h010F12, 23'h19CFC9, 23'h0277CE, 23'h1BB807};
 
@@ -182,13 +185,13 @@ package lphy_reference_pkg;
     return starts;
   endfunction
 
-  // 32 GT/s pacing: cycle c after the transmitter starts carries a word when (32 c mod 65) < 32
+  // 32 GT/s pacing: cycle c after the release of core reset carries a word when (32 c mod 65) < 32
   function automatic bit paced_slot(longint cycle);
     return ((32 * cycle) % 65) < 32;
   endfunction
 
-  // Bit a of pacing_phases[r] is set when a transmitter that started at a cycle of residue a (mod 65)
-  // sends a word in the cycles of residue r
+  // Bit a of pacing_phases[r] is set when a pacing count that started at a cycle of residue a (mod 65)
+  // gives a word in the cycles of residue r
   function automatic logic [64:0] pacing_phases(int residue);
     logic [64:0] phases;
     for (int a = 0; a < 65; a++)
@@ -385,6 +388,10 @@ package lphy_reference_pkg;
     bit slip_done;
     longint slip_word;
 
+    // A lane pause: one lane sends nothing for some cycles at its next block boundary
+    int pause_lane;
+    int pause_left;
+
     function new(int stream_id);
       stream = stream_id;
       x8 = 0;
@@ -415,6 +422,8 @@ package lphy_reference_pkg;
       retrain_pending = 0;
       slip_lane = -1;
       slip_done = 0;
+      pause_lane = -1;
+      pause_left = 0;
     endfunction
 
     function bit logical_active(int logical);
@@ -646,6 +655,10 @@ package lphy_reference_pkg;
         if (!paced_slot(pace[l] - 1))
           return idle_slot(0);
       end
+      if (l == pause_lane && pause_left > 0 && queue_count[l] == 0 && lane_sent[l] > 0) begin
+        pause_left--;
+        return idle_slot(0);
+      end
       if (queue_count[l] == 0)
         push_next_block(l, now);
       slot = queue[l][queue_head[l]];
@@ -662,11 +675,13 @@ package lphy_reference_pkg;
 
   typedef enum int {ENTRY_DATA, ENTRY_ZERO, ENTRY_RETRAIN, ENTRY_RESET} entry_kind_t;
 
+  // A retrain entry carries the CTRL settings that its EIEOS applies
   typedef struct {
     entry_kind_t kind;
     longint index;
     longint accepted;
     bit changes_lanes;
+    logic [3:0] settings;
     bit reported;
   } tx_entry_t;
 
@@ -693,7 +708,19 @@ package lphy_reference_pkg;
     int interval_high [16];
     bit started [16];
     bit gap_allowed [16];
-    logic [64:0] phases [16];
+    logic [64:0] phases;
+
+    // A seed written just before an EIEOS leaves may reach it or not, which the first data word tells
+    logic [22:0] seed_before [16];
+    longint seed_written [16];
+    bit seed_open [16];
+    logic [22:0] seed_other [16];
+
+    // A settings write taken before the first EIEOS after core reset may share that training
+    bit merge_possible [16];
+    longint merge_pointer [16];
+    logic [3:0] merge_settings [16];
+    logic [22:0] merge_lfsr [16];
     logic [64:0] phase_table [65];
 
     longint interval_cycle [$];
@@ -706,6 +733,7 @@ package lphy_reference_pkg;
     longint words_checked;
     longint skp_seen;
     longint eieos_seen;
+    longint blocks_completed;
 
     function new(lphy_registers register_model, int stream_id);
       registers = register_model;
@@ -715,10 +743,12 @@ package lphy_reference_pkg;
         state[n] = RX_WAIT_EIEOS;
         pointer[n] = 0;
         started[n] = 0;
-        phases[n] = '1;
       end
+      phases = '1;
       for (int r = 0; r < 65; r++)
         phase_table[r] = pacing_phases(r);
+      for (int l = 0; l < 16; l++)
+        seed_written[l] = -1000;
       clear_figures();
     endfunction
 
@@ -730,20 +760,27 @@ package lphy_reference_pkg;
       words_checked = 0;
       skp_seen = 0;
       eieos_seen = 0;
+      blocks_completed = 0;
     endfunction
 
     function longint entry_end();
       return entry_base + entries.size();
     endfunction
 
-    function void add(entry_kind_t kind, longint index, longint accepted, bit changes_lanes);
+    function void add(entry_kind_t kind, longint index, longint accepted, bit changes_lanes, logic [3:0] settings);
       tx_entry_t entry;
       entry.kind = kind;
       entry.index = index;
       entry.accepted = accepted;
       entry.changes_lanes = changes_lanes;
+      entry.settings = settings;
       entry.reported = 0;
       entries.push_back(entry);
+    endfunction
+
+    function void note_seed(int logical, logic [22:0] previous, longint cycle);
+      seed_before[logical] = previous;
+      seed_written[logical] = cycle;
     endfunction
 
     function void note_interval(longint cycle, int value);
@@ -779,19 +816,29 @@ package lphy_reference_pkg;
       blocks[n] = 0;
     endfunction
 
+    // A quiet lane waits at the first retrain that turns it on, so the entries before it can go
     function void drop_entries();
       longint least;
+      link_mode_t next;
       least = entry_end();
-      for (int n = 0; n < 16; n++)
-        if (state[n] != RX_QUIET && pointer[n] < least)
+      for (int n = 0; n < 16; n++) begin
+        if (state[n] == RX_QUIET)
+          while (pointer[n] < entry_end()) begin
+            next = mode_of(entries[pointer[n] - entry_base].settings);
+            if (entries[pointer[n] - entry_base].kind == ENTRY_RETRAIN && lane_active(n, next.x8, next.reverse))
+              break;
+            pointer[n]++;
+          end
+        if (pointer[n] < least)
           least = pointer[n];
+      end
       while (entry_base < least && entries.size() > 0) begin
         void'(entries.pop_front());
         entry_base++;
       end
     endfunction
 
-    // Core reset: every lane waits for EIEOS, after the reset entry
+    // Core reset: every lane waits for EIEOS, after the reset entry, and the pacing phase starts afresh
     function void core_reset(longint after);
       link_mode_t fresh;
       fresh.x8 = 0;
@@ -804,9 +851,10 @@ package lphy_reference_pkg;
         mode[n] = fresh;
         started[n] = 0;
         gap_allowed[n] = 1;
-        phases[n] = '1;
         half[n] = 0;
+        merge_possible[n] = 0;
       end
+      phases = '1;
       while (interval_cycle.size() > 0) begin
         void'(interval_cycle.pop_front());
         void'(interval_value.pop_front());
@@ -818,22 +866,29 @@ package lphy_reference_pkg;
       report_error($sformatf("transmit lane %0d, launch edge %0d: %s", n, cycle, text));
     endfunction
 
-    // At a block boundary with every earlier beat sent, a lane that the new settings turn off goes quiet.
-    // It may still carry an SKP that was due, which was scheduled before the write reached the scheduler,
-    // and a late beat is left to check_data, which reports it.
-    function void settle(int n, logic valid, logic start, logic [63:0] data);
+    // A lane at a block boundary with a retrain due has sent every beat before the cutoff. It may still
+    // carry an SKP that was due; a data block here is a beat from after the cutoff, which late_beat
+    // reports. Otherwise a lane that the new settings turn off goes quiet, also in the middle of a training.
+    function void settle(int n, longint cycle, logic valid, logic start, logic [63:0] data);
       link_mode_t next;
-      longint place;
-      if (state[n] != RX_BLOCK || !retrain_due(n))
+      bit data_start;
+      if (!(state[n] inside {RX_BLOCK, RX_SDS_FIRST}) || !retrain_due(n))
         return;
-      place = pointer[n] - entry_base;
-      if (valid === 1'b1 && start === 1'b1 && data !== SKP_WORD && data !== EIEOS_WORD && place + 1 < entries.size()
-          && entries[place + 1].kind inside {ENTRY_DATA, ENTRY_ZERO} && entries[place + 1].accepted <= entries[place].index + 8)
+      data_start = (valid === 1'b1 && start === 1'b1 && data !== SKP_WORD && data !== EIEOS_WORD && data !== SDS_FIRST);
+      if (state[n] == RX_BLOCK && valid === 1'b1 && start === 1'b1 && data === SKP_WORD && blocks[n] >= interval_low[n])
         return;
-      if (valid === 1'b1 && start === 1'b1 && data === SKP_WORD && blocks[n] >= interval_low[n])
+      if (state[n] == RX_BLOCK && data_start && merge_possible[n]) begin
+        take_merge(n);
         return;
-      next = mode_after();
+      end
+      if (state[n] == RX_BLOCK && data_start && late_beat(n, cycle))
+        return;
+      if (state[n] == RX_SDS_FIRST && valid === 1'b1)
+        return;
+      next = mode_of(entries[pointer[n] - entry_base].settings);
       if (!lane_active(n, next.x8, next.reverse)) begin
+        if (valid !== 1'b1 && mode[n].rate32 && !must_send(cycle))
+          return;
         pointer[n]++;
         state[n] = RX_QUIET;
       end else if (entries[pointer[n] - entry_base].changes_lanes) begin
@@ -843,7 +898,7 @@ package lphy_reference_pkg;
 
     // Lane n, the word launched at core_clk edge cycle
     function void capture(int n, longint cycle, logic valid, logic start, logic [1:0] hdr, logic [63:0] data);
-      settle(n, valid, start, data);
+      settle(n, cycle, valid, start, data);
       if (state[n] == RX_QUIET) begin
         if (valid !== 1'b0)
           check_wake(n, cycle, start, hdr, data);
@@ -875,9 +930,13 @@ package lphy_reference_pkg;
           state[n] = RX_SDS_FIRST;
         end
         RX_SDS_FIRST: begin
-          if (start !== 1'b1 || data !== SDS_FIRST || (mode[n].rate32 && hdr !== HDR_ORDERED))
+          // A retrain asked for during a training may start over with its own EIEOS
+          if (start === 1'b1 && data === EIEOS_WORD && retrain_due(n))
+            take_eieos(n, cycle, hdr);
+          else if (start !== 1'b1 || data !== SDS_FIRST || (mode[n].rate32 && hdr !== HDR_ORDERED))
             lane_error(n, cycle, $sformatf("expected SDS after EIEOS, saw %h start %b hdr %b", data, start, hdr));
-          state[n] = RX_SDS_SECOND;
+          else
+            state[n] = RX_SDS_SECOND;
         end
         RX_SDS_SECOND: begin
           if (start !== 1'b0 || data !== SDS_SECOND)
@@ -915,6 +974,8 @@ package lphy_reference_pkg;
         RX_DATA_SECOND: begin
           if (start !== 1'b0)
             lane_error(n, cycle, "data block one word long");
+          if (retrain_due(n))
+            complete_block(n, cycle);
           check_data(n, cycle, data);
           blocks[n]++;
           state[n] = RX_BLOCK;
@@ -930,19 +991,20 @@ package lphy_reference_pkg;
       check_header(n, cycle, valid, start, hdr);
     endfunction
 
-    // phy_tx_hdr carries a header only with phy_tx_start at 32 GT/s
+    // phy_tx_hdr carries a header only with phy_tx_start at 32 GT/s, and a cycle without a word starts no block
     function void check_header(int n, longint cycle, logic valid, logic start, logic [1:0] hdr);
       if (!(valid === 1'b1 && start === 1'b1 && mode[n].rate32) && hdr !== 2'b00)
         lane_error(n, cycle, $sformatf("phy_tx_hdr is %b outside a 32 GT/s block start", hdr));
+      if (valid !== 1'b1 && start !== 1'b0)
+        lane_error(n, cycle, $sformatf("phy_tx_start is %b without a word", start));
     endfunction
 
-    // Settings that the EIEOS applies are the registers' when it goes out
-    function link_mode_t mode_after();
+    function link_mode_t mode_of(logic [3:0] settings);
       link_mode_t next;
-      next.x8 = registers.x8();
-      next.reverse = registers.reverse();
-      next.rate32 = registers.rate32();
-      next.scramble = registers.scramble();
+      next.x8 = settings[0];
+      next.reverse = settings[1];
+      next.rate32 = settings[2];
+      next.scramble = settings[3];
       return next;
     endfunction
 
@@ -951,11 +1013,35 @@ package lphy_reference_pkg;
              && entries[pointer[n] - entry_base].kind == ENTRY_RETRAIN;
     endfunction
 
+    // The first EIEOS after core reset takes the reset settings, a later one its retrain's. Settings
+    // writes taken before the first may share its training: the header tells at 32 GT/s, and otherwise
+    // data straight after the SDS does, in take_merge.
     function void take_eieos(int n, longint cycle, logic [1:0] hdr);
       link_mode_t next;
-      if (state[n] != RX_WAIT_EIEOS)
+      link_mode_t other;
+      logic [3:0] settings;
+      settings = 4'b1000;
+      merge_possible[n] = 0;
+      if (state[n] != RX_WAIT_EIEOS) begin
+        settings = entries[pointer[n] - entry_base].settings;
         pointer[n]++;
-      next = mode_after();
+      end else begin
+        for (longint p = pointer[n]; p < entry_end() && entries[p - entry_base].kind == ENTRY_RETRAIN; p++) begin
+          merge_pointer[n] = p + 1;
+          merge_settings[n] = entries[p - entry_base].settings;
+          merge_possible[n] = 1;
+        end
+        other = mode_of(merge_settings[n]);
+        if (merge_possible[n] && (!lane_active(n, other.x8, other.reverse) || (hdr === HDR_ORDERED) != other.rate32)) begin
+          merge_possible[n] = 0;
+        end else if (merge_possible[n] && hdr === HDR_ORDERED) begin
+          settings = merge_settings[n];
+          pointer[n] = merge_pointer[n];
+          merge_possible[n] = 0;
+        end
+        merge_lfsr[n] = registers.seed[logical_lane(n, other.reverse)];
+      end
+      next = mode_of(settings);
       if (next.rate32 && hdr !== HDR_ORDERED)
         lane_error(n, cycle, $sformatf("EIEOS header %b", hdr));
       if (!lane_active(n, next.x8, next.reverse)) begin
@@ -963,34 +1049,51 @@ package lphy_reference_pkg;
         state[n] = RX_QUIET;
         return;
       end
-      // The pacing phase is free at a switch to 32 GT/s; a retrain at 32 GT/s keeps it or restarts it here
-      if (next.rate32 && (!mode[n].rate32 || !started[n]))
-        phases[n] = '1;
-      else if (next.rate32)
-        phases[n][cycle % 65] = 1'b1;
       mode[n] = next;
-      scramble[n] = registers.scramble();
+      scramble[n] = next.scramble;
       lfsr[n] = registers.seed[logical_lane(n, next.reverse)];
+      seed_open[n] = (cycle - seed_written[logical_lane(n, next.reverse)] <= SEED_WINDOW);
+      seed_other[n] = seed_before[logical_lane(n, next.reverse)];
       started[n] = 1;
       gap_allowed[n] = 0;
       half[n] = 0;
+      check_pacing(n, cycle, 1);
       eieos_seen++;
       state[n] = RX_EIEOS_SECOND;
       drop_entries();
+    endfunction
+
+    // Data after the first SDS: the training after reset took the settings writes, and lanes that they
+    // turn off never started
+    function void take_merge(int n);
+      link_mode_t other;
+      other = mode_of(merge_settings[n]);
+      mode[n] = other;
+      scramble[n] = other.scramble;
+      lfsr[n] = merge_lfsr[n];
+      pointer[n] = merge_pointer[n];
+      merge_possible[n] = 0;
+      for (int k = 0; k < 16; k++)
+        if (state[k] == RX_WAIT_EIEOS && !lane_active(k, other.x8, other.reverse)) begin
+          state[k] = RX_QUIET;
+          pointer[k] = merge_pointer[n];
+        end
     endfunction
 
     // A quiet lane wakes only with the EIEOS of a retrain that turns it on
     function void check_wake(int n, longint cycle, logic start, logic [1:0] hdr, logic [63:0] data);
       link_mode_t next;
       longint from;
-      next = mode_after();
-      if (start !== 1'b1 || data !== EIEOS_WORD || !lane_active(n, next.x8, next.reverse)) begin
+      if (start !== 1'b1 || data !== EIEOS_WORD) begin
         lane_error(n, cycle, "phy_tx_valid on a lane outside the active set");
         return;
       end
       from = (pointer[n] > entry_base) ? pointer[n] : entry_base;
       for (longint p = from; p < entry_end(); p++)
         if (entries[p - entry_base].kind == ENTRY_RETRAIN) begin
+          next = mode_of(entries[p - entry_base].settings);
+          if (!lane_active(n, next.x8, next.reverse))
+            continue;
           pointer[n] = p;
           state[n] = RX_BLOCK;
           started[n] = 0;
@@ -998,6 +1101,11 @@ package lphy_reference_pkg;
           return;
         end
       lane_error(n, cycle, "EIEOS on a quiet lane with no retrain asked for");
+    endfunction
+
+    // Every pacing phase still possible has a word in this cycle
+    function bit must_send(longint cycle);
+      return (phases & ~phase_table[cycle % 65]) == '0;
     endfunction
 
     function void check_pacing(int n, longint cycle, bit valid);
@@ -1011,12 +1119,14 @@ package lphy_reference_pkg;
       end
       if (gap_allowed[n] && !valid)
         return;
-      kept = phases[n] & (valid ? phase_table[cycle % 65] : ~phase_table[cycle % 65]);
+
+      // One phase holds on every lane from the release of core reset, across retrains and rate changes
+      kept = phases & (valid ? phase_table[cycle % 65] : ~phase_table[cycle % 65]);
       if (kept == '0) begin
-        lane_error(n, cycle, $sformatf("32 GT/s pacing broken (valid %b)", valid));
-        kept = '1;
+        lane_error(n, cycle, $sformatf("32 GT/s pacing broken (valid %b), or its phase moved since core reset", valid));
+        kept = valid ? phase_table[cycle % 65] : ~phase_table[cycle % 65];
       end
-      phases[n] = kept;
+      phases = kept;
     endfunction
 
     function void check_data(int n, longint cycle, logic [63:0] data);
@@ -1024,6 +1134,7 @@ package lphy_reference_pkg;
       logic [63:0] expected;
       logic [63:0] plain;
       scrambled_t descrambled;
+      scrambled_t other;
       longint latency;
       int piece;
       link_mode_t lane_mode;
@@ -1036,14 +1147,20 @@ package lphy_reference_pkg;
         return;
       end
       entry = entries[pointer[n] - entry_base];
-      if (entry.kind == ENTRY_RETRAIN && late_beat(n, cycle))
-        entry = entries[pointer[n] - entry_base];
       if (entry.kind == ENTRY_RETRAIN || entry.kind == ENTRY_RESET) begin
         lane_error(n, cycle, "data word after a retrain was asked for and before its EIEOS");
         return;
       end
       piece = piece_of_word(logical_lane(n, lane_mode.reverse), lane_mode.x8, half[n]);
       expected = (entry.kind == ENTRY_ZERO) ? 64'h0 : beat_piece(stream, 0, entry.index, piece);
+      if (seed_open[n]) begin
+        seed_open[n] = 0;
+        other = scramble_word(seed_other[n], data, scramble[n]);
+        if (plain !== expected && other.word === expected) begin
+          plain = other.word;
+          lfsr[n] = other.state;
+        end
+      end
       if (plain !== expected)
         lane_error(n, cycle, $sformatf("beat %0d piece %0d: expected %h, descrambled %h%s", entry.index, piece,
                    expected, plain, entry.kind == ENTRY_ZERO ? " (missing beat, zero data)" : ""));
@@ -1056,6 +1173,8 @@ package lphy_reference_pkg;
       end else begin
         if (!lane_mode.rate32 && latency != 6)
           lane_error(n, cycle, $sformatf("second half of beat %0d after %0d cycles, expected 6", entry.index, latency));
+        if (lane_mode.rate32 && latency != 7 && latency != 8)
+          lane_error(n, cycle, $sformatf("second half of beat %0d after %0d cycles, expected 7 or 8", entry.index, latency));
         if (latency < latency_second_min) latency_second_min = latency;
         if (latency > latency_second_max) latency_second_max = latency;
       end
@@ -1070,10 +1189,22 @@ package lphy_reference_pkg;
       end
     endfunction
 
-    // A settings write at edge w takes effect at w + 1, and ll_tx_ready is registered, so beats accepted at
-    // w + 1 and w + 2 go out first with the old settings (the retrain entry is queued after them). A beat
-    // accepted later that still leaves before the EIEOS is an error, reported once; the entries are then
-    // swapped so that the rest of the stream is still checked.
+    // Beats accepted up to two edges after a settings write go out with the old settings, and the retrain
+    // entry follows them. The beat that completes a block then half filled goes too, so the entries swap.
+    function void complete_block(int n, longint cycle);
+      tx_entry_t marker;
+      longint place;
+      place = pointer[n] - entry_base;
+      if (place + 1 >= entries.size() || !(entries[place + 1].kind inside {ENTRY_DATA, ENTRY_ZERO}))
+        return;
+      marker = entries[place];
+      entries[place] = entries[place + 1];
+      entries[place + 1] = marker;
+      blocks_completed++;
+    endfunction
+
+    // A data block that starts after the cutoff and before the EIEOS is an error, reported once; the entries
+    // then swap so that the rest of the stream is still checked
     function bit late_beat(int n, longint cycle);
       tx_entry_t marker;
       tx_entry_t next;
@@ -1084,8 +1215,6 @@ package lphy_reference_pkg;
       marker = entries[place];
       next = entries[place + 1];
       if (next.kind != ENTRY_DATA && next.kind != ENTRY_ZERO)
-        return 0;
-      if (next.accepted > marker.index + 8)
         return 0;
       if (!marker.reported)
         lane_error(n, cycle, $sformatf("beat %0d accepted at edge %0d, %0d edges after the settings write, left with the old settings before the EIEOS",

@@ -234,6 +234,7 @@ module tb_rugby_lphy;
     .scan_out(scan_out)
   );
 
+
   // Models
 
   lphy_registers registers;
@@ -246,7 +247,7 @@ module tb_rugby_lphy;
   longint trace_from = -1;
   longint trace_to = -1;
   int seed_value = 1;
-  real watchdog_us = 400.0;
+  real watchdog_us = 60.0;
 
   // Core clock and edge history
 
@@ -267,47 +268,51 @@ module tb_rugby_lphy;
     reset_at[cycle % HISTORY] = (core_rst_n !== 1'b1);
   end
 
-  // Receive clocks, one per lane, each with its own offset
+  // Receive clocks
 
-  real rx_period [16];
-  real rx_edge [16];
-  real rx_input_delay [16];
+  // Lanes share the edges of a few clock groups, so that the simulator sees few time slots: every slot costs
+  // an evaluation of all the design's clock triggers. A group drives its lanes' words 0.12 to 0.40 ns after
+  // its rising edge and lowers the clock with them, since the design uses rising edges only. A stopped lane
+  // shows no edges, while its far end keeps its pace.
+  localparam int GROUPS = 4;
+  int clock_group [16];
+  logic [15:0] group_lanes [GROUPS];
+  real group_period [GROUPS];
+  real group_edge [GROUPS];
+  real group_delay [GROUPS];
   bit rx_stopped [16];
   longint rx_edges_seen [16];
 
-  // Each lane drives its word 0.12 to 0.40 ns after its own rx_clk edge. The far end keeps its pace
-  // while a stopped clock hides the edges from the pins. The clock falls when the word changes, so its
-  // high time is the input delay: the design uses rising edges only, and every time slot saved counts,
-  // since the simulator evaluates all of the design's clock triggers in each one.
-  for (genvar n = 0; n < 16; n++) begin : lane
+  for (genvar g = 0; g < GROUPS; g++) begin : clock
     real edge_time;
+    logic [15:0] members;
     lane_slot_t slot;
 
     initial begin
-      rx_clk[n] = 0;
-      rx_rst_n[n] = 1;
-      phy_rx_data[n] = '0;
-      phy_rx_hdr[n] = '0;
-      phy_rx_valid[n] = 0;
-      phy_rx_start[n] = 0;
       wait (models_ready);
       forever begin
-        if (rx_edge[n] > $realtime)
-          #(rx_edge[n] - $realtime);
-        if (rx_edge[n] <= $realtime + 1.0e-6) begin
+        wait (group_lanes[g] != 16'h0);
+        if (group_edge[g] > $realtime)
+          #(group_edge[g] - $realtime);
+        if (group_edge[g] <= $realtime + 1.0e-6) begin
           edge_time = $realtime;
-          if (!rx_stopped[n]) begin
-            rx_clk[n] = 1;
-            rx_edges_seen[n]++;
-          end
-          rx_edge[n] = rx_edge[n] + rx_period[n];
-          #(rx_input_delay[n]);
-          slot = far_tx.next_slot(n, edge_time);
-          phy_rx_valid[n] = slot.valid;
-          phy_rx_start[n] = slot.start;
-          phy_rx_hdr[n] = slot.hdr;
-          phy_rx_data[n] = slot.data;
-          rx_clk[n] = 0;
+          members = group_lanes[g];
+          for (int n = 0; n < 16; n++)
+            if (members[n] && !rx_stopped[n]) begin
+              rx_clk[n] = 1;
+              rx_edges_seen[n]++;
+            end
+          group_edge[g] = group_edge[g] + group_period[g];
+          #(group_delay[g]);
+          for (int n = 0; n < 16; n++)
+            if (members[n]) begin
+              slot = far_tx.next_slot(n, edge_time);
+              phy_rx_valid[n] = slot.valid;
+              phy_rx_start[n] = slot.start;
+              phy_rx_hdr[n] = slot.hdr;
+              phy_rx_data[n] = slot.data;
+              rx_clk[n] = 0;
+            end
         end
       end
     end
@@ -317,36 +322,37 @@ module tb_rugby_lphy;
 
   bit tx_checking = 0;
 
-  // Words launched at a core_clk edge are captured on tx_fclk, which rises at the falling core_clk edge;
-  // the capture waits a little past it so that every lane's forwarded clock has settled
-  initial begin
-    wait (models_ready);
-    forever begin
-      @(negedge core_clk);
-      #(core_period * 0.05);
-      capture_lanes();
-    end
-  end
-
-  function automatic void capture_lanes();
-    longint launch;
-    launch = cycle;
+  // Words launched at a core_clk edge are stable until the next one, so they are taken with the link layer's
+  // own sample. tx_fclk is core_clk inverted; its high phase is looked at once in 32 cycles.
+  function automatic void capture_lanes(longint launch);
     if (!tx_checking)
       return;
-    if (tx_fclk !== 16'hFFFF)
-      report_error($sformatf("tx_fclk %h while core_clk is low", tx_fclk));
+    if (tx_fclk !== 16'h0000)
+      report_error($sformatf("tx_fclk %h while core_clk is high", tx_fclk));
     if (launch >= trace_from && launch <= trace_to)
       $display("TRACE lane0 edge %0d: valid %b start %b hdr %b data %h | lane15 valid %b data %h", launch,
                phy_tx_valid[0], phy_tx_start[0], phy_tx_hdr[0], phy_tx_data[0], phy_tx_valid[15], phy_tx_data[15]);
     for (int n = 0; n < 16; n++) begin
       if (reset_at[launch % HISTORY]) begin
-        if (phy_tx_valid[n] !== 1'b0)
-          report_error($sformatf("phy_tx_valid_%0d high during core reset (edge %0d)", n, launch));
+        if (phy_tx_valid[n] !== 1'b0 || phy_tx_start[n] !== 1'b0 || phy_tx_hdr[n] !== 2'b00)
+          report_error($sformatf("lane %0d during core reset (edge %0d): phy_tx_valid %b start %b hdr %b", n, launch,
+                       phy_tx_valid[n], phy_tx_start[n], phy_tx_hdr[n]));
       end else begin
         far_rx.capture(n, launch, phy_tx_valid[n], phy_tx_start[n], phy_tx_hdr[n], phy_tx_data[n]);
       end
     end
   endfunction
+
+  initial begin
+    wait (models_ready);
+    forever begin
+      repeat (32) @(posedge core_clk);
+      @(negedge core_clk);
+      #(core_period * 0.05);
+      if (tx_checking && tx_fclk !== 16'hFFFF)
+        report_error($sformatf("tx_fclk %h while core_clk is low", tx_fclk));
+    end
+  end
 
   // Link layer: configuration requests
 
@@ -357,24 +363,37 @@ module tb_rugby_lphy;
     bit explicit;
     logic [31:0] expect_value;
     logic [31:0] care;
-    int tolerance;
+    real center;
+    real tolerance;
+    int miss;
   } config_item_t;
 
   typedef struct {
     int address;
     longint accepted;
+    bit explicit;
     logic [31:0] expect_value;
     logic [31:0] care;
-    int tolerance;
+    real center;
+    real tolerance;
     longint first_free;
   } pending_read_t;
 
+  // A planned missing beat: the data slot just before the accepting edge, or just after it
+  localparam int MISS_NONE = 0;
+  localparam int MISS_BEFORE = 1;
+  localparam int MISS_AFTER = 2;
+
   config_item_t config_queue [$];
   pending_read_t reads [$];
+  logic [31:0] last_value [int];
   longint responses = 0;
   longint response_latency_min = 1000;
   longint response_latency_max = 0;
-  localparam int RESPONSE_PIPELINE = 4;
+
+  // The specification gives a response's earliest cycle only; the bench takes it as ready four edges after
+  // the accepting one, and from then on it must take the first cycle without a receive beat
+  localparam int RESPONSE_READY = 4;
 
   // Link layer: state of the current cycle
 
@@ -396,6 +415,11 @@ module tb_rugby_lphy;
   int drop_beats = 0;
   int drop_spacing = 0;
   int drop_wait = 0;
+  bit second_slot = 0;
+  bit miss_armed = 0;
+  bit miss_next = 0;
+  longint miss_edge = -1;
+  longint item_edge = -1;
 
   // A settings write takes effect at the edge after its acceptance, and the ready signals are registered,
   // so beats accepted up to two edges after the write were granted under the old settings and go first
@@ -407,12 +431,19 @@ module tb_rugby_lphy;
 
   // Status predictions
 
-  longint missing_model = 0;
-  bit missing_flag = 0;
-  longint last_missing_edge = -1000;
+  // Missing beats are kept by edge. A write to MISSING at edge w takes effect at w + 1 and so clears the
+  // beats missed up to w; the one missed at w + 1 is the first of the new count. STATUS.MISSING alike.
+  longint missing_edges [$];
+  longint missing_cleared = -1;
+  longint missing_flag_cleared = -1;
+  longint missing_total = 0;
   int deskew_state = 0;
   bit overflow_possible = 0;
   int realign_state = 0;
+
+  // A read sees every event at least this many edges before its acceptance, and none more than
+  // RESPONSE_READY edges after it
+  localparam int EVENT_LAG = 8;
 
   // Receive loss tracking
 
@@ -454,18 +485,27 @@ module tb_rugby_lphy;
     return garbage_pool[$urandom_range(63)];
   endfunction
 
+  // Missing-beat count and flag as a read accepted at edge at may see them, from the fewest to the most
+  function automatic int missed_between(longint after, longint upto);
+    int count;
+    count = 0;
+    foreach (missing_edges[i])
+      if (missing_edges[i] > after && missing_edges[i] <= upto)
+        count++;
+    return count;
+  endfunction
+
   typedef struct packed {
     logic [31:0] value;
     logic [31:0] care;
   } prediction_t;
 
-  // Value and meaningful bits of a register read accepted at edge at
+  // Value and meaningful bits of a register read accepted at edge at, from the software state and the
+  // status that the test has declared
   function automatic prediction_t predict(int address, longint at);
     logic [31:0] value;
     logic [31:0] care;
     prediction_t result;
-    bit settled;
-    settled = (at - last_missing_edge) >= 8;
     care = 32'hFFFF_FFFF;
     if (!registers.exists(address)) begin
       result.value = 0;
@@ -477,9 +517,7 @@ module tb_rugby_lphy;
       ADDR_STATUS: begin
         value = 0;
         value[0] = (deskew_state == 1);
-        value[1] = missing_flag;
         care[0] = (deskew_state != 2);
-        care[1] = settled;
         value[2] = (realign_state == 1);
         care[2] = (realign_state != 2);
       end
@@ -496,11 +534,6 @@ module tb_rugby_lphy;
         value = 0;
         care[16:0] = 0;
       end
-      ADDR_MISSING: begin
-        value = (missing_model > 16'hFFFF) ? 32'hFFFF : 32'(missing_model);
-        if (!settled)
-          care[15:0] = 0;
-      end
       default: begin
         if (address >= ADDR_SKEW && address < ADDR_SKEW + 16) begin
           value = 0;
@@ -513,6 +546,29 @@ module tb_rugby_lphy;
     return result;
   endfunction
 
+  // The missing-beat parts, once every edge that the read may have seen has passed
+  function automatic void predict_missing(int address, longint at, ref logic [31:0] value, ref logic [31:0] care);
+    int fewest;
+    int most;
+    if (address == ADDR_MISSING) begin
+      fewest = missed_between(missing_cleared, at - EVENT_LAG);
+      most = missed_between(missing_cleared, at + RESPONSE_READY);
+      if (fewest > 16'hFFFF)
+        fewest = 16'hFFFF;
+      if (most > 16'hFFFF)
+        most = 16'hFFFF;
+      value[15:0] = 16'(fewest);
+      if (fewest != most)
+        care[15:0] = 0;
+    end
+    if (address == ADDR_STATUS) begin
+      fewest = missed_between(missing_flag_cleared, at - EVENT_LAG);
+      most = missed_between(missing_flag_cleared, at + RESPONSE_READY);
+      value[1] = (fewest > 0);
+      care[1] = ((fewest > 0) == (most > 0));
+    end
+  endfunction
+
   function automatic void apply_write(config_item_t item, longint at);
     logic [31:0] previous;
     logic [31:0] changed;
@@ -523,14 +579,13 @@ module tb_rugby_lphy;
         changed = (previous ^ registers.ctrl) & 32'hF;
         if (changed != 0 || item.data[8]) begin
           if (retrain_waiting)
-            far_rx.add(ENTRY_RETRAIN, retrain_due - 2, at, retrain_changes_lanes);
+            far_rx.add(ENTRY_RETRAIN, retrain_due - 2, at, retrain_changes_lanes, retrain_ctrl[3:0]);
           retrain_waiting = 1;
           retrain_due = at + 2;
           retrain_changes_lanes = (changed != 0);
+          interrupt_receive(at, 8);
         end
         retrain_ctrl = registers.ctrl;
-        if ((changed & 32'h7) != 0 || item.data[8])
-          interrupt_receive(at, 8);
       end
       ADDR_SKP_INTERVAL: begin
         registers.write(ADDR_SKP_INTERVAL, item.data);
@@ -546,20 +601,25 @@ module tb_rugby_lphy;
         if (item.data[0])
           deskew_state = 0;
         if (item.data[1])
-          missing_flag = 0;
+          missing_flag_cleared = at;
         if (item.data[2])
           realign_state = 0;
       end
       ADDR_MISSING: begin
-        missing_model = 0;
+        missing_cleared = at;
       end
-      default: registers.write(item.address, item.data);
+      default: begin
+        if (item.address >= ADDR_SEED && item.address < ADDR_SEED + 16)
+          far_rx.note_seed(item.address - ADDR_SEED, registers.seed[item.address - ADDR_SEED], at);
+        registers.write(item.address, item.data);
+      end
     endcase
   endfunction
 
   function automatic void accept_config(longint at);
     config_item_t item;
     pending_read_t read;
+    prediction_t guess;
     if (at >= trace_from && at <= trace_to && config_queue.size() > 0)
       $display("TRACE config edge %0d: %s 0x%03h data %h", at, config_queue[0].write ? "write" : "read",
                config_queue[0].address, config_queue[0].data);
@@ -568,19 +628,23 @@ module tb_rugby_lphy;
       return;
     end
     item = config_queue.pop_front();
+    item_edge = at;
+    if (item.miss == MISS_AFTER)
+      miss_next = 1;
     if (item.write) begin
       apply_write(item, at);
       return;
     end
     read.address = item.address;
     read.accepted = at;
+    read.explicit = item.explicit;
+    read.center = item.center;
     read.tolerance = item.tolerance;
     read.first_free = -1;
     if (item.explicit) begin
       read.expect_value = item.expect_value;
       read.care = item.care;
     end else begin
-      prediction_t guess;
       guess = predict(item.address, at);
       read.expect_value = guess.value;
       read.care = guess.care;
@@ -592,6 +656,8 @@ module tb_rugby_lphy;
     pending_read_t read;
     logic [1023:0] other;
     logic [31:0] value;
+    logic [31:0] wanted;
+    logic [31:0] care;
     bit exists;
     if (reads.size() == 0) begin
       report_error($sformatf("read response at cycle %0d with no read outstanding", at));
@@ -602,17 +668,20 @@ module tb_rugby_lphy;
     if (at >= trace_from && at <= trace_to)
       $display("TRACE response edge %0d: 0x%03h = %h", at, read.address, ll_rx_data[31:0]);
     value = ll_rx_data[31:0];
-    if (read.tolerance > 0) begin
-      int seen;
-      int wanted;
-      seen = int'(value & read.care);
-      wanted = int'(read.expect_value & read.care);
-      if (seen > wanted + read.tolerance || seen + read.tolerance < wanted)
-        report_error($sformatf("read of 0x%03h returned %0d, expected %0d within %0d", read.address, seen, wanted,
-                     read.tolerance));
-    end else if ((value & read.care) !== (read.expect_value & read.care)) begin
+    last_value[read.address] = value;
+    wanted = read.expect_value;
+    care = read.care;
+    if (!read.explicit)
+      predict_missing(read.address, read.accepted, wanted, care);
+    if (read.tolerance > 0.0) begin
+      real seen;
+      seen = real'(int'(value & care));
+      if (seen > read.center + read.tolerance || seen < read.center - read.tolerance)
+        report_error($sformatf("read of 0x%03h returned %0d, expected %0.2f within %0.2f", read.address, int'(seen),
+                     read.center, read.tolerance));
+    end else if ((value & care) !== (wanted & care)) begin
       report_error($sformatf("read of 0x%03h accepted at edge %0d returned %h, expected %h (bits %h)", read.address,
-                   read.accepted, value, read.expect_value & read.care, read.care));
+                   read.accepted, value, wanted & care, care));
     end
     if (ll_rx_data[43:32] !== 12'(read.address))
       report_error($sformatf("read response carries address 0x%03h, expected 0x%03h", ll_rx_data[43:32], read.address));
@@ -638,9 +707,8 @@ module tb_rugby_lphy;
 
   function automatic void note_receive_figures(longint at, bit beat);
     if (beat) begin
-      if (rx_run_length == 0) begin
+      if (rx_run_length == 0)
         rx_run_flits = 0;
-      end
       rx_run_length++;
       if (ll_rx_flit_start[0]) begin
         if (rx_run_flits == 0)
@@ -690,6 +758,31 @@ module tb_rugby_lphy;
     end
   endfunction
 
+  // Receive port in one cycle: a beat, a read response or nothing, with every other output as the
+  // specification has it
+  function automatic void check_receive_port(longint at);
+    if (ll_rx_valid === 1'b1) begin
+      if (ll_rx_cfg === 1'b1) begin
+        check_response(at);
+        note_receive_figures(at, 0);
+      end else begin
+        if (ll_rx_cfg !== 1'b0)
+          report_error("ll_rx_cfg unknown");
+        scoreboard.deliver(at, ll_rx_data, ll_rx_flit_start);
+        note_receive_figures(at, 1);
+      end
+      return;
+    end
+    if (ll_rx_valid !== 1'b0)
+      report_error("ll_rx_valid unknown");
+    if (ll_rx_cfg !== 1'b0)
+      report_error($sformatf("ll_rx_cfg %b in cycle %0d without a beat", ll_rx_cfg, at));
+    for (int i = 0; i < reads.size(); i++)
+      if (reads[i].first_free < 0 && at >= reads[i].accepted + RESPONSE_READY)
+        reads[i].first_free = at;
+    note_receive_figures(at, 0);
+  endfunction
+
   // One core_clk cycle of the link layer: what edge `cycle` accepted, what the outputs show now, and
   // what to present for the next edge
   function automatic void link_cycle();
@@ -701,6 +794,7 @@ module tb_rugby_lphy;
     at = cycle;
     in_reset = reset_at[at % HISTORY];
     accepted = 0;
+    capture_lanes(at);
 
     if (in_reset) begin
       if (!core_in_reset) begin
@@ -709,7 +803,7 @@ module tb_rugby_lphy;
         tx_checking = 1;
         core_up = 0;
         up_late_reported = 0;
-        far_rx.add(ENTRY_RESET, 0, at, 1);
+        far_rx.add(ENTRY_RESET, 0, at, 1, 4'b1000);
         far_rx.core_reset(far_rx.entry_end());
         far_rx.note_interval(at, SKP_INTERVAL_RESET);
         registers.reset();
@@ -717,10 +811,13 @@ module tb_rugby_lphy;
         scheduler_ctrl = 32'h008;
         retrain_ctrl = 32'h008;
         reads.delete();
-        missing_model = 0;
-        missing_flag = 0;
+        missing_edges.delete();
+        missing_cleared = at;
+        missing_flag_cleared = at;
         deskew_state = 0;
         realign_state = 0;
+        miss_armed = 0;
+        miss_next = 0;
       end
       interrupt_receive(at, 0);
     end else if (link_checking) begin
@@ -731,17 +828,19 @@ module tb_rugby_lphy;
       if (shown_valid && !shown_cfg && shown_ready) begin
         if (!shown_beat)
           report_error($sformatf("a data beat that was not offered was accepted at edge %0d", at));
-        far_rx.add(ENTRY_DATA, tx_next, at, 0);
+        far_rx.add(ENTRY_DATA, tx_next, at, 0, 4'h0);
         tx_next++;
         accepted = 1;
       end else if (shown_ready) begin
-        far_rx.add(ENTRY_ZERO, 0, at, 0);
-        missing_model++;
-        missing_flag = 1;
-        last_missing_edge = at;
+        far_rx.add(ENTRY_ZERO, 0, at, 0, 4'h0);
+        missing_edges.push_back(at);
+        missing_total++;
+        while (missing_edges.size() > 0 && missing_edges[0] < at - 64 && missing_edges[0] <= missing_cleared
+               && missing_edges[0] <= missing_flag_cleared)
+          void'(missing_edges.pop_front());
       end
       if (retrain_waiting && at >= retrain_due) begin
-        far_rx.add(ENTRY_RETRAIN, retrain_due - 2, at, retrain_changes_lanes);
+        far_rx.add(ENTRY_RETRAIN, retrain_due - 2, at, retrain_changes_lanes, retrain_ctrl[3:0]);
         retrain_waiting = 0;
       end
       if (at >= retrain_due)
@@ -751,18 +850,18 @@ module tb_rugby_lphy;
       note_transmit_figures(shown_ready, accepted);
     end
 
-    if (tx_checking && tx_fclk !== 16'h0000)
-      report_error($sformatf("tx_fclk %h while core_clk is high", tx_fclk));
     ready_now = (ll_tx_ready === 1'b1);
     cfg_ready_now = (ll_tx_cfg_ready === 1'b1);
     if (link_checking) begin
       if (in_reset) begin
-        if (ll_tx_ready !== 1'b0 || ll_tx_cfg_ready !== 1'b0 || ll_rx_valid !== 1'b0)
-          report_error($sformatf("cycle %0d in core reset: ll_tx_ready %b ll_tx_cfg_ready %b ll_rx_valid %b", at,
-                       ll_tx_ready, ll_tx_cfg_ready, ll_rx_valid));
+        if (ll_tx_ready !== 1'b0 || ll_tx_cfg_ready !== 1'b0 || ll_rx_valid !== 1'b0 || ll_rx_cfg !== 1'b0)
+          report_error($sformatf("cycle %0d in core reset: ll_tx_ready %b ll_tx_cfg_ready %b ll_rx_valid %b ll_rx_cfg %b",
+                       at, ll_tx_ready, ll_tx_cfg_ready, ll_rx_valid, ll_rx_cfg));
       end else begin
         if (ll_tx_ready !== 1'b0 && ll_tx_ready !== 1'b1)
           report_error($sformatf("ll_tx_ready unknown at cycle %0d", at));
+        if (ll_tx_cfg_ready !== 1'b0 && ll_tx_cfg_ready !== 1'b1)
+          report_error($sformatf("ll_tx_cfg_ready unknown at cycle %0d", at));
         if (ready_now && cfg_ready_now)
           report_error($sformatf("ll_tx_ready and ll_tx_cfg_ready both high at cycle %0d", at));
         if (scheduler_ctrl[0] && ready_now && previous_ready)
@@ -779,24 +878,7 @@ module tb_rugby_lphy;
         if (core_up && cfg_ready_now != (!ready_now && reads.size() == 0))
           report_error($sformatf("ll_tx_cfg_ready %b at cycle %0d with ll_tx_ready %b and %0d reads outstanding",
                        cfg_ready_now, at, ready_now, reads.size()));
-        if (ll_rx_valid === 1'b1) begin
-          if (ll_rx_cfg === 1'b1) begin
-            check_response(at);
-            note_receive_figures(at, 0);
-          end else begin
-            if (ll_rx_cfg !== 1'b0)
-              report_error("ll_rx_cfg unknown");
-            scoreboard.deliver(at, ll_rx_data, ll_rx_flit_start);
-            note_receive_figures(at, 1);
-          end
-        end else begin
-          if (ll_rx_valid !== 1'b0)
-            report_error("ll_rx_valid unknown");
-          for (int i = 0; i < reads.size(); i++)
-            if (reads[i].first_free < 0 && at >= reads[i].accepted + RESPONSE_PIPELINE)
-              reads[i].first_free = at;
-          note_receive_figures(at, 0);
-        end
+        check_receive_port(at);
         for (int i = 0; i < reads.size(); i++)
           if (at - reads[i].accepted == 4000)
             report_error($sformatf("no response to the read of 0x%03h after 4000 cycles", reads[i].address));
@@ -808,31 +890,56 @@ module tb_rugby_lphy;
       $display("TRACE link edge %0d: accepted %b shown %b/%b ready %b cfg_ready %b reads %0d rx_valid %b rx_cfg %b queue %0d",
                at, accepted, shown_valid, shown_cfg, ready_now, cfg_ready_now, reads.size(), ll_rx_valid, ll_rx_cfg,
                config_queue.size());
+    present(at, in_reset, ready_now, cfg_ready_now);
+  endfunction
 
-    // What to present for the next edge
+  // What to present for the next edge
+  function automatic void present(longint at, bit in_reset, bit ready_now, bit cfg_ready_now);
+    bit front_miss;
+    bit try_drop;
+    bit gap_before;
+    gap_before = shown_cfg_ready;
     shown_ready = ready_now;
     shown_cfg_ready = cfg_ready_now;
     shown_beat = 0;
     shown_item = 0;
+    // A beat dropped for a write that follows must be the last before a gap, which shows only a cycle
+    // ahead, so the drops come at random until one is
+    front_miss = (config_queue.size() > 0 && config_queue[0].miss == MISS_BEFORE);
+    try_drop = front_miss && !miss_armed && $urandom_range(1);
     if (drop_wait > 0)
       drop_wait--;
+    if (!ready_now)
+      miss_next = 0;
+
     if (garbage_mode || (in_reset && config_queue.size() == 0)) begin
       shown_valid = 1'($urandom());
       shown_cfg = 1'($urandom());
       ll_tx_data = random_beat();
-    end else if (!in_reset && ready_now && !(drop_beats > 0 && drop_wait == 0)) begin
-      show_beat();
-    end else if (!in_reset && ready_now) begin
-      drop_beats--;
-      drop_wait = drop_spacing;
+    end else if (!in_reset && ready_now && (miss_next || try_drop || (drop_beats > 0 && drop_wait == 0))) begin
+      if (miss_next) begin
+        miss_next = 0;
+      end else if (try_drop) begin
+        miss_armed = 1;
+        miss_edge = at + 1;
+      end else begin
+        drop_beats--;
+        drop_wait = drop_spacing;
+      end
       shown_valid = 0;
       shown_cfg = 1'($urandom());
       ll_tx_data = random_beat();
-    end else if (config_queue.size() > 0 && (cfg_ready_now || in_reset || !core_up)) begin
+    end else if (!in_reset && ready_now) begin
+      miss_armed = 0;
+      show_beat();
+    end else if (config_queue.size() > 0 && (cfg_ready_now || in_reset || !core_up)
+                 && (!front_miss || (miss_armed && miss_edge == at)) && (!second_slot || gap_before)) begin
       show_item();
     end else if (held_mode && config_queue.size() == 0 && !in_reset) begin
       show_beat();
     end else begin
+      if (front_miss && miss_armed && miss_edge != at)
+        miss_armed = 0;
       shown_valid = 0;
       shown_cfg = 1'($urandom());
       ll_tx_data = random_beat();
@@ -904,7 +1011,7 @@ module tb_rugby_lphy;
   endfunction
 
   function automatic void queue_access(bit write, int address, logic [31:0] data, bit explicit,
-                                       logic [31:0] value, logic [31:0] care, int tolerance);
+                                       logic [31:0] value, logic [31:0] care, real center, real tolerance, int miss);
     config_item_t item;
     item.write = write;
     item.address = address;
@@ -912,31 +1019,42 @@ module tb_rugby_lphy;
     item.explicit = explicit;
     item.expect_value = value;
     item.care = care;
+    item.center = center;
     item.tolerance = tolerance;
+    item.miss = miss;
     config_queue.push_back(item);
   endfunction
 
   function automatic void queue_write(int address, logic [31:0] data);
-    queue_access(1, address, data, 0, 0, 0, 0);
+    queue_access(1, address, data, 0, 0, 0, 0.0, 0.0, MISS_NONE);
   endfunction
 
   function automatic void queue_read(int address);
-    queue_access(0, address, 0, 0, 0, 0, 0);
+    queue_access(0, address, 0, 0, 0, 0, 0.0, 0.0, MISS_NONE);
   endfunction
 
-  function automatic void queue_expect(int address, logic [31:0] value, logic [31:0] care, int tolerance);
-    queue_access(0, address, 0, 1, value, care, tolerance);
+  function automatic void queue_expect(int address, logic [31:0] value, logic [31:0] care);
+    queue_access(0, address, 0, 1, value, care, 0.0, 0.0, MISS_NONE);
+  endfunction
+
+  function automatic void queue_near(int address, real center, real tolerance);
+    queue_access(0, address, 0, 1, 0, 32'hFFFF_FFFF, center, tolerance, MISS_NONE);
+  endfunction
+
+  // A write with a missing data beat in the slot just before or just after its accepting edge
+  function automatic void queue_write_missing(int address, logic [31:0] data, int miss);
+    queue_access(1, address, data, 0, 0, 0, 0.0, 0.0, miss);
   endfunction
 
   task automatic config_wait();
     int waited;
     waited = 0;
-    while ((config_queue.size() > 0 || reads.size() > 0) && waited < 8000) begin
+    while ((config_queue.size() > 0 || reads.size() > 0) && waited < 4000) begin
       @(posedge core_clk);
       waited++;
     end
-    if (waited >= 8000) begin
-      report_error($sformatf("%0d configuration accesses still waiting after 8000 cycles", config_queue.size()));
+    if (waited >= 4000) begin
+      report_error($sformatf("%0d configuration accesses still waiting after 4000 cycles", config_queue.size()));
       config_queue.delete();
     end
   endtask
@@ -949,16 +1067,30 @@ module tb_rugby_lphy;
     return (count + 0.5) * core_period;
   endfunction
 
-  // Phase is the offset in ns of the lane's rising edges from core_clk's
-  task automatic set_lane_clock(int n, real ppm, real phase);
-    rx_period[n] = 1.0 / (1.0 + ppm * 1.0e-6);
-    rx_edge[n] = next_core_edge($realtime + 3.0) + phase;
-    rx_input_delay[n] = 0.12 + 0.28 * random_fraction();
+  // Group g runs at ppm, with its rising edges phase ns after core_clk's
+  task automatic set_group(int g, real ppm, real phase);
+    group_period[g] = core_period / (1.0 + ppm * 1.0e-6);
+    group_edge[g] = next_core_edge($realtime + 3.0) + phase;
+    group_delay[g] = 0.12 + 0.28 * random_fraction();
   endtask
 
-  task automatic random_clocks(int ppm_low, int ppm_high);
+  function automatic void place_lanes(logic [15:0] lanes, int g);
     for (int n = 0; n < 16; n++)
-      set_lane_clock(n, real'(ppm_low + int'($urandom_range(ppm_high - ppm_low))), random_fraction());
+      if (lanes[n])
+        clock_group[n] = g;
+    for (int k = 0; k < GROUPS; k++)
+      for (int n = 0; n < 16; n++)
+        group_lanes[k][n] = (clock_group[n] == k);
+  endfunction
+
+  // The lanes spread over count groups, each at its own ppm and phase
+  task automatic random_clocks(int ppm_low, int ppm_high, int count);
+    int first;
+    for (int g = 0; g < count; g++)
+      set_group(g, real'(ppm_low + int'($urandom_range(ppm_high - ppm_low))), random_fraction());
+    first = $urandom_range(count - 1);
+    for (int n = 0; n < 16; n++)
+      place_lanes(16'h1 << n, (n + first) % count);
   endtask
 
   task automatic random_delays(int most_ns);
@@ -974,7 +1106,7 @@ module tb_rugby_lphy;
     while (!far_tx.retrain()) begin
       @(posedge core_clk);
       waited++;
-      if (waited == 4000) begin
+      if (waited == 2000) begin
         report_error("far end never ready to retrain");
         return;
       end
@@ -1015,37 +1147,33 @@ module tb_rugby_lphy;
                    far_tx.epoch, scoreboard.delivered(far_tx.epoch), limit));
   endtask
 
-  // Retrain the far end and expect receive back. A retrain that starts within 16 cycles of a reset's end
-  // may be missed by a lane, which then needs the next one; the lanes that caught the SDS wait meanwhile,
-  // so DESKEW may be set until receive is back.
-  task automatic recover(int after_release);
+  // Expect receive back after a reset, either from a far-end retrain started now or from one already under
+  // way. A retrain that starts 16 or more cycles after the reset ended must bring receive back; one that
+  // starts sooner may be missed by a lane, which then needs the next one. DESKEW and EB_OVERFLOW may be set
+  // on the way, and are cleared afterwards.
+  task automatic recover(int after_release, bit start_retrain);
     bit ok;
     deskew_state = 2;
-    if (after_release < 16)
-      overflow_possible = 1;
+    overflow_possible = 1;
     if (after_release < 16)
       loss_check = 0;
-    far_retrain();
-    wait_receive(far_tx.epoch, 16, (after_release < 16) ? 400 : 1500, ok);
+    if (start_retrain)
+      far_retrain();
+    wait_receive(far_tx.epoch, 16, (after_release < 16) ? 300 : 600, ok);
     if (!ok && after_release < 16) begin
-      $display("NOTE retrain %0d cycles after reset missed at cycle %0d, retrying", after_release, cycle);
       interrupt_receive(cycle, 0);
       loss_check = 1;
       far_retrain();
-      wait_receive(far_tx.epoch, 16, 1500, ok);
+      wait_receive(far_tx.epoch, 16, 600, ok);
     end
     loss_check = 1;
-    if (after_release < 16)
-      $display("NOTE receive back at cycle %0d", cycle);
     if (!ok)
-      report_error($sformatf("receive did not recover on the far end's epoch %0d (%0d beats)", far_tx.epoch,
-                   scoreboard.delivered(far_tx.epoch)));
+      report_error($sformatf("receive did not recover on the far end's epoch %0d (%0d beats), retrain %0d cycles after the reset",
+                   far_tx.epoch, scoreboard.delivered(far_tx.epoch), after_release));
     queue_write(ADDR_STATUS, STATUS_DESKEW);
-    if (overflow_possible) begin
-      queue_write(ADDR_EB_OVERFLOW, 32'hFFFF);
-      config_wait();
-      overflow_possible = 0;
-    end
+    queue_write(ADDR_EB_OVERFLOW, 32'hFFFF);
+    config_wait();
+    overflow_possible = 0;
   endtask
 
   // Bring-up
@@ -1097,11 +1225,10 @@ module tb_rugby_lphy;
     end
   endtask
 
+  // Both resets at their least length, then the settings, then the lanes out of reset and the far end started
   task automatic bring_up(setup_t setup);
     logic [31:0] control;
     longint since [16];
-    longint first_beat;
-    int waited;
 
     far_tx.restart_at(1.0e30);
     to_phase(0.1 + 0.8 * random_fraction());
@@ -1112,19 +1239,16 @@ module tb_rugby_lphy;
     end
     cycles(16);
     wait_rx_edges(16'hFFFF, since, 8);
+
+    // The first access retrains with the settings, so that the SKP interval written next takes effect at
+    // that training's SDS, not after 370 blocks
+    control = CTRL_RETRAIN;
+    control[0] = setup.x8;
+    control[1] = setup.reverse;
+    control[2] = setup.rate32;
+    control[3] = setup.scramble;
+    queue_write(ADDR_CTRL, control);
     queue_write(ADDR_SKP_INTERVAL, setup.dut_interval);
-    queue_read(ADDR_CTRL);
-    #(core_period * (0.05 + 0.9 * random_fraction()));
-    core_rst_n = 1;
-    wait_core_up();
-
-    first_beat = tx_next;
-    waited = 0;
-    while (tx_next < first_beat + 4 && waited < 2000) begin
-      @(posedge core_clk);
-      waited++;
-    end
-
     far_tx.x8 = setup.x8;
     far_tx.wired_reversed = setup.reverse;
     far_tx.rate32 = setup.rate32;
@@ -1138,13 +1262,10 @@ module tb_rugby_lphy;
         queue_write(ADDR_SEED + l, 32'(far_tx.seed[l]));
       end
     end
-    control = 0;
-    control[0] = setup.x8;
-    control[1] = setup.reverse;
-    control[2] = setup.rate32;
-    control[3] = setup.scramble;
-    if (control != 32'h008)
-      queue_write(ADDR_CTRL, control);
+    queue_read(ADDR_CTRL);
+    #(core_period * (0.05 + 0.9 * random_fraction()));
+    core_rst_n = 1;
+    wait_core_up();
     config_wait();
 
     // The last write takes effect at the next edge; the lanes leave reset after it
@@ -1155,20 +1276,20 @@ module tb_rugby_lphy;
         #(core_period * random_fraction());
       rx_rst_n[n] = 1;
     end
-    cycles(20);
+    cycles(16);
     if (setup.aligned_start)
       far_start(next_core_edge($realtime + 2.0) - 0.04 - $realtime);
     else
       far_start(2.0);
     if (setup.expect_receive)
-      expect_receive(8, 1000);
+      expect_receive(8, 600);
   endtask
 
-  // Receive at the end of a subtest: pins drained on transmit, no overflow and no deskew error
+  // End of a subtest: transmit drained at the pins, and no overflow or deskew error
   task automatic settle();
-    cycles(60);
-    if (!far_rx.drained(cycle - 40))
-      report_error("transmit: beats accepted 40 cycles ago have not left on every lane");
+    cycles(40);
+    if (!far_rx.drained(cycle - 30))
+      report_error("transmit: beats accepted 30 cycles ago have not left on every lane");
     queue_read(ADDR_EB_OVERFLOW);
     queue_read(ADDR_STATUS);
     config_wait();
@@ -1178,6 +1299,49 @@ module tb_rugby_lphy;
     return {15'h0, 1'b1, active_mask(x8, reverse)};
   endfunction
 
+  // Every lane up and receive aligned
+  function automatic void expect_up(bit x8, bit reverse);
+    queue_expect(ADDR_LANE_STATUS, lane_status_up(x8, reverse), {15'h0, 1'b1, active_mask(x8, reverse)});
+  endfunction
+
+  // Words by which lane n's alignment marker follows the earliest active lane's at the pins, counted in
+  // paced words at 32 GT/s. Every far-end lane of a fresh epoch sends its marker the same number of its own
+  // edges after its first word, so the lanes' first edges give the difference.
+  function automatic real pin_skew(int n);
+    real earliest;
+    earliest = 1.0e30;
+    for (int l = 0; l < 16; l++)
+      if (far_tx.logical_active(l) && far_tx.base[l] < earliest)
+        earliest = far_tx.base[l];
+    return (far_tx.base[far_tx.logical_of_physical(n)] - earliest) / core_period * (far_tx.rate32 ? 32.0 / 65.0 : 1.0);
+  endfunction
+
+  // SKEW of some lanes against the pins: within a word at 64 GT/s, for the crossing's one cycle, and within
+  // one paced word at 32 GT/s, plus half a word for the crossing
+  task automatic expect_skew(logic [15:0] lanes);
+    for (int n = 0; n < 16; n++)
+      if (lanes[n])
+        queue_near(ADDR_SKEW + n, pin_skew(n), far_tx.rate32 ? 1.5 : 1.0);
+  endtask
+
+  // A configuration write whose accepting edge has a missing data beat just before or after it; the
+  // write is tried again, a few times, where the slots do not allow it
+  task automatic write_around_miss(int address, logic [31:0] data, int miss);
+    bit placed;
+    placed = 0;
+    for (int attempt = 0; attempt < 4 && !placed; attempt++) begin
+      queue_write_missing(address, data, miss);
+      config_wait();
+      cycles(2);
+      foreach (missing_edges[i])
+        if (missing_edges[i] == item_edge + ((miss == MISS_AFTER) ? 1 : -1))
+          placed = 1;
+    end
+    if (!placed)
+      report_error($sformatf("bench: no missing beat could be placed %s the write of 0x%03h", miss == MISS_AFTER ? "after" : "before",
+                   address));
+  endtask
+
   // Tests
 
   task automatic test_workload();
@@ -1186,8 +1350,7 @@ module tb_rugby_lphy;
     setup.dut_interval = SKP_INTERVAL_RESET;
     setup.far_interval = SKP_INTERVAL_RESET;
     subtest("workload_bring_up");
-    for (int n = 0; n < 16; n++)
-      set_lane_clock(n, real'(20 + $urandom_range(280)), random_fraction());
+    random_clocks(20, 300, 2);
     random_delays(6);
     bring_up(setup);
     subtest_done();
@@ -1196,16 +1359,11 @@ module tb_rugby_lphy;
     measuring = 1;
     far_rx.clear_figures();
     $display("FIGURE workload_start_ns %0.1f", $realtime);
-    for (int i = 0; i < 5; i++) begin
-      cycles(900);
-      case (i)
-        0: queue_expect(ADDR_LANE_STATUS, 32'h1FFFF, 32'hFFFF_FFFF, 0);
-        1: queue_read(ADDR_STATUS);
-        2: queue_read(ADDR_MISSING);
-        3: queue_read(ADDR_EB_OVERFLOW);
-        default: queue_read(ADDR_SEED + i);
-      endcase
-    end
+    cycles(300);
+    expect_up(0, 0);
+    cycles(600);
+    queue_read(ADDR_MISSING);
+    cycles(600);
     config_wait();
     measuring = 0;
     $display("FIGURE workload_end_ns %0.1f", $realtime);
@@ -1225,6 +1383,25 @@ module tb_rugby_lphy;
     subtest_done();
   endtask
 
+  // Retraining writes while beats flow, each placed differently against the slots, with the far end
+  // retraining once at the end
+  task automatic retrain_writes(logic [31:0] control, int count);
+    for (int i = 0; i < count; i++) begin
+      cycles(10 + $urandom_range(30));
+      case (i % 4)
+        0: queue_write(ADDR_CTRL, control);
+        1: begin
+          second_slot = 1;
+          queue_write(ADDR_CTRL, control);
+        end
+        2: queue_write_missing(ADDR_CTRL, control, MISS_AFTER);
+        default: queue_write_missing(ADDR_CTRL, control, MISS_BEFORE);
+      endcase
+      config_wait();
+      second_slot = 0;
+    end
+  endtask
+
   task automatic test_flit68();
     setup_t setup;
     int lengths [5];
@@ -1235,12 +1412,12 @@ module tb_rugby_lphy;
     setup.dut_interval = 40;
 
     subtest("flit68_x16_first_flit");
-    random_clocks(-300, 300);
+    random_clocks(-300, 300, 2);
     random_delays(10);
     bring_up(setup);
-    cycles(2500);
-        queue_read(ADDR_STATUS);
-    queue_expect(ADDR_LANE_STATUS, 32'h1FFFF, 32'hFFFF_FFFF, 0);
+    cycles(700);
+    queue_read(ADDR_STATUS);
+    expect_up(0, 0);
     settle();
     for (int k = 1; k <= 4; k++) begin
       lengths[k] = 0;
@@ -1253,31 +1430,39 @@ module tb_rugby_lphy;
              lengths[1], lengths[2], lengths[3], lengths[4], scoreboard.delivered_total);
     subtest_done();
 
-    subtest("flit68_retrain");
-    queue_write(ADDR_CTRL, CTRL_RATE | CTRL_SCRAMBLE | CTRL_RETRAIN);
-    config_wait();
+    // Beats around each write: those up to two edges after it, and one that completes a block, go first
+    subtest("flit68_retrain_cutoff");
+    far_rx.clear_figures();
+    retrain_writes(CTRL_RATE | CTRL_SCRAMBLE | CTRL_RETRAIN, 6);
+    $display("NOTE %0d EIEOS, %0d lane blocks completed after the cutoff", far_rx.eieos_seen, far_rx.blocks_completed);
     cycles(10);
     far_retrain();
-    expect_receive(40, 1500);
-    cycles(600);
+    expect_receive(40, 600);
+    cycles(200);
     settle();
     subtest_done();
 
+    // The pacing phase holds across the rate changes
     subtest("flit68_rate_change_in_traffic");
     queue_write(ADDR_CTRL, CTRL_SCRAMBLE);
     config_wait();
     far_stop();
     far_tx.rate32 = 0;
     far_start(5.0);
-    expect_receive(40, 1500);
-    cycles(400);
+    expect_receive(40, 600);
+    far_rx.clear_figures();
+    retrain_writes(CTRL_SCRAMBLE | CTRL_RETRAIN, 4);
+    $display("NOTE %0d EIEOS, %0d lane blocks completed after the cutoff", far_rx.eieos_seen, far_rx.blocks_completed);
+    far_retrain();
+    expect_receive(40, 600);
+    cycles(100);
     queue_write(ADDR_CTRL, CTRL_SCRAMBLE | CTRL_RATE);
     config_wait();
     far_stop();
     far_tx.rate32 = 1;
     far_start(5.0);
-    expect_receive(40, 1500);
-    cycles(500);
+    expect_receive(40, 600);
+    cycles(300);
     settle();
     subtest_done();
   endtask
@@ -1289,71 +1474,102 @@ module tb_rugby_lphy;
     setup.unique_seeds = 1;
 
     subtest("reversed_x16_unreversed_far_end");
-    random_clocks(-300, 300);
+    random_clocks(-300, 300, 2);
     random_delays(10);
     bring_up(setup);
-    cycles(1000);
-    queue_expect(ADDR_LANE_STATUS, 32'h1FFFF, 32'hFFFF_FFFF, 0);
+    cycles(300);
+    expect_up(0, 0);
+    expect_skew(16'h8001);
     settle();
     subtest_done();
 
-    // Seeds change as software would: lanes off, new seeds, lanes on, both ends retrain
+    // Seeds change as software would: lanes off, new seeds, a wait for the channel to empty, lanes on,
+    // both ends retrain
     subtest("reversed_seed_change");
     queue_write(ADDR_LANE_DISABLE, 32'hFFFF);
     config_wait();
-    cycles(30);
     for (int l = 0; l < 16; l++) begin
       far_tx.seed[l] = 23'($urandom()) | 23'h2;
       queue_write(ADDR_SEED + l, 32'(far_tx.seed[l]));
     end
     config_wait();
-    cycles(30);
+    cycles(150);
     queue_write(ADDR_LANE_DISABLE, 32'h0);
     queue_write(ADDR_CTRL, CTRL_SCRAMBLE | CTRL_REVERSE | CTRL_RETRAIN);
     config_wait();
-    cycles(30);
+    cycles(20);
     far_retrain();
-    expect_receive(40, 1500);
-    cycles(800);
-    queue_expect(ADDR_LANE_STATUS, 32'h1FFFF, 32'hFFFF_FFFF, 0);
+    expect_receive(40, 600);
+    cycles(200);
+    expect_up(0, 0);
     settle();
     subtest_done();
   endtask
 
   task automatic test_x8();
     setup_t setup;
-    for (int reverse = 0; reverse < 2; reverse++) begin
+    for (int variant = 0; variant < 3; variant++) begin
       setup = default_setup();
       setup.x8 = 1;
-      setup.reverse = reverse;
-      subtest(choose(reverse, "x8_reversed_back_to_back", "x8_back_to_back"));
-      random_clocks(-300, 300);
+      setup.reverse = (variant == 1);
+      setup.rate32 = (variant == 2);
+      subtest(choose(variant == 2, "x8_back_to_back_32gt", choose(setup.reverse, "x8_reversed_back_to_back", "x8_back_to_back")));
+      random_clocks(-300, 300, 2);
       random_delays(10);
       far_tx.chaos_inactive = 1;
-      far_rx.clear_figures();
       bring_up(setup);
-      cycles(1000);
-      queue_expect(ADDR_LANE_STATUS, lane_status_up(1, reverse), {15'h0, 1'b1, active_mask(1, reverse)}, 0);
+      far_rx.clear_figures();
+      cycles(400);
+      expect_up(1, setup.reverse);
       settle();
-      if (far_rx.latency_second_max != 6 || far_rx.latency_second_min != 6)
+      if (far_rx.latency_min != 5 || far_rx.latency_max != 5)
+        report_error($sformatf("first halves left %0d to %0d cycles after acceptance", far_rx.latency_min, far_rx.latency_max));
+      if (!setup.rate32 && (far_rx.latency_second_max != 6 || far_rx.latency_second_min != 6))
         report_error($sformatf("second halves left %0d to %0d cycles after acceptance", far_rx.latency_second_min,
                      far_rx.latency_second_max));
-      $display("NOTE x8 latency: first half %0d, second half %0d", far_rx.latency_max, far_rx.latency_second_max);
+      if (setup.rate32 && (far_rx.latency_second_min != 7 || far_rx.latency_second_max > 8))
+        report_error($sformatf("second halves left %0d to %0d cycles after acceptance at 32 GT/s", far_rx.latency_second_min,
+                     far_rx.latency_second_max));
+      $display("NOTE x8 latency: first half %0d, second half %0d to %0d", far_rx.latency_max, far_rx.latency_second_min,
+               far_rx.latency_second_max);
       far_tx.chaos_inactive = 0;
       subtest_done();
     end
+
+    // One active lane disabled during traffic stops receive; enabled again, it comes back with a retrain
+    subtest("x8_lane_disable_in_traffic");
+    begin
+      int lane;
+      lane = $urandom_range(7);
+      queue_write(ADDR_LANE_DISABLE, 32'h1 << lane);
+      config_wait();
+      cycles(30);
+      queue_expect(ADDR_LANE_STATUS, {16'h0, 16'hFF & ~(16'h1 << lane)}, 32'h1FFFF);
+      config_wait();
+      cycles(60);
+      if (scoreboard.delivered(far_tx.epoch) > far_tx.beats_sent(far_tx.epoch))
+        report_error("bench: delivered count ahead of the pins");
+      queue_write(ADDR_LANE_DISABLE, 32'h0);
+      config_wait();
+      cycles(20);
+      recover(20, 1);
+      expect_up(1, 0);
+      settle();
+    end
+    subtest_done();
   endtask
 
   task automatic test_tx_gaps();
     setup_t setup;
+    longint missing_before;
     setup = default_setup();
-    setup.dut_interval = 40;
 
     subtest("tx_gaps_config_at_64");
-    random_clocks(0, 300);
+    random_clocks(0, 300, 1);
     random_delays(8);
     bring_up(setup);
-    for (int i = 0; i < 24; i++) begin
+    missing_before = missing_total;
+    for (int i = 0; i < 12; i++) begin
       case (i % 4)
         0: queue_write(ADDR_SEED + i % 16, $urandom());
         1: queue_read(ADDR_SEED + (i - 1) % 16);
@@ -1362,46 +1578,35 @@ module tb_rugby_lphy;
       endcase
     end
     config_wait();
-    cycles(300);
+    if (missing_total != missing_before)
+      report_error("a data slot went without a beat while configuration beats waited");
 
     // Intervals below 32 act as 32
     queue_write(ADDR_SKP_INTERVAL, 5);
     config_wait();
-    cycles(300);
-    queue_write(ADDR_SKP_INTERVAL, 40);
+    cycles(150);
+    queue_write(ADDR_SKP_INTERVAL, 32);
     settle();
     subtest_done();
 
     subtest("tx_gaps_missing_beats");
-    queue_write(ADDR_SKP_INTERVAL, 40);
-    config_wait();
     drop_spacing = 37;
     drop_beats = 3;
-    cycles(400);
+    cycles(150);
+    if (missing_total != missing_before + 3)
+      report_error($sformatf("bench dropped %0d beats, meant 3", missing_total - missing_before));
     queue_read(ADDR_MISSING);
     queue_read(ADDR_STATUS);
-    config_wait();
-    if (missing_model != 3)
-      report_error($sformatf("bench dropped %0d beats, meant 3", missing_model));
     queue_write(ADDR_STATUS, STATUS_MISSING);
     queue_read(ADDR_STATUS);
     queue_read(ADDR_MISSING);
     queue_write(ADDR_MISSING, 32'h1234);
     queue_read(ADDR_MISSING);
     config_wait();
-    settle();
-    subtest_done();
-
-    // A waiting configuration beat takes only gaps, so every ready cycle still carries a data beat
-    subtest("tx_gaps_config_waiting_at_full_rate");
-    for (int i = 0; i < 6; i++) begin
-      queue_write(ADDR_SEED + 3, $urandom());
-      queue_read(ADDR_CTRL);
-    end
-    config_wait();
-    if (missing_model != 0)
-      report_error("a data slot went without a beat");
-    cycles(100);
+    drop_spacing = 5;
+    drop_beats = 2;
+    cycles(30);
+    queue_read(ADDR_MISSING);
     settle();
     subtest_done();
 
@@ -1409,7 +1614,7 @@ module tb_rugby_lphy;
     setup.rate32 = 1;
     setup.dut_interval = 33;
     bring_up(setup);
-    for (int i = 0; i < 20; i++) begin
+    for (int i = 0; i < 12; i++) begin
       if (i % 2 == 0)
         queue_write(ADDR_SEED + i % 16, $urandom());
       else
@@ -1417,9 +1622,21 @@ module tb_rugby_lphy;
     end
     config_wait();
     held_mode = 1;
-    cycles(400);
+    cycles(200);
     held_mode = 0;
     queue_read(ADDR_MISSING);
+    config_wait();
+    subtest_done();
+
+    // A missing beat in the slot after a clearing write's edge counts afresh; one in the slot before is cleared
+    subtest("tx_gaps_missing_beside_writes");
+    for (int i = 0; i < 4; i++) begin
+      write_around_miss(i < 2 ? ADDR_MISSING : ADDR_STATUS, i < 2 ? 32'h0 : STATUS_MISSING, i % 2 ? MISS_BEFORE : MISS_AFTER);
+      cycles(EVENT_LAG + 2);
+      queue_read(ADDR_MISSING);
+      queue_read(ADDR_STATUS);
+      config_wait();
+    end
     settle();
     subtest_done();
   endtask
@@ -1430,12 +1647,14 @@ module tb_rugby_lphy;
     early = 15 - late;
     setup = default_setup();
     setup.aligned_start = 1;
-    for (int n = 0; n < 16; n++) begin
-      set_lane_clock(n, real'(int'($urandom_range(4)) - 2), random_fraction());
+    set_group(0, 1.0, -0.03);
+    set_group(1, -1.0, 0.03);
+    set_group(2, real'(int'($urandom_range(4)) - 2), random_fraction());
+    place_lanes(16'hFFFF, 2);
+    place_lanes(16'h1 << early, 0);
+    place_lanes(16'h1 << late, 1);
+    for (int n = 0; n < 16; n++)
       far_tx.delay_ns[n] = real'($urandom_range(int'(late_delay)));
-    end
-    set_lane_clock(early, 1.0, -0.03);
-    set_lane_clock(late, -1.0, 0.03);
     far_tx.delay_ns[early] = 0.0;
     far_tx.delay_ns[late] = late_delay;
     setup.expect_receive = (late_delay <= 64.0);
@@ -1448,11 +1667,9 @@ module tb_rugby_lphy;
       late = way ? 0 : 15;
       subtest(choose(way, "skew_64ns_lane0_late", "skew_64ns_lane15_late"));
       skew_case(late, 64.0);
-      cycles(1000);
-      for (int n = 0; n < 16; n++)
-        queue_expect(ADDR_SKEW + n, 32'(int'(far_tx.delay_ns[n])), 32'h7F, 1);
+      cycles(200);
+      expect_skew((16'h1 << late) | (16'h1 << (15 - late)) | (16'h1 << $urandom_range(15)));
       queue_read(ADDR_STATUS);
-      queue_read(ADDR_EB_OVERFLOW);
       settle();
       subtest_done();
     end
@@ -1462,7 +1679,7 @@ module tb_rugby_lphy;
     overflow_possible = 1;
     loss_check = 0;
     skew_case(15, 100.0);
-    cycles(800);
+    cycles(400);
     if (scoreboard.delivered(far_tx.epoch) != 0)
       report_error("receive delivered beats with 100 ns of skew");
     deskew_state = 1;
@@ -1473,8 +1690,8 @@ module tb_rugby_lphy;
     interrupt_receive(cycle, 0);
     loss_check = 1;
     far_start(5.0);
-    expect_receive(40, 1500);
-    cycles(400);
+    expect_receive(40, 600);
+    cycles(100);
     queue_write(ADDR_STATUS, STATUS_DESKEW);
     queue_write(ADDR_EB_OVERFLOW, 32'hFFFF);
     config_wait();
@@ -1498,17 +1715,20 @@ module tb_rugby_lphy;
       if (setup.reverse)
         name = {name, "_reversed_unscrambled"};
       subtest(name);
-      random_clocks(-300, 300);
+      random_clocks(-300, 300, 2);
       random_delays(40);
       bring_up(setup);
       far_rx.clear_figures();
-      cycles(400);
+      cycles(150);
       for (int l = 0; l < 16; l++)
         for (int k = 1; k <= 4; k++)
           if (far_tx.skp_lengths[l][k] != 0)
             report_error("an SKP was sent before the end of the check");
-      queue_expect(ADDR_LANE_STATUS, lane_status_up(setup.x8, setup.reverse),
-                   {15'h0, 1'b1, active_mask(setup.x8, setup.reverse)}, 0);
+
+      // Receive is full until the first SKP, so the far end stops before the reads
+      far_stop();
+      expect_up(setup.x8, setup.reverse);
+      expect_skew(active_mask(setup.x8, setup.reverse) & (16'h8001 | (16'h1 << $urandom_range(15)) | 16'h0180));
       settle();
       if (setup.x8)
         $display("NOTE transmit latency: first half %0d to %0d, second half %0d to %0d cycles", far_rx.latency_min,
@@ -1519,17 +1739,17 @@ module tb_rugby_lphy;
     // One lane leaves out the block before an SKP, so its marker comes early and the deskew realigns it
     subtest("realign_after_lane_slip");
     setup = default_setup();
-    random_clocks(0, 300);
+    random_clocks(0, 300, 2);
     random_delays(10);
     bring_up(setup);
-    cycles(200);
+    cycles(100);
     far_tx.slip_lane = $urandom_range(15);
     while (!far_tx.slip_done)
       @(posedge core_clk);
     scoreboard.allow_gap(far_tx.epoch, far_tx.slip_word, far_tx.slip_word + 2, 16'h1 << far_tx.slip_lane);
     $display("NOTE lane %0d left out beats %0d and %0d", far_tx.slip_lane, far_tx.slip_word, far_tx.slip_word + 1);
     realign_state = 2;
-    cycles(300);
+    cycles(200);
     if (scoreboard.delivered(far_tx.epoch) <= far_tx.slip_word + 2)
       report_error("receive did not continue after the slipped lane's SKP marker");
     realign_state = 1;
@@ -1541,65 +1761,133 @@ module tb_rugby_lphy;
     subtest_done();
   endtask
 
+  // Registers that the specification lets software write, with the bits that hold
+  task automatic write_patterns(int address, logic [31:0] mask);
+    logic [31:0] patterns [4];
+    patterns = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hA5A5_A5A5, 32'h5A5A_5A5A};
+    foreach (patterns[i]) begin
+      queue_write(address, patterns[i]);
+      queue_expect(address, patterns[i] & mask, 32'hFFFF_FFFF);
+    end
+  endtask
+
+  // A register that software cannot set keeps its value through a write of ones
+  task automatic write_ignored(int address, logic [31:0] ones);
+    logic [31:0] earlier;
+    queue_read(address);
+    config_wait();
+    earlier = last_value.exists(address) ? last_value[address] : 32'h0;
+    queue_write(address, ones);
+    queue_expect(address, earlier, 32'hFFFF_FFFF);
+    config_wait();
+  endtask
+
   task automatic test_cfg_reads();
     setup_t setup;
     int addresses [$];
-    setup = default_setup();
-    setup.x8 = 1;
+    longint since [16];
+    logic [31:0] value;
 
-    subtest("cfg_register_map");
-    random_clocks(-300, 300);
+    // Every register right after both resets: CTRL is written first, to x8, so that reads find gaps
+    subtest("cfg_reset_values");
+    random_clocks(-300, 300, 2);
     random_delays(8);
-    bring_up(setup);
-    for (int a = 0; a < 'h30; a++)
-      queue_read(a);
-    queue_read('h0FF);
-    queue_read('h7FF);
-    queue_read('hFFF);
+    far_tx.restart_at(1.0e30);
+    to_phase(random_fraction());
+    core_rst_n = 0;
+    for (int n = 0; n < 16; n++) begin
+      rx_rst_n[n] = 0;
+      since[n] = rx_edges_seen[n];
+    end
+    cycles(16);
+    wait_rx_edges(16'hFFFF, since, 8);
+
+    queue_write(ADDR_CTRL, CTRL_WIDTH | CTRL_SCRAMBLE | CTRL_RETRAIN);
+    for (int a = 0; a < 'h30; a++) begin
+      value = 0;
+      case (a)
+        ADDR_CTRL: value = CTRL_WIDTH | CTRL_SCRAMBLE;
+        ADDR_SKP_INTERVAL: value = SKP_INTERVAL_RESET;
+        default: if (a >= ADDR_SEED && a < ADDR_SEED + 16) value = 32'(default_seed(a - ADDR_SEED));
+      endcase
+      queue_expect(a, value, 32'hFFFF_FFFF);
+    end
+    queue_expect('h7FF, 0, 32'hFFFF_FFFF);
+    #(core_period * random_fraction());
+    core_rst_n = 1;
+    wait_core_up();
     config_wait();
+    cycles(2);
+    for (int n = 0; n < 16; n++)
+      rx_rst_n[n] = 1;
+    far_tx.x8 = 1;
+    far_tx.wired_reversed = 0;
+    far_tx.rate32 = 0;
+    far_tx.scramble = 1;
+    far_tx.skp_interval = 48;
+    far_tx.skp_jitter = 0;
+    for (int l = 0; l < 16; l++)
+      far_tx.seed[l] = default_seed(l);
+    cycles(16);
+    far_start(2.0);
+    expect_receive(8, 600);
     subtest_done();
 
     subtest("cfg_register_writes");
-    queue_write(ADDR_SKP_INTERVAL, 32'hFFFF_FFFF);
-    queue_read(ADDR_SKP_INTERVAL);
-    queue_write(ADDR_SKP_INTERVAL, 7);
-    queue_read(ADDR_SKP_INTERVAL);
+    write_patterns(ADDR_SKP_INTERVAL, 32'hFFF);
     queue_write(ADDR_SKP_INTERVAL, 36);
     for (int l = 0; l < 16; l++) begin
-      queue_write(ADDR_SEED + l, 32'hFFFF_FFFF);
-      queue_read(ADDR_SEED + l);
+      write_patterns(ADDR_SEED + l, 32'h7F_FFFF);
       queue_write(ADDR_SEED + l, 32'(default_seed(l)));
     end
-    queue_write(ADDR_STATUS, 32'h0);
-    queue_read(ADDR_STATUS);
     queue_write(ADDR_MISSING, 32'hFFFF_FFFF);
     queue_read(ADDR_MISSING);
-    queue_write('h00A, 32'hFFFF_FFFF);
-    queue_read('h00A);
+    config_wait();
+    write_ignored(ADDR_STATUS, 32'h0);
+    write_ignored(ADDR_EB_OVERFLOW, 32'h0);
+    write_ignored(ADDR_LANE_STATUS, 32'hFFFF_FFFF);
+    write_ignored(ADDR_SKEW + $urandom_range(7), 32'hFFFF_FFFF);
+    write_ignored('h00A, 32'hFFFF_FFFF);
+    write_ignored('h030, 32'hFFFF_FFFF);
     queue_write(ADDR_CTRL, 32'hFFFF_FEF9);
+    queue_read(ADDR_CTRL);
+    queue_write(ADDR_CTRL, CTRL_WIDTH | CTRL_REVERSE | CTRL_RATE | CTRL_SCRAMBLE);
+    queue_read(ADDR_CTRL);
+    queue_write(ADDR_CTRL, CTRL_WIDTH | CTRL_SCRAMBLE);
     queue_read(ADDR_CTRL);
     config_wait();
     cycles(20);
     far_retrain();
-    expect_receive(16, 1500);
+    expect_receive(16, 600);
     queue_write(ADDR_LANE_DISABLE, 32'hFFFF_FFFF);
     queue_read(ADDR_LANE_DISABLE);
     queue_write(ADDR_EB_UNDERFLOW, 32'hFFFF);
     config_wait();
-    cycles(20);
-    queue_expect(ADDR_EB_UNDERFLOW, 0, 32'hFFFF_FFFF, 0);
-    queue_expect(ADDR_LANE_STATUS, 0, 32'hFFFF_FFFF, 0);
+    cycles(30);
+    queue_expect(ADDR_EB_UNDERFLOW, 0, 32'hFFFF_FFFF);
+    queue_expect(ADDR_LANE_STATUS, 0, 32'hFFFF_FFFF);
+    write_patterns(ADDR_LANE_DISABLE, 32'hFFFF);
     queue_write(ADDR_LANE_DISABLE, 32'h0);
     config_wait();
-    cycles(30);
+    cycles(20);
     far_retrain();
-    expect_receive(16, 1500);
+    expect_receive(16, 600);
     settle();
+    subtest_done();
+
+    subtest("cfg_register_map");
+    for (int a = 0; a < 'h30; a++)
+      queue_read(a);
+    queue_read('h0FF);
+    queue_read('h800);
+    queue_read('hFFF);
+    config_wait();
     subtest_done();
 
     subtest("cfg_sixteen_reads_at_full_receive");
     setup = default_setup();
     setup.far_interval = 32;
+    random_clocks(-300, 300, 2);
     bring_up(setup);
     addresses = '{ADDR_CTRL, ADDR_SKP_INTERVAL, ADDR_SEED + 0, ADDR_SEED + 7, ADDR_LANE_DISABLE, ADDR_STATUS,
                   ADDR_SEED + 9, ADDR_MISSING, ADDR_SEED + 15, ADDR_EB_OVERFLOW, 'h0FE, ADDR_SEED + 4, ADDR_CTRL,
@@ -1619,32 +1907,57 @@ module tb_rugby_lphy;
     setup_t setup;
     setup = default_setup();
     subtest("rx_reset_bring_up");
-    random_clocks(-300, 300);
+    random_clocks(-300, 300, 2);
     random_delays(8);
     bring_up(setup);
     settle();
     subtest_done();
     for (int n = 0; n < 16; n++) begin
       bit stop;
+      bit reseed;
       int delay;
+      longint fall;
       longint since [16];
+
+      // The upper lanes run at 32 GT/s, where gaps come every other cycle and a read lands four edges after the fall
+      if (n == 8) begin
+        subtest("rx_reset_to_32gt");
+        queue_write(ADDR_CTRL, CTRL_RATE | CTRL_SCRAMBLE);
+        config_wait();
+        far_stop();
+        far_tx.rate32 = 1;
+        far_start(5.0);
+        expect_receive(16, 600);
+        subtest_done();
+      end
       stop = (n % 4 == 3);
-      delay = (n % 3 == 0) ? 0 : 20 + int'($urandom_range(40));
-      subtest($sformatf("rx_reset_lane%0d%s", n, choose(stop, "_clock_stopped", "")));
-      cycles(100 + $urandom_range(100));
+      reseed = (n % 4 == 1);
+      delay = (n % 3 == 0) ? 0 : 16 + int'($urandom_range(24));
+      subtest($sformatf("rx_reset_lane%0d%s%s", n, choose(stop, "_clock_stopped", ""), choose(reseed, "_new_seed", "")));
+      cycles(30 + $urandom_range(30));
       to_phase(random_fraction());
       if (stop) begin
         rx_stopped[n] = 1;
-        #(0.7);
+        #(0.7 * core_period);
       end
       rx_rst_n[n] = 0;
+      fall = cycle;
       interrupt_receive(cycle, 24);
       deskew_state = 2;
       since[n] = rx_edges_seen[n];
-      cycles(16);
-      if (delay > 0)
-        queue_expect(ADDR_LANE_STATUS, 0, (32'h1 << n) | 32'h10000, 0);
+      cycles(3);
+      queue_expect(ADDR_LANE_STATUS, 32'hFFFF & ~(32'h1 << n), 32'hFFFF);
+      if (reseed) begin
+        far_tx.seed[n] = 23'($urandom()) | 23'h4;
+        queue_write(ADDR_SEED + n, 32'(far_tx.seed[n]));
+      end
+      config_wait();
+      while (cycle < fall + 16)
+        @(posedge core_clk);
       if (stop) begin
+        while (cycle < fall + 25)
+          @(posedge core_clk);
+        queue_expect(ADDR_LANE_STATUS, 32'hFFFF & ~(32'h1 << n), 32'h1FFFF);
         config_wait();
         rx_stopped[n] = 0;
         since[n] = rx_edges_seen[n];
@@ -1654,12 +1967,15 @@ module tb_rugby_lphy;
       rx_rst_n[n] = 1;
       interrupt_receive(cycle, 24);
       if (delay > 0) begin
+        while (cycle < fall + 25)
+          @(posedge core_clk);
+        queue_expect(ADDR_LANE_STATUS, 32'hFFFF & ~(32'h1 << n), 32'h1FFFF);
         config_wait();
-        cycles(delay);
+        while (cycle < fall + 16 + delay)
+          @(posedge core_clk);
       end
-      recover(delay);
-      queue_expect(ADDR_LANE_STATUS, 32'h1FFFF, 32'hFFFF_FFFF, 0);
-      queue_read(ADDR_EB_OVERFLOW);
+      recover(delay, 1);
+      expect_up(0, 0);
       config_wait();
       subtest_done();
     end
@@ -1676,6 +1992,7 @@ module tb_rugby_lphy;
     core_rst_n = 0;
     cycles(1);
     if (first_access) begin
+      queue_write(ADDR_CTRL, CTRL_SCRAMBLE | CTRL_RETRAIN);
       queue_write(ADDR_SKP_INTERVAL, 32);
       queue_read(ADDR_CTRL);
       queue_read(ADDR_SEED + $urandom_range(15));
@@ -1697,7 +2014,7 @@ module tb_rugby_lphy;
     setup_t setup;
     setup = default_setup();
     subtest("core_reset_bring_up");
-    random_clocks(-300, 300);
+    random_clocks(-300, 300, 2);
     random_delays(8);
     bring_up(setup);
     settle();
@@ -1710,50 +2027,60 @@ module tb_rugby_lphy;
       restart = $urandom_range(30);
 
       // A lane whose clock is still stopped cannot see the far end's retrain, so it starts after the restart
-      delay = (i % 3 == 0) ? 0 : restart + 20 + int'($urandom_range(40));
+      delay = (i % 3 == 0) ? 0 : restart + 16 + int'($urandom_range(24));
       subtest($sformatf("core_reset_%0d%s", i, choose(stop != 0, "_rx_clock_stopped", "")));
-      cycles(150 + $urandom_range(150));
+      cycles(60 + $urandom_range(60));
       core_reset_pulse(stop, restart, 1);
       cycles(delay);
-      recover(delay);
+      recover(delay, 1);
+      expect_up(0, 0);
       config_wait();
-      queue_expect(ADDR_LANE_STATUS, 32'h1FFFF, 32'hFFFF_FFFF, 0);
-      settle();
+      cycles(30);
+      if (!far_rx.drained(cycle - 30))
+        report_error("transmit: beats accepted 30 cycles ago have not left on every lane");
       subtest_done();
     end
+    subtest("core_reset_end");
+    settle();
+    subtest_done();
   endtask
 
+  // Releases land just before and after the edges of core_clk and of both receive clock groups
   task automatic test_reset_sweep();
     setup_t setup;
     longint since [16];
+    real releases [9];
+    int kinds [9];
     setup = default_setup();
+    releases = '{0.98, 0.02, 0.50, 0.02, 0.04, 0.52, 0.98, 0.04, 0.50};
+    kinds = '{0, 0, 0, 1, 1, 1, 2, 2, 2};
 
     // Random start: no reset yet, garbage on every input
     garbage_mode = 1;
     far_tx.chaos = 1;
-    random_clocks(-300, 300);
+    set_group(0, 0.0, 0.03);
+    set_group(1, 0.0, 0.51);
+    for (int n = 0; n < 16; n++)
+      place_lanes(16'h1 << n, n % 2);
     random_delays(8);
-    cycles(60);
+    cycles(40);
     garbage_mode = 0;
     far_tx.chaos = 0;
     subtest("reset_sweep_first_bring_up");
     bring_up(setup);
     subtest_done();
 
-    // The release sweeps three core_clk cycles in steps of a sixth, across the buffers' transfers
-    for (int i = 0; i < 18; i++) begin
+    for (int i = 0; i < 9; i++) begin
       int kind;
       string kind_name;
       logic [15:0] lanes;
-      real release_at;
       int delay;
-      kind = i % 3;
-      lanes = (kind == 0) ? 16'h0 : ((i % 4 == 1) ? 16'hFFFF : 16'($urandom()) | 16'h1);
-      release_at = (1.0 + 2.0 * real'(i)) / 12.0;
-      delay = (i % 4 == 3) ? 0 : 16 + int'($urandom_range(40));
+      kind = kinds[i];
+      lanes = (kind == 0) ? 16'h0 : ((i % 2 == 1) ? 16'hFFFF : 16'($urandom()) | 16'h3);
+      delay = (i % 4 == 3) ? 0 : 16 + int'($urandom_range(24));
       kind_name = choose(kind == 0, "core", choose(kind == 1, "rx", "core_and_rx"));
-      subtest($sformatf("reset_sweep_%0d_%s_release_%0.3f", i, kind_name, release_at));
-      cycles(60 + $urandom_range(120));
+      subtest($sformatf("reset_sweep_%0d_%s_release_%0.2f", i, kind_name, releases[i]));
+      cycles(40 + $urandom_range(40));
       to_phase(random_fraction());
       if (kind != 0 && i % 2 == 0) begin
         far_tx.chaos = 1;
@@ -1771,6 +2098,7 @@ module tb_rugby_lphy;
       interrupt_receive(cycle, 24);
       if (kind != 1) begin
         cycles(1);
+        queue_write(ADDR_CTRL, CTRL_SCRAMBLE | CTRL_RETRAIN);
         queue_write(ADDR_SKP_INTERVAL, 32);
         queue_read(ADDR_CTRL);
         queue_read(ADDR_SEED + $urandom_range(15));
@@ -1781,7 +2109,7 @@ module tb_rugby_lphy;
       end
       wait_rx_edges(lanes, since, 8);
       @(posedge core_clk);
-      #(core_period * release_at);
+      #(core_period * releases[i]);
       core_rst_n = 1;
       for (int n = 0; n < 16; n++)
         if (lanes[n])
@@ -1791,23 +2119,20 @@ module tb_rugby_lphy;
       if (delay > 0)
         config_wait();
       cycles(delay);
-      if (delay < 16)
-        loss_check = 0;
       if (far_tx.all_idle() || !far_tx.retrain()) begin
         far_stop();
         deskew_state = 2;
         far_start(2.0);
-        loss_check = 1;
-        expect_receive(16, 1500);
+        expect_receive(16, 600);
         queue_write(ADDR_STATUS, STATUS_DESKEW);
       end else begin
         scoreboard.open_epoch(far_tx.epoch, far_tx.rate32);
-        recover_wait(delay);
+        recover(delay, 0);
       end
-      cycles(100);
+      cycles(40);
       config_wait();
-      if (!far_rx.drained(cycle - 40))
-        report_error("transmit: beats accepted 40 cycles ago have not left on every lane");
+      if (!far_rx.drained(cycle - 30))
+        report_error("transmit: beats accepted 30 cycles ago have not left on every lane");
       subtest_done();
     end
     subtest("reset_sweep_end");
@@ -1815,38 +2140,12 @@ module tb_rugby_lphy;
     subtest_done();
   endtask
 
-  task automatic recover_wait(int after_release);
-    bit ok;
-    deskew_state = 2;
-    if (after_release < 16)
-      overflow_possible = 1;
-    wait_receive(far_tx.epoch, 16, (after_release < 16) ? 400 : 1500, ok);
-    if (!ok && after_release < 16) begin
-      $display("NOTE retrain %0d cycles after reset missed at cycle %0d, retrying", after_release, cycle);
-      interrupt_receive(cycle, 0);
-      loss_check = 1;
-      far_retrain();
-      wait_receive(far_tx.epoch, 16, 1500, ok);
-    end
-    loss_check = 1;
-    if (after_release < 16)
-      $display("NOTE receive back at cycle %0d", cycle);
-    if (!ok)
-      report_error($sformatf("receive did not recover on the far end's epoch %0d (%0d beats)", far_tx.epoch,
-                   scoreboard.delivered(far_tx.epoch)));
-    queue_write(ADDR_STATUS, STATUS_DESKEW);
-    if (overflow_possible) begin
-      queue_write(ADDR_EB_OVERFLOW, 32'hFFFF);
-      config_wait();
-      overflow_possible = 0;
-    end
-  endtask
-
   task automatic test_ppm();
     setup_t setup;
+    int lane;
     for (int variant = 0; variant < 4; variant++) begin
       setup = default_setup();
-      setup.far_interval = SKP_INTERVAL_RESET;
+      setup.far_interval = 32;
       setup.jitter = -1;
       setup.rate32 = (variant == 3);
       case (variant)
@@ -1855,17 +2154,80 @@ module tb_rugby_lphy;
         2: subtest("ppm_lanes_at_both_limits");
         default: subtest("ppm_lanes_at_both_limits_32gt");
       endcase
-      for (int n = 0; n < 16; n++) begin
-        real ppm;
-        ppm = (variant == 0) ? 300.0 : ((variant == 1) ? -300.0 : ((n % 2) ? 300.0 : -300.0));
-        set_lane_clock(n, ppm, random_fraction());
-      end
+
+      // Edges start 0.07 ns from core_clk's and drift across them during the subtest
+      set_group(0, (variant == 1) ? -300.0 : 300.0, (variant == 1) ? -0.07 : 0.07);
+      set_group(1, -300.0, -0.07);
+      for (int n = 0; n < 16; n++)
+        place_lanes(16'h1 << n, (variant >= 2) ? n % 2 : 0);
       random_delays(8);
       bring_up(setup);
-      cycles(1000);
+      cycles(500);
       settle();
       subtest_done();
     end
+
+    // A lane whose far end runs a quarter fast fills its elastic buffer: the deskew holds it once its SRAM
+    // is full, and its words are then dropped at the buffer
+    subtest("ppm_eb_overflow_fast_lane");
+    setup = default_setup();
+    setup.far_interval = 1000;
+    lane = $urandom_range(15);
+    set_group(0, 100.0, random_fraction());
+    set_group(1, 250000.0, random_fraction());
+    place_lanes(16'hFFFF, 0);
+    place_lanes(16'h1 << lane, 1);
+    random_delays(4);
+    bring_up(setup);
+    deskew_state = 2;
+    realign_state = 2;
+    overflow_possible = 1;
+    loss_check = 0;
+    scoreboard.allow_gap(far_tx.epoch, 0, 64'h7FFF_FFFF, 16'h1 << lane);
+    queue_write(ADDR_EB_OVERFLOW, 32'hFFFF);
+    config_wait();
+    cycles(500);
+
+    // Receive has no gap until the first SKP, so the far end stops before the read
+    far_stop();
+    queue_expect(ADDR_EB_OVERFLOW, 32'h1 << lane, 32'hFFFF_FFFF);
+    config_wait();
+    place_lanes(16'hFFFF, 0);
+    interrupt_receive(cycle, 0);
+    far_tx.skp_interval = 32;
+    far_start(5.0);
+    expect_receive(16, 600);
+    loss_check = 1;
+    queue_write(ADDR_EB_OVERFLOW, 32'hFFFF);
+    queue_write(ADDR_STATUS, STATUS_DESKEW | STATUS_REALIGN);
+    config_wait();
+    overflow_possible = 0;
+    deskew_state = 0;
+    realign_state = 0;
+    cycles(100);
+    settle();
+    subtest_done();
+
+    // A lane whose far end pauses runs its buffer empty while up, aligned and not held
+    subtest("ppm_eb_underflow_paused_lane");
+    lane = $urandom_range(15);
+    realign_state = 2;
+    queue_write(ADDR_EB_UNDERFLOW, 32'hFFFF);
+    config_wait();
+    far_tx.pause_left = 24;
+    far_tx.pause_lane = far_tx.logical_of_physical(lane);
+    while (far_tx.pause_left > 0)
+      @(posedge core_clk);
+    cycles(20);
+    queue_expect(ADDR_EB_UNDERFLOW, 32'h1 << lane, 32'h1 << lane);
+    config_wait();
+    far_tx.pause_lane = -1;
+    cycles(100);
+    queue_write(ADDR_STATUS, STATUS_REALIGN);
+    config_wait();
+    realign_state = 0;
+    settle();
+    subtest_done();
   endtask
 
   // Run control
@@ -1885,12 +2247,16 @@ module tb_rugby_lphy;
     far_rx = new(registers, LINK_STREAM);
     scoreboard = new(FAR_STREAM);
     for (int n = 0; n < 16; n++) begin
-      rx_period[n] = 1.0;
-      rx_edge[n] = 0.31 + 0.043 * n;
-      rx_input_delay[n] = 0.2;
       rx_stopped[n] = 0;
       rx_edges_seen[n] = 0;
+      clock_group[n] = 0;
     end
+    for (int g = 0; g < GROUPS; g++) begin
+      group_period[g] = core_period;
+      group_edge[g] = 0.31 + 0.17 * g;
+      group_delay[g] = 0.2;
+    end
+    place_lanes(16'hFFFF, 0);
     models_ready = 1;
     $display("NOTE test %s, seed %0d, core_clk period %0.3f ns", test_name, seed_value, core_period);
     case (test_name)

@@ -70,13 +70,10 @@ module lphy_deskew_lane
   logic [4:0]  sds_at;
   logic        sds_live;
   logic [5:0]  window_pointer;
-  logic [5:1]  window_pointer_middle;
-  logic [5:1]  window_pointer_upper;
-  logic [5:0]  window_base_middle;
-  logic [5:0]  window_base_upper;
-  logic [5:0]  window_base;
-  logic [5:0]  write_distance;
-  logic [127:0] flags_twice;
+  logic [4:0]  window_pair_middle;
+  logic [4:0]  window_pair_upper;
+  logic [2:0]  capture_pair;
+  logic [31:0][1:0] flag_pairs;
   logic [5:0]  window_stored;
   logic [5:0]  window;
   logic [3:0]  window_held;
@@ -133,15 +130,15 @@ module lphy_deskew_lane
       write_pointer <= 6'd0;
       read_pointer <= 6'd0;
       window_pointer <= 6'd0;
-      window_pointer_middle <= 5'd0;
-      window_pointer_upper <= 5'd0;
+      window_pair_middle <= 5'd1;
+      window_pair_upper <= 5'd2;
       sds_valid <= 1'b0;
     end else begin
       write_pointer <= write_next;
       read_pointer <= read_next;
       window_pointer <= read_next;
-      window_pointer_middle <= read_next[5:1];
-      window_pointer_upper <= read_next[5:1];
+      window_pair_middle <= read_next[5:1] + 5'd1;
+      window_pair_upper <= read_next[5:1] + 5'd2;
       sds_valid <= sds_valid_next;
     end
     sds_address <= sds_address_next;
@@ -162,22 +159,20 @@ module lphy_deskew_lane
   assign ram_read_address = read_pointer;
 
   // Status after this cycle's capture and step or discard
-  // The window of flags is read through three copies of the read pointer, one for each pair of entries, at the even
-  // entry below it, from the stored flags, with the word captured now put in beside them. Counts, distances and the
-  // window are taken from the read pointer as it stands, and this cycle's advance, which comes last, only chooses
-  // between neighbouring results. The control has three steps in flight when it reads this status, so the window is
-  // four words long.
+  // The window of flags is read in pairs of entries, from the even entry below the read pointer, each pair through a
+  // register of its own, with the word captured now put in beside them. Counts, distances and the window are taken
+  // from the read pointer as it stands, and this cycle's advance, which comes last, only chooses between neighbouring
+  // results. The control has three steps in flight when it reads this status, so the window is four words long.
   assign count_held = write_next - read_pointer;
   assign sds_distance = sds_address_next - read_pointer;
   assign sds_live = capture_sds || (sds_valid && !forget_taken && active);
-  assign window_base = {window_pointer[5:1], 1'b0};
-  assign write_distance = write_pointer - window_base;
-  assign flags_twice = {flags, flags};
-  assign window_base_upper = {window_pointer_upper, 1'b0};
-  assign window_base_middle = {window_pointer_middle, 1'b0};
-  assign window_stored[1:0] = flags_twice[{1'b0, window_base} +: 2];
-  assign window_stored[3:2] = flags_twice[{1'b0, window_base_middle} + 7'd2 +: 2];
-  assign window_stored[5:4] = flags_twice[{1'b0, window_base_upper} + 7'd4 +: 2];
+  assign flag_pairs = flags;
+  assign window_stored[1:0] = flag_pairs[window_pointer[5:1]];
+  assign window_stored[3:2] = flag_pairs[window_pair_middle];
+  assign window_stored[5:4] = flag_pairs[window_pair_upper];
+  assign capture_pair[0] = capture && write_pointer[5:1] == window_pointer[5:1];
+  assign capture_pair[1] = capture && write_pointer[5:1] == window_pair_middle;
+  assign capture_pair[2] = capture && write_pointer[5:1] == window_pair_upper;
 
   always_comb begin
     for (int reach = 0; reach < 5; reach++) begin
@@ -200,7 +195,7 @@ module lphy_deskew_lane
 
   always_comb begin
     for (int offset = 0; offset < 6; offset++) begin
-      if (capture && write_distance == 6'(offset)) begin
+      if (capture_pair[offset / 2] && write_pointer[0] == offset[0]) begin
         window[offset] = rx_marker != MARKER_NONE;
       end else begin
         window[offset] = window_stored[offset];

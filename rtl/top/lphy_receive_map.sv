@@ -63,6 +63,9 @@ module lphy_receive_map (
   logic              gather_enable;
   logic              gather_reverse;
   logic              load_stage;
+  logic              load_live;
+  logic              first_live;
+  logic              zap;
   logic              first_stage;
   logic [7:0][63:0]  gather;
   logic [15:0][63:0] lane_held;
@@ -126,9 +129,14 @@ module lphy_receive_map (
   end
 
   // Beat flags of the SRAM read stage, and the lane map's choice one cycle later, for the words held beside the SRAMs
+  // A beat that an earlier change already drops is given no lane map, so that its crossing register is zero and a
+  // response can take its output cycle. The change's own cycle and the two after it are too late for that.
+  assign zap = drop || |drop_history[1:0];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       load_stage <= 1'b0;
+      load_live <= 1'b0;
       first_stage <= 1'b0;
       route_straight <= 1'b0;
       route_reverse <= 1'b0;
@@ -137,11 +145,12 @@ module lphy_receive_map (
       route_gather_load <= 1'b0;
     end else begin
       load_stage <= beat_load;
+      load_live <= beat_load && !zap;
       first_stage <= beat_first;
-      route_straight <= load_straight;
-      route_reverse <= load_reverse;
-      route_gather <= load_gather;
-      route_gather_reverse <= load_gather_reverse;
+      route_straight <= load_straight && !zap;
+      route_reverse <= load_reverse && !zap;
+      route_gather <= load_gather && !zap;
+      route_gather_reverse <= load_gather_reverse && !zap;
       route_gather_load <= gather_load;
     end
     route_gather_reverse_next <= gather_reverse_next;
@@ -210,10 +219,12 @@ module lphy_receive_map (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       first_loaded <= 1'b0;
+      first_live <= 1'b0;
       first_start <= 1'b0;
       second_valid <= 1'b0;
     end else begin
       first_loaded <= load_stage;
+      first_live <= load_live;
       first_start <= first_stage;
       second_valid <= first_loaded;
     end
@@ -237,7 +248,7 @@ module lphy_receive_map (
     if (!rst_n) begin
       flit_second <= 32'd0;
     end else begin
-      flit_second <= first_loaded ? flit_start : 32'd0;
+      flit_second <= first_live ? flit_start : 32'd0;
     end
   end
 
@@ -250,7 +261,7 @@ module lphy_receive_map (
 
   always_comb begin
     for (int copy = 0; copy < 2; copy++) begin
-      insert_next[copy] = (response_load || (response_valid && !inserted[copy])) && !first_loaded && !insert[copy];
+      insert_next[copy] = (response_load || (response_valid && !inserted[copy])) && !first_live && !insert[copy];
     end
   end
 
