@@ -56,7 +56,7 @@ Runs named in runs/ are recorded there when they are made.
      - The common leaf net cancels the clock tree but not the launch flop's clock-to-output (63 to 73 ps at SS) and port buffer, so data trailed ``tx_fclk_N`` by 50 to 90 ps against 70 ps of setup room.
      - serious
      - A matched delay in the forwarded-clock path.
-     - Run in runs/ of the routed partition's tx window at SS and FF, and the output delays to ``tx_fclk_N`` at sign-off
+     - Run 04 (placement: data 1.9 to 5.0 ps behind the forwarded edge at SS, with the delay sized for the scan launch flop); the routed partition's window at SS and FF and the output delays at sign-off are still to run
    * - 9
      - The trunk from the north-centre pin to the farthest partition is about 835 um and 380 ps. With up to 180 ps in the partition that is about 588 ps with derate, against 595 ps.
      - minor
@@ -71,7 +71,7 @@ Runs named in runs/ are recorded there when they are made.
      - A 75 um crossing band has 2,733 M4 and M6 tracks, about 2,050 after the stock routing adjustment and fewer after the M6 straps, for 2,048 long nets plus the clock trunk and local wiring.
      - minor
      - A 95 um band with thinned M6 straps, and the outline recomputed to about 1,590 x 176 um.
-     - Run in runs/ of the top's global-route congestion on the trial, before the outline is frozen
+     - Runs 03 and 05 (global route of the placed top: busiest cut 49.8% of usable M4 and 47.9% of M6 tracks, 37 edges over by 39 tracks near the centre)
    * - 12
      - A configuration beat that waited for a gap blocked the transmit port, which data and configuration use together, at full rate, and ready depended combinationally on ``ll_tx_cfg``.
      - serious
