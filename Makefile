@@ -274,9 +274,14 @@ EARLY_INPUT_$(TOP) := $(BUILD)/$(TOP)/synth.v
 EARLY_DEPS_$(PAIR) := $(PAIR_BUILD)/place.odb
 EARLY_DEPS_$(TOP) := $(BUILD)/$(TOP)/synth.v $(PAIR_VIEWS)
 
+# The mutants are drawn at the top, whose RTL holds the partition's too.
+SOURCE_CHECKS_$(PAIR) := lock,design,bench
+SOURCE_CHECKS_$(TOP) := lock,design,bench,mutants
+SIGNOFF_JOBS ?= 8
+
 define signoff_rules
 ci-sources-$(1): | $(BUILD)/.made
-	signoff run signoff/$(1).toml -j $(THREADS) --only lock,design,bench --out $(SIGNOFF)/ci_$(1)
+	signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) --only $(SOURCE_CHECKS_$(1)) --out $(SIGNOFF)/ci_$(1)
 
 ci-early-$(1): $(EARLY_DEPS_$(1)) | $(BUILD)/.made
 	signoff run signoff/$(1).toml -j $(THREADS) --early $(EARLY_INPUT_$(1)) --out $(SIGNOFF)/early_$(1)

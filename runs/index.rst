@@ -86,3 +86,25 @@ The record of each run is in the file named in the first column.
      -
      - 40,289 synthesized
      - 47,977
+   * - :doc:`06-clean-rebuild`
+     - partition
+     - 7de6ddb
+     - placement
+     - +26.8
+     - 0
+     -
+     -
+     -
+     - 10,314
+     - 2,252
+   * - :doc:`06-clean-rebuild`
+     - top
+     - 7de6ddb
+     - global route
+     - +15.8
+     - 0
+     -
+     - 17 in the band
+     -
+     - 76,433
+     - 48,258
