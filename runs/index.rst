@@ -108,3 +108,14 @@ The record of each run is in the file named in the first column.
      -
      - 76,433
      - 48,258
+   * - :doc:`07-first-mutants`
+     - top
+     - 7de6ddb
+     - mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     -
