@@ -292,6 +292,8 @@ The first data word after each SKP ordered set is a marker too: a lane that reac
 A lane that waits longer than the deskew's capacity sets ``STATUS.DESKEW`` and receive stops until the next SDS on every active lane.
 The capacity is 64 ns of skew between lanes at the receive pins, on top of the spread that the elastic buffers' synchronizers and the clocks' offset add.
 
+``ll_rx_data`` and ``ll_rx_flit_start`` are defined only while ``ll_rx_valid`` is high, and are zero under a read response.
+An alignment reached in the cycle in which a dropping write takes effect is abandoned, and receive waits for the next SDS.
 At 64 GT/s a 256-byte flit is two beats, and ``ll_rx_flit_start[0]`` is set on its first beat.
 At 32 GT/s the beats carry the packed stream of 68-byte flits, 128 bytes a beat, and bit i of ``ll_rx_flit_start`` is set where a flit starts at bytes 4 i to 4 i + 3.
 Flits are counted from the first data word after SDS, which starts a flit, and SKP ordered sets of any length leave the count unchanged.
