@@ -383,14 +383,14 @@ package lphy_reference_pkg;
     bit restart_pending [16];
     real restart_time;
 
-    // A lane slip: one lane leaves out its last data block before an SKP
-    int slip_lane;
-    bit slip_done;
+    // A slip: some lanes leave out their last data block before an SKP
+    logic [15:0] slip_lanes;
+    logic [15:0] slipped;
     longint slip_word;
 
-    // A lane pause: one lane sends nothing for some cycles at its next block boundary
-    int pause_lane;
-    int pause_left;
+    // A pause: some lanes send nothing for some cycles from their next block boundary
+    logic [15:0] pause_lanes;
+    int pause_left [16];
 
     function new(int stream_id);
       stream = stream_id;
@@ -413,6 +413,7 @@ package lphy_reference_pkg;
         restart_pending[l] = 0;
         queue_head[l] = 0;
         queue_count[l] = 0;
+        pause_left[l] = 0;
         lane_word[l] = 0;
         lane_sent[l] = 0;
         pace[l] = 0;
@@ -420,10 +421,9 @@ package lphy_reference_pkg;
           skp_lengths[l][k] = 0;
       end
       retrain_pending = 0;
-      slip_lane = -1;
-      slip_done = 0;
-      pause_lane = -1;
-      pause_left = 0;
+      slip_lanes = 0;
+      slipped = 0;
+      pause_lanes = 0;
     endfunction
 
     function bit logical_active(int logical);
@@ -578,11 +578,11 @@ package lphy_reference_pkg;
         lane_epoch[l] = retrain_epoch;
         push_training(l);
       end else begin
-        if (l == slip_lane && !slip_done && blocks[l] == skp_interval - 1) begin
+        if (slip_lanes[l] && !slipped[l] && blocks[l] == skp_interval - 1) begin
           slip_word = lane_word[l];
           lane_word[l] += 2;
           blocks[l]++;
-          slip_done = 1;
+          slipped[l] = 1;
         end
         push_data_or_skp(l, now);
       end
@@ -655,8 +655,8 @@ package lphy_reference_pkg;
         if (!paced_slot(pace[l] - 1))
           return idle_slot(0);
       end
-      if (l == pause_lane && pause_left > 0 && queue_count[l] == 0 && lane_sent[l] > 0) begin
-        pause_left--;
+      if (pause_lanes[l] && pause_left[l] > 0 && queue_count[l] == 0 && lane_sent[l] > 0) begin
+        pause_left[l]--;
         return idle_slot(0);
       end
       if (queue_count[l] == 0)

@@ -247,7 +247,7 @@ module tb_rugby_lphy;
   longint trace_from = -1;
   longint trace_to = -1;
   int seed_value = 1;
-  real watchdog_us = 60.0;
+  real watchdog_us = 30.0;
 
   // Core clock and edge history
 
@@ -456,6 +456,7 @@ module tb_rugby_lphy;
   sent_snapshot_t snapshots [$];
   longint last_interrupt = 0;
   bit loss_check = 1;
+  bit rx_unjudged = 0;
   localparam int LOSS_SLACK = 200;
 
   // Figures
@@ -768,7 +769,8 @@ module tb_rugby_lphy;
       end else begin
         if (ll_rx_cfg !== 1'b0)
           report_error("ll_rx_cfg unknown");
-        scoreboard.deliver(at, ll_rx_data, ll_rx_flit_start);
+        if (!rx_unjudged)
+          scoreboard.deliver(at, ll_rx_data, ll_rx_flit_start);
         note_receive_figures(at, 1);
       end
       return;
@@ -1316,12 +1318,18 @@ module tb_rugby_lphy;
     return (far_tx.base[far_tx.logical_of_physical(n)] - earliest) / core_period * (far_tx.rate32 ? 32.0 / 65.0 : 1.0);
   endfunction
 
-  // SKEW of some lanes against the pins: within a word at 64 GT/s, for the crossing's one cycle, and within
-  // one paced word at 32 GT/s, plus half a word for the crossing
-  task automatic expect_skew(logic [15:0] lanes);
+  // SKEW of some lanes against the pins. The crossing into core_clk adds up to a cycle between lanes on
+  // different receive clocks, and nothing between lanes on one clock, away from core_clk's edges; at
+  // 32 GT/s the count may be one paced word off, and a cycle of crossing is half a word.
+  task automatic expect_skew(logic [15:0] lanes, bit one_clock);
+    real tolerance;
+    if (far_tx.rate32)
+      tolerance = one_clock ? 1.0 : 1.5;
+    else
+      tolerance = one_clock ? 0.5 : 1.0;
     for (int n = 0; n < 16; n++)
       if (lanes[n])
-        queue_near(ADDR_SKEW + n, pin_skew(n), far_tx.rate32 ? 1.5 : 1.0);
+        queue_near(ADDR_SKEW + n, pin_skew(n), tolerance);
   endtask
 
   // A configuration write whose accepting edge has a missing data beat just before or after it; the
@@ -1479,7 +1487,7 @@ module tb_rugby_lphy;
     bring_up(setup);
     cycles(300);
     expect_up(0, 0);
-    expect_skew(16'h8001);
+    expect_skew(16'h8001, 0);
     settle();
     subtest_done();
 
@@ -1668,7 +1676,7 @@ module tb_rugby_lphy;
       subtest(choose(way, "skew_64ns_lane0_late", "skew_64ns_lane15_late"));
       skew_case(late, 64.0);
       cycles(200);
-      expect_skew((16'h1 << late) | (16'h1 << (15 - late)) | (16'h1 << $urandom_range(15)));
+      expect_skew((16'h1 << late) | (16'h1 << (15 - late)) | (16'h1 << $urandom_range(15)), 0);
       queue_read(ADDR_STATUS);
       settle();
       subtest_done();
@@ -1715,7 +1723,8 @@ module tb_rugby_lphy;
       if (setup.reverse)
         name = {name, "_reversed_unscrambled"};
       subtest(name);
-      random_clocks(-300, 300, 2);
+      set_group(0, real'(int'($urandom_range(600)) - 300), 0.2 + 0.6 * random_fraction());
+      place_lanes(16'hFFFF, 0);
       random_delays(40);
       bring_up(setup);
       far_rx.clear_figures();
@@ -1728,7 +1737,10 @@ module tb_rugby_lphy;
       // Receive is full until the first SKP, so the far end stops before the reads
       far_stop();
       expect_up(setup.x8, setup.reverse);
-      expect_skew(active_mask(setup.x8, setup.reverse) & (16'h8001 | (16'h1 << $urandom_range(15)) | 16'h0180));
+      if (setup.x8 || setup.rate32)
+        expect_skew(active_mask(setup.x8, setup.reverse), 1);
+      else
+        expect_skew(16'h8001 | (16'h1 << $urandom_range(15)) | 16'h0180, 1);
       settle();
       if (setup.x8)
         $display("NOTE transmit latency: first half %0d to %0d, second half %0d to %0d cycles", far_rx.latency_min,
@@ -1736,28 +1748,34 @@ module tb_rugby_lphy;
       subtest_done();
     end
 
-    // One lane leaves out the block before an SKP, so its marker comes early and the deskew realigns it
-    subtest("realign_after_lane_slip");
+    // Some lanes leave out the block before an SKP, so their markers come early and the deskew realigns them
+    subtest("realign_after_lane_slips");
     setup = default_setup();
     random_clocks(0, 300, 2);
     random_delays(10);
     bring_up(setup);
-    cycles(100);
-    far_tx.slip_lane = $urandom_range(15);
-    while (!far_tx.slip_done)
-      @(posedge core_clk);
-    scoreboard.allow_gap(far_tx.epoch, far_tx.slip_word, far_tx.slip_word + 2, 16'h1 << far_tx.slip_lane);
-    $display("NOTE lane %0d left out beats %0d and %0d", far_tx.slip_lane, far_tx.slip_word, far_tx.slip_word + 1);
-    realign_state = 2;
-    cycles(200);
-    if (scoreboard.delivered(far_tx.epoch) <= far_tx.slip_word + 2)
-      report_error("receive did not continue after the slipped lane's SKP marker");
-    realign_state = 1;
-    queue_read(ADDR_STATUS);
-    queue_write(ADDR_STATUS, STATUS_REALIGN);
-    queue_read(ADDR_STATUS);
+    for (int i = 0; i < 3; i++) begin
+      cycles(60);
+      far_tx.slipped = 0;
+      far_tx.slip_lanes = 16'($urandom()) & ~(16'h1 << $urandom_range(15));
+      if (far_tx.slip_lanes == 0)
+        far_tx.slip_lanes = 16'h1 << $urandom_range(15);
+      while (far_tx.slipped != far_tx.slip_lanes)
+        @(posedge core_clk);
+      scoreboard.allow_gap(far_tx.epoch, far_tx.slip_word, far_tx.slip_word + 2, far_tx.slip_lanes);
+      $display("NOTE logical lanes %h left out beats %0d and %0d", far_tx.slip_lanes, far_tx.slip_word, far_tx.slip_word + 1);
+      far_tx.slip_lanes = 0;
+      realign_state = 2;
+      cycles(150);
+      if (scoreboard.delivered(far_tx.epoch) <= far_tx.slip_word + 2)
+        report_error("receive did not continue after the slipped lanes' SKP markers");
+      realign_state = 1;
+      queue_read(ADDR_STATUS);
+      queue_write(ADDR_STATUS, STATUS_REALIGN);
+      queue_read(ADDR_STATUS);
+      config_wait();
+    end
     settle();
-    far_tx.slip_lane = -1;
     subtest_done();
   endtask
 
@@ -1947,6 +1965,9 @@ module tb_rugby_lphy;
       since[n] = rx_edges_seen[n];
       cycles(3);
       queue_expect(ADDR_LANE_STATUS, 32'hFFFF & ~(32'h1 << n), 32'hFFFF);
+      config_wait();
+      if (n >= 8 && item_edge > fall + 6)
+        report_error($sformatf("bench: LANE_STATUS read %0d edges after the reset, meant 4 to 6", item_edge - fall));
       if (reseed) begin
         far_tx.seed[n] = 23'($urandom()) | 23'h4;
         queue_write(ADDR_SEED + n, 32'(far_tx.seed[n]));
@@ -2142,7 +2163,9 @@ module tb_rugby_lphy;
 
   task automatic test_ppm();
     setup_t setup;
-    int lane;
+    logic [15:0] lanes;
+    logic [15:0] fast;
+    logic [15:0] paused;
     for (int variant = 0; variant < 4; variant++) begin
       setup = default_setup();
       setup.far_interval = 32;
@@ -2167,32 +2190,39 @@ module tb_rugby_lphy;
       subtest_done();
     end
 
-    // A lane whose far end runs a quarter fast fills its elastic buffer: the deskew holds it once its SRAM
-    // is full, and its words are then dropped at the buffer
-    subtest("ppm_eb_overflow_fast_lane");
+    // Lanes whose far end runs a quarter fast, outside the clock's 300 ppm on purpose, write more words than
+    // the read side can take at one a cycle, so their elastic buffers fill and drop words. Half the lanes
+    // do so, then the other half. Receive beats are not judged meanwhile, since the specification gives
+    // nothing for clocks out of range.
+    subtest("ppm_eb_overflow_fast_lanes");
     setup = default_setup();
-    setup.far_interval = 1000;
-    lane = $urandom_range(15);
-    set_group(0, 100.0, random_fraction());
-    set_group(1, 250000.0, random_fraction());
-    place_lanes(16'hFFFF, 0);
-    place_lanes(16'h1 << lane, 1);
+    random_clocks(0, 300, 1);
     random_delays(4);
     bring_up(setup);
-    deskew_state = 2;
-    realign_state = 2;
-    overflow_possible = 1;
-    loss_check = 0;
-    scoreboard.allow_gap(far_tx.epoch, 0, 64'h7FFF_FFFF, 16'h1 << lane);
-    queue_write(ADDR_EB_OVERFLOW, 32'hFFFF);
-    config_wait();
-    cycles(500);
+    lanes = 16'($urandom());
+    for (int half = 0; half < 2; half++) begin
+      fast = half ? ~lanes : lanes;
+      far_stop();
+      queue_write(ADDR_EB_OVERFLOW, 32'hFFFF);
+      config_wait();
+      set_group(1, 250000.0, random_fraction());
+      place_lanes(fast, 1);
+      deskew_state = 2;
+      realign_state = 2;
+      overflow_possible = 1;
+      loss_check = 0;
+      rx_unjudged = 1;
+      far_tx.skp_interval = 1000;
+      far_start(5.0);
+      cycles(500);
 
-    // Receive has no gap until the first SKP, so the far end stops before the read
-    far_stop();
-    queue_expect(ADDR_EB_OVERFLOW, 32'h1 << lane, 32'hFFFF_FFFF);
-    config_wait();
-    place_lanes(16'hFFFF, 0);
+      // Receive has no gap until the first SKP, so the far end stops before the read
+      far_stop();
+      queue_expect(ADDR_EB_OVERFLOW, 32'(fast), 32'hFFFF_FFFF);
+      config_wait();
+      place_lanes(16'hFFFF, 0);
+    end
+    rx_unjudged = 0;
     interrupt_receive(cycle, 0);
     far_tx.skp_interval = 32;
     far_start(5.0);
@@ -2208,21 +2238,28 @@ module tb_rugby_lphy;
     settle();
     subtest_done();
 
-    // A lane whose far end pauses runs its buffer empty while up, aligned and not held
-    subtest("ppm_eb_underflow_paused_lane");
-    lane = $urandom_range(15);
+    // Lanes whose far end pauses run their buffers empty while up, aligned and not held
+    subtest("ppm_eb_underflow_paused_lanes");
+    lanes = 16'($urandom());
     realign_state = 2;
-    queue_write(ADDR_EB_UNDERFLOW, 32'hFFFF);
-    config_wait();
-    far_tx.pause_left = 24;
-    far_tx.pause_lane = far_tx.logical_of_physical(lane);
-    while (far_tx.pause_left > 0)
-      @(posedge core_clk);
-    cycles(20);
-    queue_expect(ADDR_EB_UNDERFLOW, 32'h1 << lane, 32'h1 << lane);
-    config_wait();
-    far_tx.pause_lane = -1;
-    cycles(100);
+    for (int half = 0; half < 2; half++) begin
+      queue_write(ADDR_EB_UNDERFLOW, 32'hFFFF);
+      config_wait();
+      paused = half ? ~lanes : lanes;
+      for (int n = 0; n < 16; n++)
+        if (paused[n]) begin
+          far_tx.pause_left[far_tx.logical_of_physical(n)] = 24;
+          far_tx.pause_lanes[far_tx.logical_of_physical(n)] = 1;
+        end
+      for (int l = 0; l < 16; l++)
+        while (far_tx.pause_left[l] > 0)
+          @(posedge core_clk);
+      cycles(20);
+      queue_expect(ADDR_EB_UNDERFLOW, 32'(paused), 32'(paused));
+      config_wait();
+      far_tx.pause_lanes = 0;
+      cycles(60);
+    end
     queue_write(ADDR_STATUS, STATUS_REALIGN);
     config_wait();
     realign_state = 0;
