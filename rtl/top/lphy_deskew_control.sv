@@ -1,13 +1,9 @@
-// Deskew control: steps the read side of the sixteen deskew buffers in lockstep.
-// While receive is not aligned, every active lane discards words on its own until its head carries its latest SDS
-// marker, and alignment is reached when every active lane is up and waits there. While aligned, every active lane
-// gives one word per step; when some lanes reach a marker and others do not, the others discard up to their next one.
-// The control sits in the middle of the die, and both ways across it are a register to register: lane status reaches
-// its own registers here one cycle after the lanes register it, and the commands go out from here to each lane's
-// registers. Lane status is therefore up to three lockstep steps late, and every lane is judged at the word that
-// those steps leave at its head. The lanes' reports are reduced over all lanes for each of the four possible heads,
-// and only the choice among the four results waits for the last step, so that the decision loop stays within this
-// logic wherever the lanes' status registers here are placed.
+// Deskew control: steps the read side of the sixteen deskew buffers in lockstep, from the middle of the die.
+// Without alignment every active lane discards words on its own until its head carries its latest SDS marker, and
+// alignment is reached when every active lane is up and waits there. While aligned, all active lanes step together,
+// and when some reach a marker and others do not, the others discard up to their next one. Lane status comes here
+// through a register at each end and is up to three steps late, so the lanes' reports are reduced for each of the
+// four heads that the steps in flight may leave, and only the choice among the four results waits for the last step.
 module lphy_deskew_control (
   input  logic             clk,
   input  logic             rst_n,
@@ -35,6 +31,8 @@ module lphy_deskew_control (
   // A lane may wait at a marker for 64 cycles of channel skew, 3 of synchronizer spread in the elastic buffers
   // and the cycle in which this control sees the last marker, 68 in all. The markers of all lanes reach this control
   // through equal pipelines, so the pipeline adds to the words that the earliest lane must hold, not to its wait.
+  // With a status register at each end of the die it holds up to 70 words, 63 in its SRAM and 7 held back in its
+  // elastic buffer.
   // A lane that waits at its SDS marker is also held to 68 words since that marker arrived. Words that were ahead of
   // the marker in its buffer delay the start of its wait but not of its filling, and without this bound a lane that
   // never comes up would let the others overflow their elastic buffers before the wait ran out.

@@ -70,10 +70,9 @@ module lphy_deskew_lane
   logic [4:0]  sds_at;
   logic        sds_live;
   logic [5:0]  window_pointer;
-  logic [4:0]  window_pair_middle;
-  logic [4:0]  window_pair_upper;
   logic [2:0]  capture_pair;
-  logic [31:0][1:0] flag_pairs;
+  logic [4:0]  window_pair;
+  logic [127:0] flags_twice;
   logic [5:0]  window_stored;
   logic [5:0]  window;
   logic [3:0]  window_held;
@@ -130,15 +129,11 @@ module lphy_deskew_lane
       write_pointer <= 6'd0;
       read_pointer <= 6'd0;
       window_pointer <= 6'd0;
-      window_pair_middle <= 5'd1;
-      window_pair_upper <= 5'd2;
       sds_valid <= 1'b0;
     end else begin
       write_pointer <= write_next;
       read_pointer <= read_next;
       window_pointer <= read_next;
-      window_pair_middle <= read_next[5:1] + 5'd1;
-      window_pair_upper <= read_next[5:1] + 5'd2;
       sds_valid <= sds_valid_next;
     end
     sds_address <= sds_address_next;
@@ -159,20 +154,19 @@ module lphy_deskew_lane
   assign ram_read_address = read_pointer;
 
   // Status after this cycle's capture and step or discard
-  // The window of flags is read in pairs of entries, from the even entry below the read pointer, each pair through a
-  // register of its own, with the word captured now put in beside them. Counts, distances and the window are taken
-  // from the read pointer as it stands, and this cycle's advance, which comes last, only chooses between neighbouring
-  // results. The control has three steps in flight when it reads this status, so the window is four words long.
+  // The window of flags is read through a copy of the read pointer, from the even entry below it, with the word
+  // captured now put in beside them. Counts, distances and the window are taken from the read pointer as it stands,
+  // and this cycle's advance, which comes last, only chooses between neighbouring results. The control has three
+  // steps in flight when it reads this status, so the window is four words long.
   assign count_held = write_next - read_pointer;
   assign sds_distance = sds_address_next - read_pointer;
   assign sds_live = capture_sds || (sds_valid && !forget_taken && active);
-  assign flag_pairs = flags;
-  assign window_stored[1:0] = flag_pairs[window_pointer[5:1]];
-  assign window_stored[3:2] = flag_pairs[window_pair_middle];
-  assign window_stored[5:4] = flag_pairs[window_pair_upper];
-  assign capture_pair[0] = capture && write_pointer[5:1] == window_pointer[5:1];
-  assign capture_pair[1] = capture && write_pointer[5:1] == window_pair_middle;
-  assign capture_pair[2] = capture && write_pointer[5:1] == window_pair_upper;
+  assign window_pair = window_pointer[5:1];
+  assign flags_twice = {flags, flags};
+  assign window_stored = flags_twice[{1'b0, window_pair, 1'b0} +: 6];
+  assign capture_pair[0] = capture && write_pointer[5:1] == window_pair;
+  assign capture_pair[1] = capture && write_pointer[5:1] == window_pair + 5'd1;
+  assign capture_pair[2] = capture && write_pointer[5:1] == window_pair + 5'd2;
 
   always_comb begin
     for (int reach = 0; reach < 5; reach++) begin
