@@ -8,7 +8,12 @@
 #   floorplan  synth.v            -> floorplan.odb   flow/LEVEL/floorplan.tcl
 #   pdn        floorplan.odb      -> pdn.odb         flow/LEVEL/pdn.tcl
 #   place      pdn.odb            -> place.odb       flow/LEVEL/place.tcl
-#   views      place.odb          -> views/          abstract LEF and Liberty for SS, TT, FF
+#   cts        place.odb          -> cts.odb         flow/LEVEL/cts.tcl
+#   grt        cts.odb            -> grt.odb         flow/LEVEL/grt.tcl
+#   route      grt.odb            -> route.odb       flow/LEVEL/route.tcl
+#   final      route.odb          -> final.odb       flow/LEVEL/final.tcl (fill, netlist, SPEF)
+#   gds        final.def          -> final.gds       flow/common/merge_gds.py
+#   views      final.odb          -> views/          abstract LEF and Liberty for SS, TT, FF
 #
 # A layout script finds in its environment DESIGN, INPUT (the netlist or database
 # before it), OUTPUT (its database), SDC_FILE, REPORTS (a folder for reports),
@@ -64,6 +69,17 @@ $(foreach corner,$(CORNERS),$(eval MACRO_LIBS_$(TOP)_$(corner) := \
 MACRO_DEPS_$(PAIR) :=
 MACRO_DEPS_$(TOP) := $(PAIR_VIEWS)
 
+# Layouts that the GDS takes in: the partition's at the top. The SRAM has no layout in
+# the kit and stays an empty cell of its own name.
+MACRO_GDS_$(PAIR) :=
+MACRO_GDS_$(TOP) := $(BUILD)/$(PAIR)/final.gds
+MACRO_GDS_DEPS_$(PAIR) :=
+MACRO_GDS_DEPS_$(TOP) := $(MACRO_GDS_$(TOP))
+
+# $(call merge_gds,log): the cells' layouts under the routed DEF, by KLayout
+merge_gds = QT_QPA_PLATFORM=offscreen klayout -zz -r flow/common/merge_gds.py >$(1) 2>&1 \
+  $(call show_log_on_failure,$(1))
+
 # Synthesis of the top keeps the partition as a black box and reads the SRAM alone.
 SYNTH_LIBS_$(PAIR) :=
 SYNTH_LIBS_$(TOP) := $(PLATFORM_DIR)/lib/NLDM/$(SRAM).lib
@@ -98,8 +114,22 @@ layout_environment = DESIGN=$(1) INPUT=$(2) OUTPUT=$(3) SDC_FILE=$(SDC_$(1)) \
 
 # $(call level_scripts,level,stage): the stage's script and the level's other files,
 # settings among them, but not the other stages' scripts
-STAGE_SCRIPTS := floorplan pdn place
+STAGE_SCRIPTS := floorplan pdn place cts grt route final
 level_scripts = flow/$(1)/$(2).tcl $(filter-out $(STAGE_SCRIPTS:%=flow/$(1)/%.tcl),$(wildcard flow/$(1)/*.tcl))
+
+# $(call later_stage,level,stage,previous stage): a layout stage after placement, which
+# reads the database of the stage before it
+define later_stage_rules
+$(BUILD)/$(1)/stamps/$(2): $(BUILD)/$(1)/$(3).odb $(SDC_$(1)) $(call level_scripts,$(1),$(2)) FORCE
+	$$(call content_stamp,$$(filter-out FORCE,$$^) $(LAYOUT_COMMON) \
+	  $(MACRO_LEFS_$(1)) $(MACRO_LIBS_$(1)_SS) $(MACRO_LIBS_$(1)_FF),$(1) $(THREADS) $(LAYOUT_VERSION))
+
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/stamps/$(2)
+	@echo "$(2) of $(1)"
+	$(call layout_environment,$(1),$(BUILD)/$(1)/$(3).odb,$$@) \
+	  $$(call run_layout,flow/$(1)/$(2).tcl,$(BUILD)/$(1)/$(2).log)
+endef
+later_stage = $(eval $(call later_stage_rules,$(1),$(2),$(3)))
 
 # Stages of one level
 define level_rules
@@ -144,6 +174,16 @@ $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/stamps/place
 	  $$(call run_layout,flow/$(1)/place.tcl,$(BUILD)/$(1)/place.log)
 	@cat $(BUILD)/$(1)/reports/place_wns.rpt
 
+$(call later_stage,$(1),cts,place)
+$(call later_stage,$(1),grt,cts)
+$(call later_stage,$(1),route,grt)
+$(call later_stage,$(1),final,route)
+
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb flow/common/merge_gds.py $(MACRO_GDS_DEPS_$(1))
+	@echo "GDS of $(1)"
+	DEF=$(BUILD)/$(1)/final.def OUTPUT=$$@ MACRO_LEFS="$(MACRO_LEFS_$(1))" \
+	  MACRO_GDS="$(MACRO_GDS_$(1))" $$(call merge_gds,$(BUILD)/$(1)/gds.log)
+
 $(BUILD)/$(1)/place.png: $(BUILD)/$(1)/place.odb $(PICTURE_$(1))
 	INPUT=$(BUILD)/$(1)/place.def OUTPUT=$$@ MACRO_LEFS="$(MACRO_LEFS_$(1))" \
 	  $$(call draw_layout,$(PICTURE_$(1)),$(BUILD)/$(1)/picture.log)
@@ -157,8 +197,14 @@ $(1)-synth: $(BUILD)/$(1)/synth.v
 $(1)-floorplan: $(BUILD)/$(1)/floorplan.odb
 $(1)-pdn: $(BUILD)/$(1)/pdn.odb
 $(1)-place: $(BUILD)/$(1)/place.odb
+$(1)-cts: $(BUILD)/$(1)/cts.odb
+$(1)-grt: $(BUILD)/$(1)/grt.odb
+$(1)-route: $(BUILD)/$(1)/route.odb
+$(1)-final: $(BUILD)/$(1)/final.odb
+$(1)-gds: $(BUILD)/$(1)/final.gds
 $(1)-picture: $(BUILD)/$(1)/place.png
-.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place $(1)-picture $(1)-check-floorplan
+.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-final \
+  $(1)-gds $(1)-picture $(1)-check-floorplan
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
@@ -174,14 +220,18 @@ doc-picture: doc/images/$(TOP)_place.png
 
 # Partition views
 # Each is written in a session of its own, the Liberty ones with their corner alone,
-# from the constraints without set_driving_cell.
+# from the constraints without set_driving_cell. They come from the routed partition,
+# except in CI, which routes nothing and takes them from the placed one
+# (VIEW_STAGE=place).
+VIEW_STAGE ?= final
+VIEW_INPUT := $(BUILD)/$(PAIR)/$(VIEW_STAGE).odb
 $(VIEWS)/$(PAIR)_views.sdc: $(SDC_$(PAIR)) | $(BUILD)/.made
 	@mkdir -p $(@D)
 	sed -e '/^[[:space:]]*set_driving_cell/d' $< >$@
 
 # $(call view_rules,view,inputs): the stamp of one view
 define view_rules
-$(VIEWS)/stamps/$(1): $(BUILD)/$(PAIR)/place.odb $(2) flow/common/views.tcl $(COMMON) FORCE
+$(VIEWS)/stamps/$(1): $(VIEW_INPUT) $(2) flow/common/views.tcl $(COMMON) FORCE
 	$$(call content_stamp,$$(filter-out FORCE,$$^),$(1) $(LAYOUT_VERSION))
 endef
 $(eval $(call view_rules,LEF,))
@@ -189,12 +239,12 @@ $(foreach corner,$(CORNERS),$(eval $(call view_rules,$(corner),$(VIEWS)/$(PAIR)_
 
 $(VIEWS)/$(PAIR).lef: $(VIEWS)/stamps/LEF
 	@echo "abstract of $(PAIR)"
-	VIEW=LEF $(call layout_environment,$(PAIR),$(BUILD)/$(PAIR)/place.odb,$@) \
+	VIEW=LEF $(call layout_environment,$(PAIR),$(VIEW_INPUT),$@) \
 	  $(call run_layout,flow/common/views.tcl,$(VIEWS)/$(PAIR)_LEF.log)
 
 $(VIEWS)/$(PAIR)_%.lib: $(VIEWS)/stamps/%
 	@echo "timing view of $(PAIR) at $*"
-	VIEW=$* $(call layout_environment,$(PAIR),$(BUILD)/$(PAIR)/place.odb,$@) \
+	VIEW=$* $(call layout_environment,$(PAIR),$(VIEW_INPUT),$@) \
 	  SDC_FILE=$(VIEWS)/$(PAIR)_views.sdc \
 	  $(call run_layout,flow/common/views.tcl,$(VIEWS)/$(PAIR)_$*.log)
 
@@ -300,7 +350,7 @@ ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step; then \
+	  if $(MAKE) --no-print-directory VIEW_STAGE=place $$step; then \
 	    passed=$$((passed + 1)); outcome=passed; \
 	  else \
 	    failed=$$((failed + 1)); outcome=FAILED; \
