@@ -199,7 +199,9 @@ Byte 0 of a word is bits 7:0.
 A block whose first word is none of these is a data block.
 Data words are scrambled.
 At 32 GT/s the transmitter uses 32 of every 65 cycles.
-Counting cycles from c = 0 at the release of core reset, and never restarting, cycle c carries a word when (32 c mod 65) < 32.
+Cycle 0 is the first cycle after core reset in which ``ll_tx_cfg_ready`` is high, and cycle c is then a slot when (32 c mod 65) < 32.
+Only a slot can have ``ll_tx_ready`` high, and the lane word of slot c is on ``phy_tx_data_N`` in cycle c + 6.
+The count runs at both rates and only core reset restarts it, so neither a write of ``CTRL.RATE`` nor a retrain moves the pattern.
 
 Scrambler
 ---------
@@ -272,7 +274,8 @@ In x8, the first half leaves after 5 cycles and the second half in the lane's ne
 After core reset, after a ``CTRL.RETRAIN`` command, and after a write that changes ``CTRL.WIDTH``, ``CTRL.REVERSE``, ``CTRL.RATE`` or ``CTRL.SCRAMBLE``, every active lane sends one EIEOS block and one SDS block before its next data.
 Beats accepted up to two edges after the command or write, and those that complete the block then being filled, go out first with the old settings; no later beat does, and an SKP ordered set already due may come before the EIEOS.
 An SKP ordered set follows every ``SKP_INTERVAL`` data blocks on each lane, counted from the SDS.
-An EIEOS reloads the scrambler of each active lane from the seed of its logical lane as the registers hold it at that moment.
+Each active lane reloads its scrambler from the seed of its logical lane with the second word of every EIEOS block it sends.
+A write of ``SEED_l`` or ``CTRL.REVERSE`` accepted at least 4 edges before the edge that launches that word is used, and a later one waits for the next EIEOS.
 
 Receive
 -------
@@ -292,14 +295,19 @@ The first data word after each SKP ordered set is a marker too: a lane that reac
 A lane that waits longer than the deskew's capacity sets ``STATUS.DESKEW`` and receive stops until the next SDS on every active lane.
 The capacity is 64 ns of skew between lanes at the receive pins, on top of the spread that the elastic buffers' synchronizers and the clocks' offset add.
 
-``ll_rx_data`` and ``ll_rx_flit_start`` are defined only while ``ll_rx_valid`` is high, and are zero under a read response.
-An alignment reached in the cycle in which a dropping write takes effect is abandoned, and receive waits for the next SDS.
 At 64 GT/s a 256-byte flit is two beats, and ``ll_rx_flit_start[0]`` is set on its first beat.
 At 32 GT/s the beats carry the packed stream of 68-byte flits, 128 bytes a beat, and bit i of ``ll_rx_flit_start`` is set where a flit starts at bytes 4 i to 4 i + 3.
 Flits are counted from the first data word after SDS, which starts a flit, and SKP ordered sets of any length leave the count unchanged.
 In x8, two lane words form one beat, paired from the SDS marker.
 
 At 64 GT/s x16, between SKP ordered sets, one 256-byte flit passes every two cycles each way.
+
+A dropping write is a CTRL write that sets RETRAIN or changes WIDTH, REVERSE, RATE or SCRAMBLE, or a LANE_DISABLE write that changes any bit, even that of a lane outside the active set.
+No receive beat is delivered from the edge at which it takes effect, and receive waits for the next SDS.
+An alignment reached in that same cycle is abandoned too.
+
+While ``ll_rx_valid`` is low, ``ll_rx_cfg`` is low and ``ll_rx_data`` and ``ll_rx_flit_start`` are not defined.
+They are zero in most such cycles, but a beat that a dropping write or a core reset discards can still show on them.
 
 Configuration
 -------------
@@ -319,16 +327,26 @@ A configuration beat uses the low 64 bits of ``ll_tx_data``; the other bits are 
      - 1 for a write, 0 for a read
 
 A write takes effect at the edge after it is accepted.
-A read's response goes out as a beat with ``ll_rx_valid`` = 1 and ``ll_rx_cfg`` = 1, in the first cycle without a receive data beat, at the earliest in the cycle after the edge that accepts the read.
+A read's response goes out as a beat with ``ll_rx_valid`` = 1 and ``ll_rx_cfg`` = 1.
+For a read accepted at edge a, the ``ll_rx`` registers load it at the first edge from a + 4 on at which they load no receive beat.
 Its ``ll_rx_data`` holds the register value in bits 31:0, the address in bits 43:32 and, in bit 48, a 1 for an address that holds no register; the other bits and ``ll_rx_flit_start`` are 0.
 One read is outstanding at most, since ``ll_tx_cfg_ready`` stays low from the acceptance of a read until its response has gone.
 Responses therefore come back in order.
+
+The wait has no bound in general, because receive data never waits for a response and ``ll_rx`` has no back-pressure.
+In x8 receive beats are at least two cycles apart, so the response is loaded by edge a + 5.
+In x16 a beat goes out in every cycle in which every active lane has a word, and a free cycle comes only when the lane with the fewest words runs short.
+At 32 GT/s that is frequent, since a lane carries 32 words in 65 cycles.
+At 64 GT/s it happens once for each word that the far end's SKP ordered sets remove beyond its clock offset, and after a realignment the words that the lanes gained while receive waited go out first.
+With the far end 300 ppm fast and sending an SKP ordered set every 370 data blocks, that is one free cycle in about 420 cycles for two-word SKP ordered sets and one in about 950 for one-word ones.
+At the far end's limit of 1,600 data blocks with one-word SKP ordered sets it is one in about 81,000, and each word gained in a realignment costs as much again.
+The link layer can rely on every response arriving, in order, unless a core reset comes first, and must not time a read out.
 
 Registers
 ---------
 
 Unused bits read 0 and ignore writes.
-W1C bits are cleared by writing 1; an event in the same cycle keeps the bit set.
+W1C bits are cleared by writing 1, at the edge after the write is accepted, and an event that reaches the bit at that same edge keeps it set.
 
 .. list-table::
    :header-rows: 1
@@ -356,7 +374,7 @@ W1C bits are cleared by writing 1; an event in the same cycle keeps the bit set.
      - 15:0
      - RW
      - 0
-     - Bit N disables receive lane N
+     - Bit N disables receive lane N. A bit of a lane outside the active set is kept and acts once a change of WIDTH or REVERSE makes the lane active
    * - 0x003
      - STATUS
      - 0 DESKEW, 1 MISSING, 2 REALIGN
@@ -398,9 +416,22 @@ W1C bits are cleared by writing 1; an event in the same cycle keeps the bit set.
      - 6:0
      - RO
      - 0
-     - Words by which lane N's alignment marker followed the earliest active lane's, at the last alignment (at 32 GT/s counted in paced words, within one)
+     - Words by which lane N's alignment marker followed the earliest active lane's, at the last alignment (at 32 GT/s in paced words), saturating at 127, and 0 for a lane outside that alignment
 
 The seeds reset to these values, for l and l + 8: 0x1DBFBC, 0x0607BB, 0x1EC760, 0x18C0DB, 0x010F12, 0x19CFC9, 0x0277CE and 0x1BB807 for l = 0 to 7.
+
+A read accepted at edge a returns every register as it stands after edge a + 1, so it sees every write accepted before it.
+A beat missed at edge e (``ll_tx_ready`` high in the cycle before e and no data beat accepted at e) is counted in ``MISSING`` and ``STATUS.MISSING`` at edge e + 1.
+Such a read therefore counts exactly the beats missed before edge a.
+The receive bits trail their events through the lanes' synchronizers, so ``EB_OVERFLOW[N]`` is set within 30 cycles of the dropped word's arrival at the pins.
+A lane reports its overflows one at a time, so a clear within 30 cycles of an overflow can be followed by the bit setting again.
+A read accepted at or after the edge that loads an alignment's first beat into ``ll_rx`` sees ``LANE_STATUS.ALIGNED`` and every ``SKEW_N`` of that alignment.
+After a dropping write accepted at edge w, ``ALIGNED`` reads 0 for reads accepted from edge w + 2 on, and a read accepted at w + 1 can still see 1.
+
+``SKEW_N`` is measured where the markers leave the elastic buffers.
+Each buffer's synchronizer adds one to two cycles, so ``SKEW_N`` is within one word of the skew between the markers at the receive pins at 64 GT/s, and within 1.5 paced words at 32 GT/s.
+The exception is a far-end retrain while receive is aligned with more than 56 words of skew.
+An early lane's elastic buffer can then hold words ahead of its marker, and ``SKEW_N`` can be up to 7 words off.
 
 When registers take effect
 --------------------------
@@ -421,14 +452,20 @@ When registers take effect
      - At the EIEOS of the retrain that the write starts
      - In each lane while that lane is in reset or disabled
    * - SEED_l
-     - At the next EIEOS sent
-     - In each lane while that lane is in reset or disabled
+     - At the next EIEOS sent (section Transmit)
+     - In each lane while that lane is in reset or disabled (below)
    * - SKP_INTERVAL
      - From the next SKP ordered set or SDS
      -
    * - LANE_DISABLE
      -
      - At once, through the lane's synchronizer
+
+Each receive lane loads its descrambler at every EIEOS it receives, from its own copy of its seed and scramble enable.
+The copy follows ``SEED_l`` (of the lane's logical lane under ``CTRL.REVERSE``) and ``CTRL.SCRAMBLE`` only while the lane is stopped.
+A lane is stopped during its receive reset (section Resets).
+With rx_clk_N running, a disabled lane is stopped from at most 16 cycles after the disabling write is accepted until it is enabled again.
+It keeps the values that stand when it is enabled, so it gets every write accepted up to and including the write that enables it (``LANE_DISABLE``, or ``CTRL`` bringing it into the active set), and none after.
 
 To change seeds, REVERSE or the scramble enable while the link runs, software disables the receive lanes, writes the settings, waits at least 150 cycles so that no earlier SDS is still in the channel, enables the lanes again and has both ends retrain.
 An end whose receive lanes are down asks the far end, through the link layer, to write ``CTRL.RETRAIN``, and every active lane then realigns on the far end's SDS.
@@ -485,12 +522,18 @@ Where requests meet
      - Transmit uses it from the next EIEOS; receive lanes take it only while in reset or disabled
    * - RETRAIN while an SKP ordered set is due
      - The EIEOS and SDS go first, and the SKP count restarts after the SDS
+   * - Write that starts a retrain while EIEOS or SDS blocks are being sent
+     - The retrain starts again. Each active lane completes the block it is sending, then sends EIEOS and SDS with CTRL as it stands at that block boundary. Lanes that a new width leaves out stop after that block
    * - Missing transmit beat
      - Zero data goes out in its lane words, ``MISSING`` counts it and ``STATUS.MISSING`` is set
    * - Status event and a W1C write to the same bit in one cycle
      - The bit stays set
-   * - Missing beat and a write to ``MISSING`` in one cycle
-     - The count restarts at 1
+   * - Missing beat at the edge that accepts a write to ``MISSING`` or ``STATUS.MISSING``
+     - Never happens: a configuration beat is accepted only after a cycle with ``ll_tx_ready`` low, so its edge is never a missed beat's. A beat missed at the next edge is the first counted after the write
+   * - Write of ``LANE_DISABLE`` that changes only bits of lanes outside the active set
+     - A dropping write like any other change: receive waits for the next SDS. The bits are kept and act once a WIDTH or REVERSE change brings those lanes into the active set
+   * - Lane disabled inside the active width
+     - It takes no part in alignment, and its bytes in delivered beats are not defined (they carry stale deskew SRAM data)
    * - Read of a register written by the previous configuration beat
      - Returns the new value
    * - Deskew SRAM read and write on one address
