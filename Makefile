@@ -51,6 +51,9 @@ BLACKBOXES_$(PAIR) :=
 BLACKBOXES_$(TOP) := $(PAIR)
 SDC_$(PAIR) ?= constraints/$(PAIR)_func.sdc
 SDC_$(TOP) ?= constraints/$(TOP)_func.sdc
+# The stages after placement time the shift mode too, from the file beside SDC_LEVEL.
+SHIFT_SDC_$(PAIR) := $(SDC_$(PAIR):_func.sdc=_shift.sdc)
+SHIFT_SDC_$(TOP) := $(SDC_$(TOP):_func.sdc=_shift.sdc)
 
 # Library lists come from the flow's own platform file.
 liberty_of = $(shell echo 'source flow/common/platform.tcl; puts [corner_liberty $(1)]' | tclsh)
@@ -120,7 +123,7 @@ level_scripts = flow/$(1)/$(2).tcl $(filter-out $(STAGE_SCRIPTS:%=flow/$(1)/%.tc
 # $(call later_stage,level,stage,previous stage): a layout stage after placement, which
 # reads the database of the stage before it
 define later_stage_rules
-$(BUILD)/$(1)/stamps/$(2): $(BUILD)/$(1)/$(3).odb $(SDC_$(1)) $(call level_scripts,$(1),$(2)) FORCE
+$(BUILD)/$(1)/stamps/$(2): $(BUILD)/$(1)/$(3).odb $(SDC_$(1)) $(SHIFT_SDC_$(1)) $(call level_scripts,$(1),$(2)) FORCE
 	$$(call content_stamp,$$(filter-out FORCE,$$^) $(LAYOUT_COMMON) \
 	  $(MACRO_LEFS_$(1)) $(MACRO_LIBS_$(1)_SS) $(MACRO_LIBS_$(1)_FF),$(1) $(THREADS) $(LAYOUT_VERSION))
 
@@ -361,3 +364,7 @@ ci:
 	test $$failed -eq 0
 
 .PHONY: ci ci-flow ci-flow-case ci-floorplan ci-check-case ci-equiv FORCE
+
+# Simulations: scan shift, four-state reset and transmit latency
+include tools/simulate.mk
+include tb/simulations.mk

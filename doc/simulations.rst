@@ -1,0 +1,140 @@
+Simulations
+===========
+
+Three short simulations cover what sign-off does not run for us: a scan shift through every chain of the stitched netlists, a four-state reset check of the RTL, and the transmit latency measured on the netlists.
+Each has a make target, and each has a known fault in tests/cases/ with a target that must see the check fail.
+The simulator and its options are named only in tools/ (see the README there).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Runs on
+     - Fails when
+   * - ``scan-shift-lphy_lane_pair``
+     - the partition's netlist
+     - a chain is broken, forks, loops, ends on another port, or shifts a length, polarity or pattern other than the netlist's own; a scan flop is on no chain
+   * - ``scan-shift-rugby_lphy``
+     - the top's netlist with the partition's netlist in ``u_pair_0`` to ``u_pair_7``
+     - as above, for all 32 chains
+   * - ``four-state``
+     - the RTL of the top
+     - a control output is unknown after the first core_clk edge of reset, or is high while core reset lasts
+   * - ``tx-latency``
+     - the top's netlist with the partition's
+     - a beat leaves later than 8 cycles after it is accepted, a lane word is wrong or missing, or a control output is unknown
+   * - ``simulations``
+     -
+     - any of the four above
+   * - ``simulation-cases``
+     -
+     - a known fault passes its check
+
+The netlists are those of one stage at both levels, chosen by ``SIM_STAGE``: ``place`` (the default) or ``final`` once both levels are routed, as in ``make simulations SIM_STAGE=final``.
+The targets depend on that stage's databases, so make rebuilds them first if their inputs have changed.
+Every run leaves its file list and log in ``build/sims/`` and prints its result lines and its time.
+
+Cell models
+-----------
+
+The netlists run on the kit's cell models with their timing left out, so every gate has zero delay.
+The kit ships models of the RVT cells only. The LVT and SLVT cells behave the same, so the build makes their models from the RVT ones by name, in ``build/sims/cells/``.
+In the same copy, every flop and latch output changes 10 ps after its clock.
+In a zero-delay run a flop on a deeper branch of the clock tree would otherwise see its clock in the same time step as the new value of the flop before it, and the outcome would rest on the simulator's order of events.
+The routed netlists, clock trees included, shift the same with and without this delay, so it is a guard, not a fix.
+The clock gates and the clock muxes use the kit's models unchanged.
+
+The deskew SRAMs take ``model/fakeregfile_64x64.sv``, except in the scan shift.
+There their enables and addresses follow whatever the chains carry, and the model's check of a read and a write on one address would fire, so ``tb/scan_sram_stub.sv`` stands in (the SRAMs are not scanned).
+
+Scan shift
+----------
+
+``tb/scan_chains.tcl`` first traces every chain in the netlist itself.
+It starts at ``scan_in[k]``, follows buffers and inverters to the SI pin of the next scan flop, and goes on from that flop's QN until it reaches a scan output.
+In the top it crosses each partition through the chain traced in the partition's netlist.
+ASAP7's scan flops drive QN only, and stitching joins each QN to the next SI without an inverter, so every flop inverts.
+A chain of odd length (counting the inverters of its port buffers) therefore delivers its input inverted, and the trace records that polarity.
+The trace also fails on a scan flop that no chain holds and on a partition chain that no top chain passes.
+
+The bench ``tb/tb_scan_shift.sv`` then holds ``scan_mode`` and ``scan_en`` high and shifts a pseudo-random pattern of its own into every ``scan_in`` on scan_clk, for the longest chain's length plus 256 cycles.
+At the partition level ``core_clk`` is tied to scan_clk, since in the top it comes after the scan mux.
+Every flop starts unknown, so ``scan_out[k]`` must stay unknown for exactly the traced length and then repeat the chain's own pattern, delayed by that length and with the traced polarity, to the last cycle.
+When a chain fails, the bench says which ``scan_in`` its output carries instead.
+
+Four-state reset check
+----------------------
+
+``tb/tb_four_state.sv`` runs the RTL of the top in four states from power-up.
+Every input is known from time 0: the PHY side is idle, the link layer presents a data beat in every cycle, and scan is off.
+core_clk runs at 1.000 ns and each rx_clk at 300 ppm off it, each lane at its own phase.
+``core_rst_n`` and every ``rx_rst_n_N`` fall before the first clock edge and are held for exactly their minimum lengths from the interface's reset table (16 core_clk cycles, and for a receive reset also 8 edges of its rx_clk), then released.
+
+From the first core_clk edge on, for 1,000 cycles, the bench samples a quarter cycle after each rising edge ``ll_tx_ready``, ``ll_tx_cfg_ready``, ``ll_rx_valid``, ``ll_rx_cfg``, every ``phy_tx_valid_N``, ``phy_tx_start_N`` and ``phy_tx_hdr_N``, and ``scan_out``, and ``tx_fclk_N`` in both halves of the cycle.
+Any unknown or floating bit fails the run, and so does any of ``ll_tx_ready``, ``ll_tx_cfg_ready``, ``ll_rx_valid`` or ``phy_tx_valid_N`` high while core reset lasts, and a ``tx_fclk_N`` that is not core_clk inverted.
+
+Transmit latency
+----------------
+
+``tb/tb_tx_latency.sv`` runs the top's netlist with the partition's at 64 GT/s.
+After the same resets, the link layer presents numbered beats, and the next one after each accepted beat.
+Each lane word of a beat carries a marker, the logical lane it is sent for and the beat's number.
+The bench descrambles every data word at the lane pins with that lane's seed, reloaded at each EIEOS as the interface's scrambler section gives, and so knows the beat and half of every word.
+
+Latency counts core_clk edges from the edge that accepts a beat (``ll_tx_valid`` and ``ll_tx_ready`` high) to the edge that launches its word at ``phy_tx_data_N``.
+The run first measures x16 beats, then writes CTRL to x8 in the first cycle with ``ll_tx_cfg_ready`` high (the first SKP gap) and measures x8 beats after the retrain.
+Every x16 beat must reach all 16 lanes, and every x8 beat both halves on lanes 0 to 7 and nothing on lanes 8 to 15, in order and with no gap.
+``make tx-latency-rtl`` runs the same bench on the RTL, for reference.
+
+Known faults
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Case
+     - Fault
+     - Must show
+   * - ``scan-shift-case``
+     - ``scan_shift_crossed_outputs.sed``
+     - the partition's chains 0 and 1 end on each other's scan output
+     - the trace fails (chain 0 ends on ``scan_out[1]``), and the bench, given the sound netlist's chains, sees ``scan_in[1]`` at ``scan_out[0]``
+   * - ``four-state-case``
+     - ``four_state_core_reset_skipped.args``
+     - core reset is never asserted
+     - unknown control outputs
+   * - ``tx-latency-case``
+     - ``tx_latency_late_launch.sv``
+     - four more register stages on every lane output of the top
+     - 9 cycles in x16
+
+Results
+-------
+
+The netlist runs below passed on the placed netlists of both levels and again on the routed ones (``SIM_STAGE=final``), with the same figures, and the four-state run passed on the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Time
+   * - Scan shift, partition
+     - chains 0 and 1 (receive lanes) 1,858 flops, chain 2 (core side) 592; all 4,308 scan flops on a chain, none inverted
+     - 3 s with the trace
+   * - Scan shift, top
+     - chains 0 to 15: 1,858 flops, chains 16 to 23: 592, chains 24 to 30: 1,728, chain 31: 1,725 (inverted); all 13,821 top flops on a chain, 48,285 in all
+     - 17 s with the trace
+   * - Four-state, RTL
+     - 0 unknown bits in 1,000 cycles, 15,600 lane words sent
+     - 1 s
+   * - Transmit latency
+     - x16: 5 cycles (740 beats); x8: 5 cycles for the first half and 6 for the second (168 beats)
+     - 11 to 13 s
+   * - Known faults
+     - all three fail as they must
+     - 18 s
+
+The simulations are zero-delay, so they check connectivity and function, not timing.
+The latency was measured at 64 GT/s only. At 32 GT/s the x8 second half takes 7 or 8 cycles by construction (Specification, section Latency), which no simulation here measures.

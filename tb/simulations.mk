@@ -1,0 +1,145 @@
+# Scan shift, four-state reset and transmit latency simulations
+
+# Netlists of both levels from one stage: place, or final once both are routed
+SIMS := $(BUILD)/sims
+SIM_STAGE ?= place
+SIM_RUNS := $(SIMS)/$(SIM_STAGE)
+netlist_of = $(BUILD)/$(1)/$(SIM_STAGE).v
+
+# Cell models
+# The kit has RVT models only. The LVT and SLVT cells behave the same and are made
+# from them by name. Flop and latch outputs change 10 ps after the clock, so that in a
+# zero-delay run a flop on a deeper branch of the clock tree never sees its clock in
+# the same time step as its neighbour's new value.
+KIT_CELL_MODELS := $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)) \
+  $(PLATFORM_DIR)/verilog/stdcell/empty.v
+CELL_MODELS := $(SIMS)/cells/cells.v
+
+$(CELL_MODELS): $(KIT_CELL_MODELS) | $(BUILD)/.made
+	@mkdir -p $(@D)
+	for flavour in R L SL; do \
+	  sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" \
+	    -e 's/^\tbuf (\(Q\|QN\), /\tbuf #(0.01) (\1, /' $(KIT_CELL_MODELS); \
+	done >$@.new
+	mv $@.new $@
+
+# $(call run_bench,folder,files,top,options,result prefix): the bench in its folder,
+# its result lines and its time
+define run_bench
+	@mkdir -p $(1)
+	@printf '%s\n' $(2) >$(1)/files.f
+	@start=$$(date +%s); \
+	  $(call simulate,$(1)/files.f,$(3),$(1)/run.log,$(4)) $(call show_log_on_failure,$(1)/run.log); \
+	  grep '^$(5)' $(1)/run.log; \
+	  echo "$(3) in $$(($$(date +%s) - start)) s, log $(1)/run.log"
+endef
+
+# Scan shift
+# The chains are traced in each netlist first, the top's through the partition's, and
+# the bench checks every chain's length, polarity and content against the trace.
+SCAN_STUB := tb/scan_sram_stub.sv
+SCAN_FILES_$(PAIR) := $(CELL_MODELS) $(call netlist_of,$(PAIR)) tb/tb_scan_shift.sv
+SCAN_FILES_$(TOP) := $(CELL_MODELS) $(SCAN_STUB) $(call netlist_of,$(PAIR)) $(call netlist_of,$(TOP)) \
+  tb/tb_scan_shift.sv
+SCAN_OPTIONS_$(PAIR) := $(netlist_simulation)
+SCAN_OPTIONS_$(TOP) := $(netlist_simulation) $(call simulation_define,SCAN_TOP)
+SCAN_TRACE_ARGUMENTS_$(PAIR) :=
+SCAN_TRACE_ARGUMENTS_$(TOP) := $(PAIR) $(SIM_RUNS)/scan_$(PAIR)/chains.txt
+SCAN_TRACE_DEPS_$(PAIR) :=
+SCAN_TRACE_DEPS_$(TOP) := $(SIM_RUNS)/scan_$(PAIR)/chains.txt
+
+define scan_rules
+$(SIM_RUNS)/scan_$(1)/chains.txt: $(BUILD)/$(1)/$(SIM_STAGE).odb $(call netlist_of,$(1)) tb/scan_chains.tcl \
+  $(SCAN_TRACE_DEPS_$(1))
+	@mkdir -p $$(@D)
+	tclsh tb/scan_chains.tcl $(call netlist_of,$(1)) $(SCAN_TRACE_ARGUMENTS_$(1)) >$$@ || { cat $$@; exit 1; }
+	@tail -n 2 $$@
+
+scan-shift-$(1): $(SIM_RUNS)/scan_$(1)/chains.txt $(CELL_MODELS)
+	$$(call run_bench,$(SIM_RUNS)/scan_$(1),$(SCAN_FILES_$(1)),tb_scan_shift,$(SCAN_OPTIONS_$(1)) +chains=$(SIM_RUNS)/scan_$(1)/chains.txt,SCAN)
+
+.PHONY: scan-shift-$(1)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call scan_rules,$(level))))
+
+# The trace and the bench must both fail on a partition whose chains 0 and 1 end on
+# each other's scan output. The bench gets the chains traced in the sound netlist.
+SCAN_CASE := tests/cases/scan_shift_crossed_outputs.sed
+SCAN_CASE_RUN := $(SIM_RUNS)/scan_case
+
+scan-shift-case: $(SIM_RUNS)/scan_$(PAIR)/chains.txt $(CELL_MODELS)
+	@mkdir -p $(SCAN_CASE_RUN)
+	sed -f $(SCAN_CASE) $(call netlist_of,$(PAIR)) >$(SCAN_CASE_RUN)/netlist.v
+	@if tclsh tb/scan_chains.tcl $(SCAN_CASE_RUN)/netlist.v >$(SCAN_CASE_RUN)/chains.txt; then \
+	  echo "the scan trace passed $(SCAN_CASE)"; exit 1; \
+	fi
+	@grep '^SCAN TRACE FAIL' $(SCAN_CASE_RUN)/chains.txt
+	@grep -q 'chain 0 from scan_in\[0\] ends on scan_out\[1\]' $(SCAN_CASE_RUN)/chains.txt
+	@printf '%s\n' $(CELL_MODELS) $(SCAN_CASE_RUN)/netlist.v tb/tb_scan_shift.sv >$(SCAN_CASE_RUN)/files.f
+	@if $(call simulate,$(SCAN_CASE_RUN)/files.f,tb_scan_shift,$(SCAN_CASE_RUN)/run.log,\
+	    $(netlist_simulation) +chains=$(SIM_RUNS)/scan_$(PAIR)/chains.txt); then \
+	  echo "the scan shift bench passed $(SCAN_CASE)"; exit 1; \
+	fi
+	@grep '^SCAN' $(SCAN_CASE_RUN)/run.log
+	@grep -q 'scan_out\[0\] carries scan_in\[1\]' $(SCAN_CASE_RUN)/run.log
+	@echo "the scan trace and the scan shift bench failed $(SCAN_CASE), as they must"
+
+# Four-state reset check on the RTL
+FOUR_STATE_FILES := $(CELL_MODELS) $(RTL_$(TOP)) model/fakeregfile_64x64.sv tb/tb_four_state.sv
+FOUR_STATE_RUN := $(SIMS)/four_state
+
+four-state: $(CELL_MODELS)
+	$(call run_bench,$(FOUR_STATE_RUN),$(FOUR_STATE_FILES),tb_four_state,$(call simulation_include,tb),FOUR STATE)
+
+# The check must fail when core reset is never asserted.
+FOUR_STATE_CASE := tests/cases/four_state_core_reset_skipped.args
+FOUR_STATE_CASE_RUN := $(SIMS)/four_state_case
+
+four-state-case: $(CELL_MODELS)
+	@mkdir -p $(FOUR_STATE_CASE_RUN)
+	@printf '%s\n' $(FOUR_STATE_FILES) >$(FOUR_STATE_CASE_RUN)/files.f
+	@if $(call simulate,$(FOUR_STATE_CASE_RUN)/files.f,tb_four_state,$(FOUR_STATE_CASE_RUN)/run.log,\
+	    $(call simulation_include,tb) $(shell grep -v '^#' $(FOUR_STATE_CASE))); then \
+	  echo "the four-state check passed $(FOUR_STATE_CASE)"; exit 1; \
+	fi
+	@grep '^FOUR STATE' $(FOUR_STATE_CASE_RUN)/run.log
+	@grep -q '^FOUR STATE FAIL' $(FOUR_STATE_CASE_RUN)/run.log
+	@echo "the four-state check failed $(FOUR_STATE_CASE), as it must"
+
+# Transmit latency on the top's netlist with the partition's
+TX_LATENCY_FILES := $(CELL_MODELS) model/fakeregfile_64x64.sv $(call netlist_of,$(PAIR)) \
+  $(call netlist_of,$(TOP)) tb/tb_tx_latency.sv
+TX_LATENCY_RUN := $(SIM_RUNS)/tx_latency
+TX_LATENCY_OPTIONS := $(netlist_simulation) $(call simulation_include,tb)
+
+tx-latency: $(BUILD)/$(PAIR)/$(SIM_STAGE).odb $(BUILD)/$(TOP)/$(SIM_STAGE).odb $(CELL_MODELS)
+	$(call run_bench,$(TX_LATENCY_RUN),$(TX_LATENCY_FILES),tb_tx_latency,$(TX_LATENCY_OPTIONS),TX LATENCY)
+
+# The same bench on the RTL, for reference
+TX_LATENCY_RTL_FILES := $(CELL_MODELS) $(RTL_$(TOP)) model/fakeregfile_64x64.sv tb/tb_tx_latency.sv
+
+tx-latency-rtl: $(CELL_MODELS)
+	$(call run_bench,$(SIMS)/tx_latency_rtl,$(TX_LATENCY_RTL_FILES),tb_tx_latency,$(call simulation_include,tb),TX LATENCY)
+
+# The check must fail on a top that launches every lane word four cycles late.
+TX_LATENCY_CASE := tests/cases/tx_latency_late_launch.sv
+TX_LATENCY_CASE_RUN := $(SIM_RUNS)/tx_latency_case
+
+tx-latency-case: $(BUILD)/$(PAIR)/$(SIM_STAGE).odb $(BUILD)/$(TOP)/$(SIM_STAGE).odb $(CELL_MODELS)
+	@mkdir -p $(TX_LATENCY_CASE_RUN)
+	@printf '%s\n' $(filter-out tb/tb_tx_latency.sv,$(TX_LATENCY_FILES)) $(TX_LATENCY_CASE) tb/tb_tx_latency.sv \
+	  >$(TX_LATENCY_CASE_RUN)/files.f
+	@if $(call simulate,$(TX_LATENCY_CASE_RUN)/files.f,tb_tx_latency,$(TX_LATENCY_CASE_RUN)/run.log,\
+	    $(TX_LATENCY_OPTIONS) $(call simulation_define,DUT_MODULE=rugby_lphy_late_launch)); then \
+	  echo "the transmit latency check passed $(TX_LATENCY_CASE)"; exit 1; \
+	fi
+	@grep '^TX LATENCY' $(TX_LATENCY_CASE_RUN)/run.log
+	@grep -q '^TX LATENCY x16: [0-9]* beats, cycles 9 to 9' $(TX_LATENCY_CASE_RUN)/run.log
+	@echo "the transmit latency check failed $(TX_LATENCY_CASE), as it must"
+
+simulations: $(LEVELS:%=scan-shift-%) four-state tx-latency
+simulation-cases: scan-shift-case four-state-case tx-latency-case
+
+.PHONY: scan-shift-case four-state four-state-case tx-latency tx-latency-rtl tx-latency-case simulations \
+  simulation-cases
