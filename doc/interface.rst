@@ -154,7 +154,7 @@ N runs from 0 to 15 and names the physical lane, in the PHY's bump order with la
      - out
      - 32
      - scan_clk
-     - Scan chain outputs
+     - Scan chain outputs, defined only in shift mode (in func mode they carry each chain's last flop)
 
 All outputs are registered, except ``tx_fclk_N``, which is core_clk itself.
 ``ll_tx_ready`` and ``ll_tx_cfg_ready`` are never high in the same cycle.
