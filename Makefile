@@ -368,3 +368,4 @@ ci:
 # Simulations: scan shift, four-state reset and transmit latency
 include tools/simulate.mk
 include tb/simulations.mk
+include checks/checks.mk

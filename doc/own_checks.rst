@@ -1,0 +1,227 @@
+Own checks
+==========
+
+Sign-off times each level on its own, with the partition as a timing view at the top, and it does not measure several targets of the statement of work: the receive capture clock of each lane, the transmit window at the partition edge, core_clk skew and insertion across the levels, utilization, the SLVT share, the channels between partitions, and timing across the hierarchy.
+Short scripts in ``checks/`` measure these on the routed databases, one per target.
+The router runs them, using the timer and the database commands that the layout scripts use.
+Each script prints one line per item with its figure and limit, then a last line that starts with ``PASS`` or ``FAIL`` and names the worst item, and it ends with status 1 on any failure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Make target
+     - Script
+     - Reads
+     - Measures
+     - Limit
+   * - ``own-check-rx-SS``, ``-FF``
+     - ``rx_capture.tcl``
+     - the partition
+     - per lane, the spread of rx_clk arrivals over the capture registers, and rx_clk insertion from the partition's pin to them
+     - 80 ps, 350 ps
+   * - ``own-check-tx-SS``, ``-FF``
+     - ``tx_window.tcl``
+     - the partition
+     - per lane, how far each ``phy_tx_*`` pin's data lies from the forwarded rising edge at ``tx_fclk_N``
+     - 40 ps either way
+   * - ``own-check-core-partition-SS``, ``-FF``
+     - ``core_clock.tcl``
+     - the partition
+     - core_clk skew over the partition's registers
+     - 80 ps at SS
+   * - ``own-check-core-levels-SS``, ``-FF``
+     - ``core_clock.tcl``
+     - both levels, flat
+     - core_clk skew in each copy of the partition, skew over all registers and SRAM clock pins, and insertion from the top's pin to every register
+     - 80 ps, 100 ps, 595 ps at SS
+   * - ``own-check-area-partition``
+     - ``area.tcl``
+     - the partition
+     - utilization of the core and the SLVT share
+     - 58%, 32%
+   * - ``own-check-area-top``
+     - ``area.tcl``
+     - the top
+     - the SLVT share of the top's own cells and each channel between neighbouring partitions
+     - 32%, 10 um
+   * - ``own-check-flat-MODE-CORNER``
+     - ``flat_timing.tcl``
+     - both levels, flat
+     - worst setup and hold slack, over all paths and over those that cross a partition boundary, and in func mode rx_clk insertion from the top's pins
+     - 0 ps, 350 ps
+
+``make own-checks`` runs all fourteen targets, goes on after a failure and ends with the number that failed.
+The limits are the specification's.
+Each session reads one corner's libraries only, SS (0.63 V, 100 C) or FF, so that no figure mixes the corners.
+Logs and reports are written to ``build/own_checks/``, and every session uses two threads.
+
+Inputs
+------
+
+A level is read from ``build/LEVEL/final.odb`` with its extracted parasitics from ``final.spef`` and its functional constraints.
+The clock tree is marked as built before the constraints are read, so that the port budgets count from the registers' mean arrival, and every clock is propagated.
+
+The flat design is the top's ``final.v`` with the partition's ``final.v`` as its module, so the partition is timed from its own cells and wires and not from its timing view.
+The top's parasitics are read first, then the partition's once for each copy under that copy's instance (``u_pair_0`` to ``u_pair_7``).
+A net that crosses the boundary gets both its pieces, the top's wire up to the partition pin and the partition's wire from there on.
+The SRAMs are timed by their typical view with the 10% derate that the constraints give them, so every figure through an SRAM is an estimate.
+
+The flat checks add one group of exceptions to the top's constraints.
+Every path from an rx_clk to core_clk lies inside a partition, where the elastic buffer's pointers, entries and status flags cross.
+The partition's own constraints bound these paths to 800 ps without a hold check, and the top's constraints never see them, because at the top they lie inside the partition's timing view.
+The flat checks bound them in the same way, and without that they would be timed as ordinary paths between two unrelated clocks.
+
+Until the routed databases exist, ``CHECK_STAGE=place`` runs every check on ``place.odb`` and ``place.v`` instead.
+Each level's parasitics are then estimated from the placement (``own-check-placed-parasitics`` writes them for the flat checks).
+The flat timing uses ideal clocks in that case, and rx_clk from the top's pins is not measured.
+Those estimates leave the clock nets out, so the clock figures of placed levels are only a test of the scripts.
+
+Definitions
+-----------
+
+An arrival is the time at which a clock's rising edge reaches a pin, with the constraints' 5% derates, and a register's clock pin is judged by its late arrival.
+A spread is the latest late arrival less the earliest one in the group, and an insertion is the latest late arrival less the late arrival at the clock's own pin.
+
+The capture registers of a lane are the registers whose data inputs the lane's ``phy_rx_*_N`` ports reach through combinational cells.
+In the partition each lane has 66 of them (64 data bits, valid and start).
+In the flat design the same walk goes from the top's ports through the buffers at the top and into the partition.
+
+For the transmit window, the data leaves on core_clk's rising edge and the forwarded rising edge of ``tx_fclk_N`` comes from core_clk's falling edge, half a period later.
+The edge's arrival at its port is therefore taken less its place in the waveform (500 ps), and the data's arrival at each pin, for a rising or a falling transition, is compared with it on the same side: late data with the late edge, early data with the early edge.
+The figure of a lane is the largest difference in size over its pins and both sides, and its line names that pin and says whether its data trails or leads the edge.
+Each pin's figures are written to ``build/own_checks/reports/tx_window_CORNER.rpt``.
+
+The core_clk skew counts every register on core_clk's rising edge, the registers behind the clock gates included.
+The clock gates' own clock pins are reported beside it but not counted, since a gate sits above the subtree that it gates and leads its registers by that subtree's delay by design (about 160 ps in the routed partition), and sign-off times its enable with the gating check.
+Across the levels the SRAMs' clock pins are counted as well.
+Insertion counts only registers, from the arrival at the top's ``core_clk`` pin.
+At FF the core_clk figures are reported and not judged, since the targets hold at SS.
+
+Utilization is the area of the partition's standard cells and taps over the area of its core, with fill and decap cells (the kit's spacers) left out.
+The SLVT share is the number of standard cells of the SLVT flavour over all standard cells of the level, with taps, fill and decap left out.
+It is judged at each level on its own, so the share over the whole block, which lies between the two, holds whenever both do.
+A channel is the gap between the east edge of one partition instance and the west edge of the next, from their placed outlines at the top.
+
+A flat check fails on any negative setup or hold slack, in either mode and at either corner.
+It also reports the total negative slack, and writes the worst paths that cross a partition boundary to ``build/own_checks/reports/flat_MODE_CORNER_setup_boundary.rpt`` and ``_hold_boundary.rpt``.
+In func mode it adds rx_clk per lane: the delay from the top's ``rx_clk_N`` pin to the first cells inside the partition, which is reported, and the insertion from the top's pin to the lane's capture registers, which must stay within 350 ps.
+
+Clock-pin slew
+--------------
+
+A check of the slew at every pin of the clock tree is asked for only where the constraints limit the slew on clock paths (``set_max_transition -clock_path``).
+None of the four constraint files sets any ``set_max_transition``, so no such check is needed.
+Sign-off's own clock check still holds the slew at every register's clock pin to 60 ps at the typical corner.
+
+When a check cannot measure
+---------------------------
+
+A check never passes on what it could not read.
+A missing database, netlist, parasitics or constraints file, a missing clock, a lane without capture registers, a port that its clock does not reach and, on routed levels, a loaded net without parasitics each give a failing item or a ``FAIL`` line with the reason.
+A limit can be tightened for a trial through the environment (``LIMIT_RX_SPREAD_PS=20``, for example), but never relaxed.
+
+Each check has a known fault in ``tests/cases/`` and a make target that must see the check fail with a line that only that fault gives.
+``make own-check-cases`` runs all five.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Case
+     - The check must fail with
+   * - ``own-check-case-rx``
+     - ``rx_capture_lane_without_registers.tcl`` asks for a lane 2, which the partition does not have
+     - ``FAIL  lane_2``, no register captures ``phy_rx_*_2``
+   * - ``own-check-case-tx``
+     - ``tx_window_slow_data_pin.tcl`` gives the port buffer of ``phy_tx_valid_1`` a delay of 500 ps
+     - ``FAIL  lane_1/window``, with ``phy_tx_valid_1`` as the worst pin
+   * - ``own-check-case-core``
+     - ``core_clock_without_clock.tcl`` deletes core_clk and the forwarded clocks made from it
+     - ``FAIL  core_clk in the partition at SS: no clock core_clk``
+   * - ``own-check-case-area``
+     - ``area_all_slvt.tcl`` swaps every standard cell that may change to its SLVT twin
+     - ``FAIL  slvt_share``
+   * - ``own-check-case-flat``
+     - ``flat_timing_slow_boundary_net.tcl`` puts 1500 ps on the top's wire into ``u_pair_3/tx_valid_0``
+     - ``FAIL  setup/boundary``, on a path that ends in ``u_pair_3``
+
+Results
+-------
+
+The first routed databases of both levels were checked together: 14 targets ran and 6 failed.
+The partition holds every receive and transmit target at both corners, and its core_clk skew at SS.
+It misses utilization, because its standard cells grew from 10,310 at placement to 15,583 through the clock tree and repair, so the cells and taps fill 72.3% of the core against 58%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - SS
+     - FF
+     - Limit
+   * - rx_clk capture spread, lane 0 and lane 1
+     - 5.2 and 5.0 ps
+     - 5.5 and 5.2 ps
+     - 80 ps
+   * - rx_clk insertion from the partition's pin, lane 0 and lane 1
+     - 122.8 and 153.9 ps
+     - 69.8 and 83.0 ps
+     - 350 ps
+   * - rx_clk insertion from the top's pins, 16 lanes
+     - 148.6 to 179.8 ps
+     - 85.0 to 98.2 ps
+     - 350 ps
+   * - rx_clk from the top's pin to the partition's pin
+     - 29.5 ps
+     - 16.9 ps
+     -
+   * - Transmit window, lane 0 and lane 1 (data leads the edge)
+     - 25.5 and 25.2 ps
+     - 11.8 and 10.1 ps
+     - 40 ps
+   * - core_clk skew in the partition, alone and in each copy
+     - 45.8 ps
+     - 28.8 ps, reported
+     - 80 ps at SS
+   * - core_clk skew across the levels (18,575 registers, 32 SRAM clock pins)
+     - 91.9 ps
+     - 127.7 ps, reported
+     - 100 ps at SS
+   * - core_clk insertion from the top's pin
+     - **641.0 ps**
+     - 495.2 ps, reported
+     - 595 ps at SS
+   * - core_clk insertion in the partition, reported
+     - 209.5 ps
+     - 122.8 ps
+     -
+   * - Flat func, worst setup and hold slack
+     - **-145.9** and 33.3 ps
+     - **-11.7** and 2.3 ps
+     - 0 ps
+   * - Flat shift, worst setup and hold slack
+     - 260.0 and **-672.0** ps
+     - 599.2 and **-275.8** ps
+     - 0 ps
+   * - Partition utilization
+     - **72.3%**
+     -
+     - 58%
+   * - SLVT share, partition and top
+     - 4.2% (650 of 15,583) and 13.1% (11,168 of 84,946)
+     -
+     - 32%
+   * - Channels between partitions
+     - 8.064 um, all seven
+     -
+     - 10 um
+
+The failures that only the flat design shows are these.
+
+* core_clk insertion. The top's tree does allow for the partition's own tree: it reaches the partitions' pins at 405 to 433 ps and the top's registers at 549 to 619 ps at SS, and the partitions' registers follow at 564 to 641 ps. The skew across the levels therefore holds, but the top's trunk alone takes the top's registers past 595 ps.
+* Flat func setup. The paths from the scan inputs of the receive chains (``scan_in[0]`` to ``scan_in[15]``) to the first flop of each chain in the partition miss setup by 120 to 146 ps at SS, through hold buffers added at both levels. The transmit outputs miss their output delays to ``tx_fclk_N`` at the top's pins by 10 to 21 ps at SS and by up to 11.7 ps at FF. The top's own ``scan_out[24]`` misses by 38 ps, on a path that stays in the top.
+* Flat shift hold. In shift mode scan_clk reaches the partitions' receive registers through the top's ``scan_clk`` net, which was buffered as data, and then the partition's clock mux and rx tree, about 830 ps after it reaches the top's registers at SS. Every path from a top register into a partition's receive side, such as ``rx_scramble`` into ``u_rx_lane_0.word_data``, then fails hold, by up to 672 ps at SS.
+
+Each of the five known faults fails its check as it must on the same databases.
+Each partition session takes a few seconds.
+A flat session reads about 155,000 cells and takes a little over a minute, most of it in reading the constraints, whose port budgets look up the mean clock arrival of every register, and all 14 targets take 5 minutes.
