@@ -383,10 +383,16 @@ package lphy_reference_pkg;
     bit restart_pending [16];
     real restart_time;
 
-    // A slip: some lanes leave out their last data block before an SKP
+    // A slip: some lanes leave out their last data blocks before an SKP
     logic [15:0] slip_lanes;
     logic [15:0] slipped;
     longint slip_word;
+    int slip_blocks;
+
+    // Data blocks outside the beat stream that each lane sends between its EIEOS and its SDS
+    int training_gap;
+    int gap_left [16];
+    bit sds_due [16];
 
     // A pause: some lanes send nothing for some cycles from their next block boundary
     logic [15:0] pause_lanes;
@@ -411,6 +417,8 @@ package lphy_reference_pkg;
         running[l] = 0;
         start_at[l] = 1.0e30;
         restart_pending[l] = 0;
+        sds_due[l] = 0;
+        gap_left[l] = 0;
         queue_head[l] = 0;
         queue_count[l] = 0;
         pause_left[l] = 0;
@@ -423,6 +431,8 @@ package lphy_reference_pkg;
       retrain_pending = 0;
       slip_lanes = 0;
       slipped = 0;
+      slip_blocks = 1;
+      training_gap = 0;
       pause_lanes = 0;
     endfunction
 
@@ -444,6 +454,7 @@ package lphy_reference_pkg;
         running[l] = 0;
         queue_count[l] = 0;
         restart_pending[l] = 0;
+        sds_due[l] = 0;
         lane_epoch[l] = epoch;
         lane_word[l] = 0;
         lane_sent[l] = 0;
@@ -549,7 +560,28 @@ package lphy_reference_pkg;
     function void push_training(int l);
       push_ordered_set(l, WORD_EIEOS, 2);
       lfsr[l] = seed[l];
+      gap_left[l] = training_gap;
+      sds_due[l] = 1;
+      lane_word[l] = 0;
+      lane_sent[l] = 0;
+      push_sds(l);
+    endfunction
+
+    // The SDS once the gap's data blocks have gone; they are scrambled, so the descrambler steps over them
+    function void push_sds(int l);
+      if (gap_left[l] > 0) begin
+        for (int half = 0; half < 2; half++) begin
+          scrambled_t scrambled;
+          garbage = mix64(garbage);
+          scrambled = scramble_word(lfsr[l], garbage, scramble);
+          lfsr[l] = scrambled.state;
+          push(l, half == 0, (half == 0) ? HDR_DATA : 2'b00, scrambled.word, 0);
+        end
+        gap_left[l]--;
+        return;
+      end
       push_ordered_set(l, WORD_SDS, 2);
+      sds_due[l] = 0;
       lane_word[l] = 0;
       lane_sent[l] = 0;
       blocks[l] = 0;
@@ -574,14 +606,16 @@ package lphy_reference_pkg;
     endfunction
 
     function void push_next_block(int l, real now);
-      if (retrain_pending && lane_epoch[l] < retrain_epoch && lane_word[l] >= retrain_word) begin
+      if (sds_due[l]) begin
+        push_sds(l);
+      end else if (retrain_pending && lane_epoch[l] < retrain_epoch && lane_word[l] >= retrain_word) begin
         lane_epoch[l] = retrain_epoch;
         push_training(l);
       end else begin
-        if (slip_lanes[l] && !slipped[l] && blocks[l] == skp_interval - 1) begin
+        if (slip_lanes[l] && !slipped[l] && blocks[l] == skp_interval - slip_blocks) begin
           slip_word = lane_word[l];
-          lane_word[l] += 2;
-          blocks[l]++;
+          lane_word[l] += 2 * slip_blocks;
+          blocks[l] += slip_blocks;
           slipped[l] = 1;
         end
         push_data_or_skp(l, now);
@@ -1244,6 +1278,7 @@ package lphy_reference_pkg;
   typedef struct {
     bit rate32;
     longint delivered;
+    longint beats;
     bit closed;
   } epoch_record_t;
 
@@ -1259,6 +1294,11 @@ package lphy_reference_pkg;
     longint gap_to;
     logic [15:0] gap_pieces;
 
+    // Whole beats may be missing, where every lane lost the same words at a full elastic buffer; flit starts
+    // then follow the beats delivered
+    bit skips_allowed;
+    longint skipped;
+
     function new(int stream_id);
       stream = stream_id;
       current = -1;
@@ -1266,6 +1306,8 @@ package lphy_reference_pkg;
       delivered_total = 0;
       drain_until = -1;
       gap_epoch = -1;
+      skips_allowed = 0;
+      skipped = 0;
     endfunction
 
     // Beats from index from up to index to of epoch e may be dropped, or delivered with the given pieces
@@ -1288,6 +1330,7 @@ package lphy_reference_pkg;
       epoch_record_t record;
       record.rate32 = rate32;
       record.delivered = 0;
+      record.beats = 0;
       record.closed = 0;
       epochs[e] = record;
     endfunction
@@ -1319,6 +1362,13 @@ package lphy_reference_pkg;
             epochs[current].delivered = gap_to;
             found = current;
           end
+        end else if (skips_allowed) begin
+          for (longint ahead = index + 1; ahead <= index + 32 && found < 0; ahead++)
+            if (data === beat_value(stream, current, ahead)) begin
+              skipped += ahead - index;
+              epochs[current].delivered = ahead;
+              found = current;
+            end
         end
       end
       if (found < 0) begin
@@ -1351,11 +1401,12 @@ package lphy_reference_pkg;
         current = found;
         waiting = 0;
       end
-      index = epochs[current].delivered;
+      index = skips_allowed ? epochs[current].beats : epochs[current].delivered;
       if (flit_start !== flit_starts(epochs[current].rate32, index))
         report_error($sformatf("ll_rx_flit_start %h at epoch %0d beat %0d, expected %h", flit_start, current, index,
                      flit_starts(epochs[current].rate32, index)));
       epochs[current].delivered++;
+      epochs[current].beats++;
       delivered_total++;
     endfunction
 

@@ -33,106 +33,108 @@ module tb_rugby_lphy;
   wire ll_rx_valid;
   wire [31:0] ll_rx_flit_start;
   wire ll_rx_cfg;
-  logic scan_clk = 0;
   logic scan_mode = 0;
+  logic scan_reset = 0;
+  logic stray_clk = 0;
+  wire scan_clk = scan_mode && core_clk;
   logic scan_en = 0;
   logic [31:0] scan_in = '0;
   wire [31:0] scan_out;
 
   rugby_lphy dut (
-    .core_clk(core_clk),
-    .core_rst_n(core_rst_n),
-    .rx_clk_0(rx_clk[0]),
+    .core_clk(scan_mode ? stray_clk : core_clk),
+    .core_rst_n(core_rst_n && !scan_reset),
+    .rx_clk_0(scan_mode ? stray_clk : rx_clk[0]),
     .rx_rst_n_0(rx_rst_n[0]),
     .phy_rx_data_0(phy_rx_data[0]),
     .phy_rx_hdr_0(phy_rx_hdr[0]),
     .phy_rx_valid_0(phy_rx_valid[0]),
     .phy_rx_start_0(phy_rx_start[0]),
-    .rx_clk_1(rx_clk[1]),
+    .rx_clk_1(scan_mode ? stray_clk : rx_clk[1]),
     .rx_rst_n_1(rx_rst_n[1]),
     .phy_rx_data_1(phy_rx_data[1]),
     .phy_rx_hdr_1(phy_rx_hdr[1]),
     .phy_rx_valid_1(phy_rx_valid[1]),
     .phy_rx_start_1(phy_rx_start[1]),
-    .rx_clk_2(rx_clk[2]),
+    .rx_clk_2(scan_mode ? stray_clk : rx_clk[2]),
     .rx_rst_n_2(rx_rst_n[2]),
     .phy_rx_data_2(phy_rx_data[2]),
     .phy_rx_hdr_2(phy_rx_hdr[2]),
     .phy_rx_valid_2(phy_rx_valid[2]),
     .phy_rx_start_2(phy_rx_start[2]),
-    .rx_clk_3(rx_clk[3]),
+    .rx_clk_3(scan_mode ? stray_clk : rx_clk[3]),
     .rx_rst_n_3(rx_rst_n[3]),
     .phy_rx_data_3(phy_rx_data[3]),
     .phy_rx_hdr_3(phy_rx_hdr[3]),
     .phy_rx_valid_3(phy_rx_valid[3]),
     .phy_rx_start_3(phy_rx_start[3]),
-    .rx_clk_4(rx_clk[4]),
+    .rx_clk_4(scan_mode ? stray_clk : rx_clk[4]),
     .rx_rst_n_4(rx_rst_n[4]),
     .phy_rx_data_4(phy_rx_data[4]),
     .phy_rx_hdr_4(phy_rx_hdr[4]),
     .phy_rx_valid_4(phy_rx_valid[4]),
     .phy_rx_start_4(phy_rx_start[4]),
-    .rx_clk_5(rx_clk[5]),
+    .rx_clk_5(scan_mode ? stray_clk : rx_clk[5]),
     .rx_rst_n_5(rx_rst_n[5]),
     .phy_rx_data_5(phy_rx_data[5]),
     .phy_rx_hdr_5(phy_rx_hdr[5]),
     .phy_rx_valid_5(phy_rx_valid[5]),
     .phy_rx_start_5(phy_rx_start[5]),
-    .rx_clk_6(rx_clk[6]),
+    .rx_clk_6(scan_mode ? stray_clk : rx_clk[6]),
     .rx_rst_n_6(rx_rst_n[6]),
     .phy_rx_data_6(phy_rx_data[6]),
     .phy_rx_hdr_6(phy_rx_hdr[6]),
     .phy_rx_valid_6(phy_rx_valid[6]),
     .phy_rx_start_6(phy_rx_start[6]),
-    .rx_clk_7(rx_clk[7]),
+    .rx_clk_7(scan_mode ? stray_clk : rx_clk[7]),
     .rx_rst_n_7(rx_rst_n[7]),
     .phy_rx_data_7(phy_rx_data[7]),
     .phy_rx_hdr_7(phy_rx_hdr[7]),
     .phy_rx_valid_7(phy_rx_valid[7]),
     .phy_rx_start_7(phy_rx_start[7]),
-    .rx_clk_8(rx_clk[8]),
+    .rx_clk_8(scan_mode ? stray_clk : rx_clk[8]),
     .rx_rst_n_8(rx_rst_n[8]),
     .phy_rx_data_8(phy_rx_data[8]),
     .phy_rx_hdr_8(phy_rx_hdr[8]),
     .phy_rx_valid_8(phy_rx_valid[8]),
     .phy_rx_start_8(phy_rx_start[8]),
-    .rx_clk_9(rx_clk[9]),
+    .rx_clk_9(scan_mode ? stray_clk : rx_clk[9]),
     .rx_rst_n_9(rx_rst_n[9]),
     .phy_rx_data_9(phy_rx_data[9]),
     .phy_rx_hdr_9(phy_rx_hdr[9]),
     .phy_rx_valid_9(phy_rx_valid[9]),
     .phy_rx_start_9(phy_rx_start[9]),
-    .rx_clk_10(rx_clk[10]),
+    .rx_clk_10(scan_mode ? stray_clk : rx_clk[10]),
     .rx_rst_n_10(rx_rst_n[10]),
     .phy_rx_data_10(phy_rx_data[10]),
     .phy_rx_hdr_10(phy_rx_hdr[10]),
     .phy_rx_valid_10(phy_rx_valid[10]),
     .phy_rx_start_10(phy_rx_start[10]),
-    .rx_clk_11(rx_clk[11]),
+    .rx_clk_11(scan_mode ? stray_clk : rx_clk[11]),
     .rx_rst_n_11(rx_rst_n[11]),
     .phy_rx_data_11(phy_rx_data[11]),
     .phy_rx_hdr_11(phy_rx_hdr[11]),
     .phy_rx_valid_11(phy_rx_valid[11]),
     .phy_rx_start_11(phy_rx_start[11]),
-    .rx_clk_12(rx_clk[12]),
+    .rx_clk_12(scan_mode ? stray_clk : rx_clk[12]),
     .rx_rst_n_12(rx_rst_n[12]),
     .phy_rx_data_12(phy_rx_data[12]),
     .phy_rx_hdr_12(phy_rx_hdr[12]),
     .phy_rx_valid_12(phy_rx_valid[12]),
     .phy_rx_start_12(phy_rx_start[12]),
-    .rx_clk_13(rx_clk[13]),
+    .rx_clk_13(scan_mode ? stray_clk : rx_clk[13]),
     .rx_rst_n_13(rx_rst_n[13]),
     .phy_rx_data_13(phy_rx_data[13]),
     .phy_rx_hdr_13(phy_rx_hdr[13]),
     .phy_rx_valid_13(phy_rx_valid[13]),
     .phy_rx_start_13(phy_rx_start[13]),
-    .rx_clk_14(rx_clk[14]),
+    .rx_clk_14(scan_mode ? stray_clk : rx_clk[14]),
     .rx_rst_n_14(rx_rst_n[14]),
     .phy_rx_data_14(phy_rx_data[14]),
     .phy_rx_hdr_14(phy_rx_hdr[14]),
     .phy_rx_valid_14(phy_rx_valid[14]),
     .phy_rx_start_14(phy_rx_start[14]),
-    .rx_clk_15(rx_clk[15]),
+    .rx_clk_15(scan_mode ? stray_clk : rx_clk[15]),
     .rx_rst_n_15(rx_rst_n[15]),
     .phy_rx_data_15(phy_rx_data[15]),
     .phy_rx_hdr_15(phy_rx_hdr[15]),
@@ -260,6 +262,15 @@ module tb_rugby_lphy;
     forever begin
       #(core_period / 2.0);
       core_clk = ~core_clk;
+    end
+  end
+
+  // In shift mode the functional clock pins carry a clock of their own, which no flop may follow
+  initial begin
+    forever begin
+      wait (scan_mode);
+      #0.37;
+      stray_clk = ~stray_clk;
     end
   end
 
@@ -1512,6 +1523,20 @@ module tb_rugby_lphy;
     expect_up(0, 0);
     settle();
     subtest_done();
+
+    // Seeds written while the lanes run do not reach them, so a far-end retrain with the seeds that the lanes
+    // already hold still delivers every byte
+    subtest("reversed_seed_write_in_traffic");
+    for (int l = 0; l < 16; l++)
+      queue_write(ADDR_SEED + l, $urandom() | 32'h8);
+    config_wait();
+    cycles(30);
+    far_retrain();
+    expect_receive(40, 600);
+    cycles(100);
+    expect_up(0, 0);
+    settle();
+    subtest_done();
   endtask
 
   task automatic test_x8();
@@ -1669,6 +1694,51 @@ module tb_rugby_lphy;
     bring_up(setup);
   endtask
 
+  // Every lane on one receive clock, so the crossings into core_clk are equal and the early lanes have
+  // delivered exactly the pin skew less one in words, after the marker word, when the late lane's marker arrives
+  task automatic skew_one_clock(int late, int words, bit expect_align);
+    setup_t setup;
+    setup = default_setup();
+    setup.aligned_start = 1;
+    setup.expect_receive = expect_align;
+    set_group(0, 0.0, 0.1 + 0.8 * random_fraction());
+    place_lanes(16'hFFFF, 0);
+    for (int n = 0; n < 16; n++)
+      far_tx.delay_ns[n] = 0.0;
+    far_tx.delay_ns[late] = real'(words);
+    overflow_possible = !expect_align;
+    loss_check = expect_align;
+    bring_up(setup);
+    deskew_state = expect_align ? 0 : 1;
+    cycles(200);
+    if (expect_align) begin
+      expect_up(0, 0);
+      expect_skew((16'h1 << late) | (16'h1 << $urandom_range(15)), 1);
+      config_wait();
+
+      // A retrain in traffic: the early lanes' markers now arrive behind the words that they hold for the
+      // skew, and the same limit holds
+      far_retrain();
+      expect_receive(40, 600);
+      cycles(100);
+      expect_up(0, 0);
+    end else if (scoreboard.delivered(far_tx.epoch) != 0) begin
+      report_error($sformatf("receive delivered %0d beats with %0d words of skew on one clock",
+                   scoreboard.delivered(far_tx.epoch), words));
+    end
+    queue_read(ADDR_STATUS);
+    config_wait();
+    if (!expect_align) begin
+      queue_write(ADDR_STATUS, STATUS_DESKEW);
+      queue_write(ADDR_EB_OVERFLOW, 32'hFFFF);
+      config_wait();
+      far_stop();
+    end
+    deskew_state = 0;
+    overflow_possible = 0;
+    loss_check = 1;
+  endtask
+
   task automatic test_skew();
     for (int way = 0; way < 2; way++) begin
       int late;
@@ -1679,6 +1749,16 @@ module tb_rugby_lphy;
       expect_skew((16'h1 << late) | (16'h1 << (15 - late)) | (16'h1 << $urandom_range(15)), 0);
       queue_read(ADDR_STATUS);
       settle();
+      subtest_done();
+    end
+
+    // The limit itself: a marker 68 words after the early lane's still aligns, and one 69 words after
+    // sets DESKEW with nothing delivered, at every phase of the word clock
+    for (int i = 0; i < 4; i++) begin
+      int late;
+      late = (i == 0) ? 15 : ((i == 1) ? 0 : $urandom_range(1, 14));
+      subtest($sformatf("skew_%0d_words_one_clock_lane%0d_late", (i < 3) ? 68 : 69, late));
+      skew_one_clock(late, (i < 3) ? 68 : 69, i < 3);
       subtest_done();
     end
 
@@ -1775,6 +1855,60 @@ module tb_rugby_lphy;
       queue_read(ADDR_STATUS);
       config_wait();
     end
+    settle();
+    subtest_done();
+
+    // One lane leaves out 72 words before an SKP, so it waits at its marker longer than the deskew holds:
+    // DESKEW is set and nothing more is delivered until the next SDS
+    subtest("realign_beyond_capacity");
+    begin
+      longint slip;
+      longint delivered;
+      cycles(60);
+      far_tx.slipped = 0;
+      far_tx.slip_blocks = 36;
+      far_tx.slip_lanes = 16'h1 << $urandom_range(15);
+      while (far_tx.slipped != far_tx.slip_lanes)
+        @(posedge core_clk);
+      slip = far_tx.slip_word;
+      far_tx.slip_lanes = 0;
+      far_tx.slip_blocks = 1;
+      loss_check = 0;
+      realign_state = 2;
+      cycles(200);
+      delivered = scoreboard.delivered(far_tx.epoch);
+      if (delivered > slip)
+        report_error($sformatf("%0d beats delivered after a wait beyond the deskew's capacity at beat %0d", delivered - slip,
+                     slip));
+      deskew_state = 1;
+      queue_read(ADDR_STATUS);
+      queue_write(ADDR_STATUS, STATUS_DESKEW | STATUS_REALIGN);
+      config_wait();
+      deskew_state = 0;
+      realign_state = 0;
+
+      // The slip left the lanes 72 words apart, so the far end starts afresh
+      far_stop();
+      interrupt_receive(cycle, 0);
+      far_start(5.0);
+      expect_receive(40, 600);
+      loss_check = 1;
+      settle();
+    end
+    subtest_done();
+
+    // Data blocks between an EIEOS and its SDS are dropped, and every lane is down until the SDS
+    subtest("sds_after_data_blocks");
+    far_tx.training_gap = 100;
+    far_retrain();
+    cycles(30);
+    queue_expect(ADDR_LANE_STATUS, 0, 32'h1FFFF);
+    config_wait();
+    if (scoreboard.delivered(far_tx.epoch) != 0)
+      report_error("beats delivered before the SDS");
+    far_tx.training_gap = 0;
+    expect_receive(40, 800);
+    expect_up(0, 0);
     settle();
     subtest_done();
   endtask
@@ -2061,6 +2195,29 @@ module tb_rugby_lphy;
         report_error("transmit: beats accepted 30 cycles ago have not left on every lane");
       subtest_done();
     end
+
+    // Receive settings other than the reset values before a core reset: the reset brings every register back
+    // to its reset value, and the lanes then descramble with those seeds and that scramble enable
+    for (int i = 0; i < 2; i++) begin
+      setup = default_setup();
+      setup.unique_seeds = (i == 0);
+      setup.scramble = (i == 0);
+      subtest(choose(i == 0, "core_reset_after_own_seeds", "core_reset_after_scrambling_off"));
+      random_clocks(-300, 300, 2);
+      bring_up(setup);
+      cycles(100 + $urandom_range(60));
+      core_reset_pulse(16'h0, 0, 0);
+      for (int l = 0; l < 16; l++)
+        far_tx.seed[l] = default_seed(l);
+      far_tx.scramble = 1;
+      cycles(20);
+      recover(20, 1);
+      expect_up(0, 0);
+      config_wait();
+      cycles(100);
+      subtest_done();
+    end
+
     subtest("core_reset_end");
     settle();
     subtest_done();
@@ -2156,6 +2313,37 @@ module tb_rugby_lphy;
         report_error("transmit: beats accepted 30 cycles ago have not left on every lane");
       subtest_done();
     end
+
+    // In shift mode every flop runs on scan_clk and the synchronized resets are held inactive. Here scan_clk
+    // runs in step with core_clk while the core and receive clock pins carry an unrelated clock, so the link
+    // must run on exactly as before, through a core reset too. Each switch is made in core_clk's low phase,
+    // after the receive edges, which come 0.1 ns after core_clk's, so that no lane word is taken twice or lost.
+    subtest("reset_sweep_scan_clock");
+    set_group(0, 0.0, 0.1);
+    place_lanes(16'hFFFF, 0);
+    random_delays(8);
+    bring_up(setup);
+    cycles(60);
+    for (int i = 0; i < 2; i++) begin
+      to_phase(0.7);
+      scan_mode = 1;
+      cycles(40);
+      if (i == 1) begin
+        to_phase(random_fraction());
+        scan_reset = 1;
+        cycles(40);
+        scan_reset = 0;
+        cycles(4);
+      end
+      expect_up(0, 0);
+      config_wait();
+      to_phase(0.7);
+      scan_mode = 0;
+      cycles(60);
+    end
+    settle();
+    subtest_done();
+
     subtest("reset_sweep_end");
     settle();
     subtest_done();
@@ -2163,6 +2351,7 @@ module tb_rugby_lphy;
 
   task automatic test_ppm();
     setup_t setup;
+    int full_epoch;
     logic [15:0] lanes;
     logic [15:0] fast;
     logic [15:0] paused;
@@ -2264,6 +2453,45 @@ module tb_rugby_lphy;
     config_wait();
     realign_state = 0;
     settle();
+    subtest_done();
+
+    // Every lane on one clock a twentieth fast, with no delays between lanes: each buffer fills and drops the
+    // same words, since the lanes see the same edges. A full buffer drops only the word that arrives at it, so
+    // the beats still delivered are whole and in order.
+    subtest("ppm_eb_full_on_every_lane");
+    setup = default_setup();
+    setup.jitter = -1;
+    setup.far_interval = 1000;
+    set_group(0, 50000.0, 0.1 + 0.8 * random_fraction());
+    place_lanes(16'hFFFF, 0);
+    for (int n = 0; n < 16; n++)
+      far_tx.delay_ns[n] = 0.0;
+    deskew_state = 2;
+    realign_state = 2;
+    overflow_possible = 1;
+    loss_check = 0;
+    scoreboard.skipped = 0;
+    scoreboard.skips_allowed = 1;
+    bring_up(setup);
+    full_epoch = far_tx.epoch;
+    cycles(1500);
+    far_stop();
+    cycles(60);
+    scoreboard.skips_allowed = 0;
+    $display("NOTE %0d beats delivered with %0d left out at full buffers", scoreboard.delivered(full_epoch),
+             scoreboard.skipped);
+    if (scoreboard.skipped == 0 || scoreboard.delivered(full_epoch) < 1000)
+      report_error($sformatf("full buffers: %0d beats delivered, %0d left out", scoreboard.delivered(full_epoch),
+                   scoreboard.skipped));
+    queue_expect(ADDR_EB_OVERFLOW, 32'hFFFF, 32'hFFFF_FFFF);
+    queue_read(ADDR_STATUS);
+    queue_write(ADDR_EB_OVERFLOW, 32'hFFFF);
+    queue_write(ADDR_STATUS, STATUS_DESKEW | STATUS_REALIGN);
+    config_wait();
+    loss_check = 1;
+    overflow_possible = 0;
+    deskew_state = 0;
+    realign_state = 0;
     subtest_done();
   endtask
 
