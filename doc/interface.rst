@@ -287,13 +287,16 @@ An SDS that follows no EIEOS is ignored, and data blocks between an EIEOS and it
 An SKP ordered set between the SDS and the first data word leaves the SDS marker on that word.
 The receive side does not check ``phy_rx_hdr_N``; blocks are typed by their first word alone.
 Disabling a lane also empties its elastic buffer.
-A core reset alone leaves the lanes up and their descramblers in step, and the deskew waits for the next SDS.
+A core reset takes every lane down as a disable does, since the lane enables reset low.
+Each lane then takes the reset receive settings and comes up at the far end's next EIEOS and SDS.
 
 The deskew aligns the active lanes on the first data word after SDS.
 ``ll_rx_valid`` stays low until every active lane is up and aligned.
 The first data word after each SKP ordered set is a marker too: a lane that reaches a marker waits until every active lane has reached one, so a lane that slips is realigned at the next SKP.
 A lane that waits longer than the deskew's capacity sets ``STATUS.DESKEW`` and receive stops until the next SDS on every active lane.
 The capacity is 64 ns of skew between lanes at the receive pins, on top of the spread that the elastic buffers' synchronizers and the clocks' offset add.
+With every lane on one receive clock at 64 GT/s, a lane whose marker comes up to 68 words after the earliest lane's is aligned, and one 69 or more words after it sets ``STATUS.DESKEW``.
+Between lanes on different receive clocks the synchronizers move that limit by up to one word either way.
 
 At 64 GT/s a 256-byte flit is two beats, and ``ll_rx_flit_start[0]`` is set on its first beat.
 At 32 GT/s the beats carry the packed stream of 68-byte flits, 128 bytes a beat, and bit i of ``ll_rx_flit_start`` is set where a flit starts at bytes 4 i to 4 i + 3.
@@ -465,6 +468,7 @@ Each receive lane loads its descrambler at every EIEOS it receives, from its own
 The copy follows ``SEED_l`` (of the lane's logical lane under ``CTRL.REVERSE``) and ``CTRL.SCRAMBLE`` only while the lane is stopped.
 A lane is stopped during its receive reset (section Resets).
 With rx_clk_N running, a disabled lane is stopped from at most 16 cycles after the disabling write is accepted until it is enabled again.
+A lane must therefore stay disabled for at least 16 cycles for its new settings to take effect; a shorter disable takes the lane down but may leave the old settings.
 It keeps the values that stand when it is enabled, so it gets every write accepted up to and including the write that enables it (``LANE_DISABLE``, or ``CTRL`` bringing it into the active set), and none after.
 
 To change seeds, REVERSE or the scramble enable while the link runs, software disables the receive lanes, writes the settings, waits at least 150 cycles so that no earlier SDS is still in the channel, enables the lanes again and has both ends retrain.
