@@ -98,14 +98,21 @@ set_max_delay 1000 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
 # Between core_clk and each lane's rx_clk
-# The elastic buffer's Gray pointers, the status and event synchronizers and rx_enable cross here, and rx_seed
-# and rx_scramble change only while the lane is in reset or disabled. The bound of 800 ps, less than a period,
-# keeps the bits of a pointer within one cycle of each other at the far side. From rx_enable, rx_seed and
-# rx_scramble it counts from the top's edge, so 200 ps are left inside. Hold means nothing between unrelated
-# clocks.
+# The elastic buffer's Gray pointers and the status and event synchronizers cross here. The bound of 800 ps,
+# less than a period, keeps the bits of a pointer within one cycle of each other at the far side. Hold means
+# nothing between unrelated clocks.
 foreach lane $lanes {
     set_max_delay 800 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rx_clk_$lane]
     set_max_delay 800 -ignore_clock_latency -from [get_clocks rx_clk_$lane] -to [get_clocks core_clk]
     set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_clk_$lane]
     set_false_path -hold -from [get_clocks rx_clk_$lane] -to [get_clocks core_clk]
 }
+
+# Lane settings from the top into rx_clk
+# rx_seed and rx_scramble change only while their lane is stopped, and the lane starts to use them only after
+# its enable has passed a two-flop synchronizer, itself fed by rx_enable, so none of them needs to arrive within
+# a period. Their bound of two
+# periods only keeps the wires short. It counts from the top's edge at the input delay's reference pin, which
+# already carries the tree's mean insertion.
+set_max_delay 2000 -ignore_clock_latency -from [get_ports {rx_seed_* rx_scramble_* rx_enable_*}] \
+    -to [get_clocks rx_clk_*]

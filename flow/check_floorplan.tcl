@@ -167,12 +167,15 @@ if {$is_top} {
     [format "%.1f%% of the core beside the macros, at most %.1f%%" [expr {100 * $used}] \
       [expr {100 * $place_density}]]
 } else {
+  # The outline is sized for the routed partition, so the placed one must stay below the
+  # target, with room for the clock trees and hold repair.
   set used [expr {($cell_area + $macro_area) / $core_area}]
-  judge utilization/setting [expr {abs($utilization - [dict get $target utilization]) < 1e-6}] \
-    "floorplan utilization $utilization, target [dict get $target utilization]"
-  judge utilization/placed [expr {$used >= $utilization - 0.01 && $used <= $place_utilization_max}] \
-    [format "%.1f%% of the core, allowed %.1f%% to %.1f%%" [expr {100 * $used}] \
-      [expr {100 * ($utilization - 0.01)}] [expr {100 * $place_utilization_max}]]
+  set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
+  judge utilization/outline [expr {abs([um [$core getDY]] - $core_rows * $row_height) < 0.0005}] \
+    [format "core %.2f um high, %d rows of %.2f um" [um [$core getDY]] $core_rows $row_height]
+  judge utilization/placed [expr {$used <= [dict get $target utilization]}] \
+    [format "%.1f%% of the core, at most %.1f%%" [expr {100 * $used}] \
+      [expr {100 * [dict get $target utilization]}]]
 }
 
 # Outline and keep-outs

@@ -47,6 +47,13 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
+# Each lane's capture registers hang on a short first branch of its rx_clk, far ahead of
+# the lane's other registers, so that hold against the PHY's 120 ps minimum input delay is
+# met at the pins. Their port budgets count from the pin, not from the mean arrival.
+[[timing.offset]]
+name = ["u_rx_lane_*.capture_*"]
+reason = "capture registers on a short first branch of rx_clk, for hold against the PHY's minimum input delay at the pins"
+
 # Crossings
 [[crossing]]
 scheme = "reset"
@@ -89,6 +96,11 @@ reason = "elastic-buffer entries, read only behind the synchronized write pointe
 scheme = "static"
 from = ["rx_seed_*", "rx_scramble_*"]
 reason = "the top changes the receive seed and scramble enable only while the lane is disabled or in reset, and the lane loads the seed only while enabled"
+
+[[allow]]
+what = "unread_input"
+names = ["phy_rx_hdr_*"]
+reason = "the receive side types each block by its first word alone and never reads the sync header"
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

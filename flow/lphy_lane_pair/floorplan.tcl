@@ -40,8 +40,7 @@ foreach inst [$block getInsts] {
 }
 
 # Outline
-# The width is fixed by the strip; the height follows from the area at the target
-# utilization, in whole pairs of rows so that both rails end alike.
+# The width is fixed by the strip and the height by the frozen row count.
 foreach lib [$db getLibs] {
   set site [$lib findSite $site_name]
   if {$site ne "NULL"} {
@@ -50,9 +49,7 @@ foreach lib [$db getLibs] {
 }
 set row_height [expr {double([$site getHeight]) / $dbu}]
 set core_width [expr {$die_width - 2 * $core_margin_x}]
-set core_area_needed [expr {($cell_area + $scan_growth) / $utilization}]
-set row_pairs [expr {int(ceil($core_area_needed / $core_width / (2 * $row_height)))}]
-set core_height [expr {2 * $row_pairs * $row_height}]
+set core_height [expr {$core_rows * $row_height}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
 
 initialize_floorplan \
@@ -62,8 +59,9 @@ initialize_floorplan \
   -site $site_name
 source $platform_dir/openRoad/make_tracks.tcl
 
-puts [format "floorplan: cells %.1f um2, scan growth %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-  $cell_area $scan_growth $core_width $core_height $die_width $die_height]
+puts [format "floorplan: cells %.1f um2, scan growth %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um, %.1f%% before the tree" \
+  $cell_area $scan_growth $core_width $core_height $die_width $die_height \
+  [expr {100 * ($cell_area + $scan_growth) / $core_width / $core_height}]]
 
 # Pins
 foreach group $pin_groups {

@@ -12,7 +12,14 @@ set die_width [expr {ceil(($strip_width - ($copies - 1) * $channel_max) / $copie
 set die_width [expr {round($die_width * $width_grid * 1000) / 1000.0}]
 set core_margin_x 1.08
 set core_margin_y 1.08
-set utilization 0.58
+
+# The outline is fixed at RTL freeze from the routed partition, in which the clock
+# trees and the hold repair of both modes took the cells from 2,128 um2 after synthesis
+# and scan swap to 2,704 um2. At the specification's 58% utilization that needs 4,662
+# um2 of core, or 24.81 um of height over the core's 187.92 um width, so 92 rows. With
+# them the routed partition came out at 57.9%, and 58.2% with its taps, so the core
+# takes the next pair of rows: 94 rows (25.38 um) and a die 27.54 um high.
+set core_rows 94
 
 # Kit cells of the RTL that stay as they are: clock gates, the rx_clk muxes and the
 # matched delay of each forwarded clock
@@ -69,7 +76,6 @@ set tap_distance 25
 # Placement
 set place_density 0.66
 set port_buffer BUFx3_ASAP7_75t_L
-set place_utilization_max 0.70
 
 # A lane's 68 transmit launch flops (1.35 um each) share its 44.5 um of pins, so they
 # take three rows, counted from the core's south edge. Row 0 is left to the port buffers.
@@ -81,6 +87,32 @@ set scan_chain_clocks {rx_clk_0 rx_clk_1 core_clk}
 set scan_band_height 5.4
 set synchronizer_first_stages {*_sync.stage_first*}
 
+# Clock tree
+# The tree is built with both corners' libraries loaded and repaired in both modes at
+# both corners. The rx clock muxes go into the row above the port buffers, beside
+# their pins.
+set closing_modes {func shift}
+set closing_corners {SS FF}
+set rx_mux_row 1
+set clock_buffer BUFx12_ASAP7_75t_L
+set capture_buffer BUFx24_ASAP7_75t_L
+set launch_delay_buffer BUFx4_ASAP7_75t_R
+set clock_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_cluster_size 64
+set clock_cluster_diameter 60
+set clock_max_skew 30
+set clock_max_slew 50
+set setup_margin 10
+set hold_margin 5
+set hold_buffer_percent 50
+
 # Routing
 set signal_layers M2-M6
 set clock_layers M4-M6
+set routing_adjustment 0.25
+set route_seed 0
+set routed_setup_margin 0
+set routed_hold_margin 2
+
+# Fill
+set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
