@@ -44,9 +44,9 @@ reason = "core_rst_n is released through the top's reset synchronizer, and each 
 
 [[crossing]]
 scheme = "other"
-from = ["core_rst_n", "rx_rst_n_*"]
+from = ["core_rst_n"]
 modes = ["shift"]
-reason = "scan_mode holds every synchronized reset inactive in shift mode, so the raw resets only clear their synchronizers"
+reason = "scan_mode holds the top's synchronized core reset inactive in shift mode, so the raw reset only clears its synchronizer"
 
 [[crossing]]
 scheme = "static"

@@ -177,20 +177,29 @@ foreach lane {0 1} {
   puts "lane $lane: [llength $registers] launch registers and the forwarded clock on [$buffer getName], under $parent"
 }
 
-# Transmit data delay
+# Transmit delay
 # In shift mode the port budgets count from the mean arrival of scan_clk, which the
 # deeper receive trees set, and the transmit pins missed output hold there by 7 ps at FF.
 # Every transmit data pin therefore gets one more buffer of one kind ahead of its port
-# buffer. The data then trails the forwarded edge by up to 16 ps at SS, where it led it
-# by up to 22 ps without.
+# buffer, and each forwarded clock gets two. With the data buffer alone the data
+# trailed the forwarded edge by up to 16 ps at SS, and with one on each side by 18 ps,
+# which left the PHY's setup about 10 ps of slack in the partition and less at the top.
+# The second buffer moves the edge later, into the hold margin of about 390 ps.
 foreach term [$block getBTerms] {
-  if {![string match phy_tx_* [$term getName]]} {
+  set name [$term getName]
+  if {[string match phy_tx_* $name]} {
+    set buffers 1
+  } elseif {[string match tx_fclk_* $name]} {
+    set buffers 2
+  } else {
     continue
   }
-  set port_driver [[[$term getNet] getFirstOutput] getInst]
-  set name [string map {[ _ ] {}} [$term getName]]
-  insert_buffer -buffer_cell $launch_delay_buffer -load_pins [list [get_pins [$port_driver getName]/A]] \
-    -buffer_name ${name}_delay -net_name ${name}_delayed
+  set name [string map {[ _ ] {}} $name]
+  for {set index 0} {$index < $buffers} {incr index} {
+    set port_driver [[[$term getNet] getFirstOutput] getInst]
+    insert_buffer -buffer_cell $launch_delay_buffer -load_pins [list [get_pins [$port_driver getName]/A]] \
+      -buffer_name ${name}_delay_$index -net_name ${name}_delayed_$index
+  }
 }
 
 detailed_placement
