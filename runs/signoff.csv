@@ -1,0 +1,19 @@
+name,figure,value
+lphy_lane_pair,bench_rx_flit_cycles,2
+lphy_lane_pair,bench_tx_flit_cycles,2
+lphy_lane_pair,bench_tx_latency_cycles,5
+lphy_lane_pair,bench_workload_end_ns,1584.5
+lphy_lane_pair,bench_workload_start_ns,84.5
+lphy_lane_pair,cell_area_um2,2680.96
+lphy_lane_pair,core_area_um2,4769.41
+lphy_lane_pair,die_area_um2,5234.8
+lphy_lane_pair,excepted_endpoints,888
+lphy_lane_pair,exceptions,13
+lphy_lane_pair,hold_slack_ns,0.004896
+lphy_lane_pair,max_delays_ns,3.8
+lphy_lane_pair,period_ns,1
+lphy_lane_pair,power_mw,6.1326
+lphy_lane_pair,setup_slack_ns,0.038011
+lphy_lane_pair,synth_cells,9115
+lphy_lane_pair,timed_endpoints,17912
+lphy_lane_pair,wire_length_um,73640.8
