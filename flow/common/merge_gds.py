@@ -95,5 +95,8 @@ for cell in result.each_cell():
     if cell.name != design and cell.parent_cells() == 0:
         fail(f"cell {cell.name} is placed nowhere")
 
-result.write(output)
+# No time stamps, so that the same layout always gives the same file.
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+result.write(output, save_options)
 print(f"wrote {output}: {design}, {result.cells()} cells")

@@ -1,12 +1,10 @@
-# Global route of the placed top, and its load over the crossing band
+# Load of the top's global route over the crossing band, for the stage named in
+# congestion_stage, whose global route wrote STAGE_congestion_markers.rpt
 
 # Nets across the crossing band
 # At each channel between partitions, count for every layer the nets whose route guides
 # cross the vertical cut inside the crossing band, against the tracks that the band has
 # there after straps and the routing adjustment.
-global_route -allow_congestion -congestion_report_file $reports/place_congestion_markers.rpt \
-  -critical_nets_percentage 0
-
 set partition_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $partition_master} {
@@ -58,7 +56,7 @@ foreach net [$block getNets] {
   }
 }
 
-set summary [open $reports/place_crossing_congestion.rpt w]
+set summary [open $reports/${congestion_stage}_crossing_congestion.rpt w]
 puts $summary [format "crossing band %.2f to %.2f um, routing adjustment %.2f" [um $crossing_low] [um $crossing_high] $routing_adjustment]
 puts $summary [format "%-6s %10s %8s %8s %8s %7s" layer cut_x_um tracks usable nets usage]
 foreach layer $horizontal_layers {
@@ -89,8 +87,8 @@ foreach layer $horizontal_layers {
 
 set markers 0
 set excess 0
-if {[file exists $reports/place_congestion_markers.rpt]} {
-  set file [open $reports/place_congestion_markers.rpt]
+if {[file exists $reports/${congestion_stage}_congestion_markers.rpt]} {
+  set file [open $reports/${congestion_stage}_congestion_markers.rpt]
   foreach line [split [read $file] "\n"] {
     regexp {capacity:(\d+) usage:(\d+)} $line -> capacity usage
     if {[regexp {\(\s*([-\d.]+)\s*,\s*([-\d.]+)\s*\)\s*-\s*\(\s*([-\d.]+)\s*,\s*([-\d.]+)\s*\)} $line -> x0 y0 x1 y1]} {

@@ -149,6 +149,23 @@ foreach port [$block getBTerms] {
   }
 }
 
+# Link-layer data that the centre's registers take
+# A data bit that reaches the register of a centre output without a register of its own
+# goes to the centre with it. ll_tx_data[63] reaches ll_tx_cfg_ready's register in the
+# same cycle, and from its place over lane 0 that path was about 700 um long.
+set centre_outputs {ll_tx_ready ll_tx_cfg_ready ll_rx_valid ll_rx_cfg}
+set centre_data {}
+foreach clock_pin [get_fanin -to [get_ports $centre_outputs] -startpoints_only] {
+  set inputs [get_pins -of_objects [get_cells -of_objects $clock_pin] -filter "direction == input"]
+  foreach start [get_fanin -to $inputs -startpoints_only] {
+    set name [get_full_name $start]
+    if {[get_property $start is_port] && [string match ll_tx_data* $name] && $name ni $centre_data} {
+      lappend centre_data $name
+    }
+  }
+}
+puts "link-layer data at the centre: $centre_data"
+
 # Link-layer data above its lane
 # Lane p carries bits 64p+63 to 64p in x16 without reversal, so those bits of ll_tx_data
 # and ll_rx_data sit over lane p's column, interleaved, with the two ll_rx_flit_start
@@ -160,7 +177,10 @@ foreach lane [lsort -integer [dict keys $lane_columns]] {
       lappend names "ll_rx_flit_start\[[expr {2 * $lane + $bit / 32}]\]"
     }
     set index [expr {64 * $lane + $bit}]
-    lappend names "ll_tx_data\[$index\]" "ll_rx_data\[$index\]"
+    if {"ll_tx_data\[$index\]" ni $centre_data} {
+      lappend names "ll_tx_data\[$index\]"
+    }
+    lappend names "ll_rx_data\[$index\]"
   }
   lassign [dict get $lane_columns $lane] low high
   set step [expr {($high - $low) / ([llength $names] - 1)}]
@@ -221,6 +241,7 @@ foreach entry $partitions {
 # the test controls and the link layer's single-bit handshakes go beside it, since their
 # logic serves all sixteen lanes.
 set centre_names {core_clk core_rst_n ll_tx_valid ll_tx_cfg ll_tx_ready ll_tx_cfg_ready ll_rx_valid ll_rx_cfg scan_clk scan_mode scan_en}
+lappend centre_names {*}$centre_data
 set middle [expr {$die_width / 2}]
 set side 1
 set offset 0

@@ -40,12 +40,12 @@ proc single_input_cell {inst} {
   return [expr {$inputs == 1 && $outputs == 1 && ![[$inst getMaster] isSequential]}]
 }
 
-proc port_register {port} {
-  set net [$port getNet]
+# The register that a net meets, toward its loads or toward its driver
+proc net_register {net toward_loads} {
   for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
     set ends {}
     foreach iterm [$net getITerms] {
-      if {([$port getIoType] eq "INPUT") == [$iterm isInputSignal]} {
+      if {$toward_loads == [$iterm isInputSignal]} {
         lappend ends $iterm
       }
     }
@@ -77,7 +77,7 @@ foreach port [$block getBTerms] {
   if {![string match ll_* [$port getName]]} {
     continue
   }
-  set register [port_register $port]
+  set register [net_register [$port getNet] [expr {[$port getIoType] eq "INPUT"}]]
   if {$register eq {} || [$register getPlacementStatus] eq "FIRM"} {
     continue
   }
@@ -88,6 +88,51 @@ foreach port [$block getBTerms] {
 }
 puts "link-layer registers under their pins: [llength $edge_registers]"
 
+# Lane logic above its partition
+# Each lane's deskew registers, SRAM wrapper and settings, and the registers that drive
+# the partition's inputs, stay in the deskew band over their partition during global
+# placement, where the partition's pins and the lane's SRAM are. Placed freely, those of
+# the outer lanes drifted several hundred um toward the deskew control at the centre,
+# and the partition's outputs reached them only by long wires.
+set lane_partitions [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $partition_master} {
+    set port [lindex [[[$inst findITerm rx_clk_0] getNet] getBTerms] 0]
+    regexp {_(\d+)$} [$port getName] -> lane
+    dict set lane_partitions [expr {$lane / 2}] $inst
+  }
+}
+set lane_groups [dict create]
+dict for {pair partition} $lane_partitions {
+  set box [$partition getBBox]
+  lassign [band_edges [um [$box yMax]]] deskew_y crossing_y
+  set region [odb::dbRegion_create $block lane_pair_$pair]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [$box xMin] [ord::microns_to_dbu $deskew_y] [$box xMax] [ord::microns_to_dbu $crossing_y]
+  dict set lane_groups $pair [odb::dbGroup_create $region lane_pair_$pair]
+}
+set grouped 0
+foreach inst [$block getInsts] {
+  if {[regexp {^gen_lane\\?\[(\d+)\\?\]\.(u_deskew_lane|u_deskew_ram|u_lane_settings)\.} [$inst getName] -> lane] &&
+      ![[$inst getMaster] isBlock]} {
+    [dict get $lane_groups [expr {$lane / 2}]] addInst $inst
+    incr grouped
+  }
+}
+dict for {pair partition} $lane_partitions {
+  foreach iterm [$partition getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      continue
+    }
+    set register [net_register [$iterm getNet] 0]
+    if {$register ne {} && [$register getGroup] eq "NULL"} {
+      [dict get $lane_groups $pair] addInst $register
+      incr grouped
+    }
+  }
+}
+puts "lane cells kept over their partition: $grouped"
+
 # First placement, by wire length alone, for the scan chains
 global_placement -density $place_density -skip_routability
 source $here/scan_stitch.tcl
@@ -97,6 +142,17 @@ global_placement -timing_driven -density $place_density
 
 foreach register $edge_registers {
   $register setPlacementStatus PLACED
+}
+
+# The lane regions have done their part. Legalization would push every cell outside a
+# group out of them, repair and clock buffers too, so they go before any of those.
+dict for {pair group} $lane_groups {
+  set region [$group getRegion]
+  foreach inst [$group getInsts] {
+    $group removeInst $inst
+  }
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
 }
 
 # Port buffers
@@ -124,8 +180,27 @@ foreach port [$block getBTerms] {
   if {[llength $loads] == 1 && [[[[lindex $loads 0] getInst] getMaster] getName] eq $port_buffer} {
     continue
   }
+  # A bus bit's brackets would stand unescaped in the names of the new buffer and net.
+  set name [string map {[ _ ] {}} [$port getName]]
   insert_buffer -buffer_cell $port_buffer -net [$net getName] \
-    -buffer_name [$port getName]_port -net_name [$port getName]_buffered
+    -buffer_name ${name}_port -net_name ${name}_buffered
+}
+
+# PHY port buffers stay as inserted
+# A lane's data and clock pins pass the same buffer cell, so that the windows that the
+# partition keeps at its edge hold at the die's edge too. Repair would size the data
+# buffers apart from the clock ones. The receive clocks get theirs with the clock tree.
+foreach port [$block getBTerms] {
+  if {![regexp {^(phy_rx|phy_tx|rx_clk|tx_fclk)_} [$port getName]]} {
+    continue
+  }
+  foreach iterm [[$port getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isBlock]} {
+      $inst swapMaster [[ord::get_db] findMaster $port_buffer]
+      set_dont_touch [$inst getName]
+    }
+  }
 }
 
 # Forwarded clocks
@@ -232,4 +307,9 @@ foreach entry [lsort -integer -index 0 $placed] {
 close $macros
 
 source $here/supply_drop.tcl
+
+# Global route for congestion alone
+global_route -allow_congestion -congestion_report_file $reports/place_congestion_markers.rpt \
+  -critical_nets_percentage 0
+set congestion_stage place
 source $here/congestion.tcl

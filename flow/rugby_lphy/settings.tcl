@@ -106,6 +106,45 @@ set max_routing_layer M7
 set min_clock_layer M4
 set routing_adjustment 0.25
 
+# Timing from the clock tree on, by mode and corner
+set flow_modes {func shift}
+set flow_corners {SS FF}
+
+# Clock tree
+# SLVT buffers throughout, the strongest at the root, which drives the trunk from the
+# centre of the north edge toward both ends of the strip. They take about 60 ps off the
+# insertion of an LVT tree (about 530 ps) for under 1% of the cells.
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_max_skew 40
+set hold_margin 5
+set estimate_hold_margin -40
+
+# The partitions' trunk runs 5 above the bottom of the crossing band, with SLVT clock
+# inverters at most 100 apart, so that a branch of 99 (half the partition pitch) has
+# none of its own. An inverter stage is about a third faster than a buffer.
+set trunk_offset 5.0
+set trunk_cell CKINVDCx20_ASAP7_75t_SL
+set trunk_spacing 100.0
+
+# Balance of the two levels of core_clk, in steps of one buffer of about 22 ps at a
+# level's root: coarse on estimates after the tree, fine on extracted wires.
+set balance_buffer BUFx4_ASAP7_75t_SL
+set balance_step_delay 22.0
+set coarse_balance_tolerance 60.0
+set balance_tolerance 30.0
+set balance_steps 6
+
+# Global route
+# Sign-off read 22 ps less slack than the flow on the 700 um path from an ll_tx input
+# register over lane 0 to ll_tx_cfg_ready's register at the centre.
+set routed_setup_margin 25
+
+# Fill
+# Each threshold flavour has its own implant, so every flavour's spacers are offered.
+set decap_cells {DECAPx10_ASAP7_75t_R DECAPx10_ASAP7_75t_L DECAPx10_ASAP7_75t_SL}
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
 # Supply at the slow corner and SRAM power, for the drop analysis
 set supply_voltage 0.63
 set sram_power 2.7e-3

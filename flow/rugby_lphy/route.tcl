@@ -1,0 +1,64 @@
+# rugby_lphy detailed route, with one round of balance and repair on extracted wires
+
+set here [file dirname [info script]]
+source $here/../common/stage.tcl
+source $here/settings.tcl
+source $here/timing.tcl
+
+read_db $::env(INPUT)
+read_scenes
+set ::clock_tree_built 1
+read_flow_constraints
+
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+
+# First route
+detailed_route -output_drc $reports/route_first_drc.rpt -bottom_routing_layer $min_routing_layer \
+  -top_routing_layer $max_routing_layer -verbose 1
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $reports/route_first.spef
+read_spef $reports/route_first.spef
+report_stage_timing route_first
+report_clock_tree route_first
+
+# Balance on extracted wires
+# The clock tree stage balanced the levels on estimates, which put the trunk and the
+# register tree some tens of ps off. Here the offset is taken apart in steps of one
+# buffer at a level's root, each step adding one ahead of the early level or taking
+# away one that the clock tree stage put ahead of the late level.
+set offset [level_offset]
+set steps 0
+if {abs($offset) >= $balance_tolerance} {
+  set steps [expr {max(1, int(round(abs($offset) / $balance_step_delay)))}]
+}
+puts [format "routed: partition flops %+.1f ps from the top's registers, %d steps" $offset $steps]
+global_route -start_incremental
+for {set step 0} {$step < $steps} {incr step} {
+  balance_step [expr {$offset < 0 ? -1 : 1}]
+}
+
+# Repair in both modes at both corners
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+
+# Second route
+# The database is written before extraction, which drops the router's patches.
+detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer $min_routing_layer \
+  -top_routing_layer $max_routing_layer -verbose 1
+save_stage
+
+# Reports on extracted wires
+set spef $reports/route.spef
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $spef
+read_spef $spef
+puts [format "routed after balance: partition flops %+.1f ps from the top's registers" [level_offset]]
+report_stage_timing route
+report_stage_cells route
+report_clock_tree route
