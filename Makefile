@@ -218,7 +218,18 @@ doc/images/$(TOP)_place.png: $(BUILD)/$(TOP)/place.odb $(PICTURE_$(TOP))
 	INPUT=$(BUILD)/$(TOP)/place.def OUTPUT=$@ MACRO_LEFS="$(MACRO_LEFS_$(TOP))" PICTURE_UM_PER_PIXEL=0.25 \
 	  $(call draw_layout,$(PICTURE_$(TOP)),$(BUILD)/$(TOP)/doc_picture.log)
 
-doc-picture: doc/images/$(TOP)_place.png
+# The routed levels, for the README
+doc/images/$(TOP)_final.png: $(BUILD)/$(TOP)/final.odb $(PICTURE_$(TOP))
+	@mkdir -p $(@D)
+	INPUT=$(BUILD)/$(TOP)/final.def OUTPUT=$@ MACRO_LEFS="$(MACRO_LEFS_$(TOP))" PICTURE_UM_PER_PIXEL=0.5 \
+	  $(call draw_layout,$(PICTURE_$(TOP)),$(BUILD)/$(TOP)/doc_final_picture.log)
+
+doc/images/$(PAIR)_final.png: $(BUILD)/$(PAIR)/final.odb $(PICTURE_$(PAIR))
+	@mkdir -p $(@D)
+	INPUT=$(BUILD)/$(PAIR)/final.def OUTPUT=$@ MACRO_LEFS="$(MACRO_LEFS_$(PAIR))" PICTURE_UM_PER_PIXEL=0.1 \
+	  $(call draw_layout,$(PICTURE_$(PAIR)),$(BUILD)/$(PAIR)/doc_final_picture.log)
+
+doc-picture: doc/images/$(TOP)_place.png doc/images/$(TOP)_final.png doc/images/$(PAIR)_final.png
 .PHONY: doc-picture
 
 # Partition views
@@ -327,9 +338,10 @@ EARLY_INPUT_$(TOP) := $(BUILD)/$(TOP)/synth.v
 EARLY_DEPS_$(PAIR) := $(PAIR_BUILD)/place.odb
 EARLY_DEPS_$(TOP) := $(BUILD)/$(TOP)/synth.v $(PAIR_VIEWS)
 
-# The mutants are drawn at the top, whose RTL holds the partition's too.
+# The mutants are drawn and the coverage counted at the top, whose RTL holds the
+# partition's too. Coverage runs from RTL freeze on.
 SOURCE_CHECKS_$(PAIR) := lock,design,bench
-SOURCE_CHECKS_$(TOP) := lock,design,bench,mutants
+SOURCE_CHECKS_$(TOP) := lock,design,bench,mutants,coverage
 SIGNOFF_JOBS ?= 8
 
 define signoff_rules
@@ -369,3 +381,32 @@ ci:
 include tools/simulate.mk
 include tb/simulations.mk
 include checks/checks.mk
+
+# Sign-off: both levels to GDS, the sign-off command on each, partition first, then the
+# project's own checks and simulations on the routed levels. Every step runs, and the
+# last line counts them.
+SIGNOFF_STEPS := signoff-$(PAIR) signoff-$(TOP) own-checks simulations-final
+
+signoff-$(PAIR): $(BUILD)/$(PAIR)/final.gds $(PAIR_VIEWS)
+	signoff run signoff/$(PAIR).toml -j $(THREADS)
+
+signoff-$(TOP): $(BUILD)/$(TOP)/final.gds
+	signoff run signoff/$(TOP).toml -j $(THREADS)
+
+simulations-final:
+	$(MAKE) --no-print-directory simulations SIM_STAGE=final
+
+signoff:
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); outcome=passed; \
+	  else \
+	    failed=$$((failed + 1)); outcome=FAILED; \
+	  fi; \
+	  echo "signoff step $$step $$outcome"; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+.PHONY: signoff signoff-$(PAIR) signoff-$(TOP) simulations-final

@@ -56,12 +56,12 @@ Runs named in runs/ are recorded there when they are made.
      - The common leaf net cancels the clock tree but not the launch flop's clock-to-output (63 to 73 ps at SS) and port buffer, so data trailed ``tx_fclk_N`` by 50 to 90 ps against 70 ps of setup room.
      - serious
      - A matched delay in the forwarded-clock path.
-     - Run 04 (placement: data 1.9 to 5.0 ps behind the forwarded edge at SS, with the delay sized for the scan launch flop); the routed partition's window at SS and FF and the output delays at sign-off are still to run
+     - Runs 09 and 11 (routed partition: data 10 to 22 ps ahead of the forwarded edge at SS and 9 to 18 ps at FF, with two delay buffers on the clock to the data's one; the partition's sign-off passes its output budgets, and the top's misses them by 14.6 ps, 24 ps flat)
    * - 9
      - The trunk from the north-centre pin to the farthest partition is about 835 um and 380 ps. With up to 180 ps in the partition that is about 588 ps with derate, against 595 ps.
      - minor
      - Partition tree held to 180 ps, trunk of fast buffers on wide M6.
-     - Run in runs/ of the clock-tree insertion per level after the first clock tree
+     - Runs 09 to 11 (179 ps in the partition, trunk to the partition pins 372 to 386 ps, 564 ps in all from the top's pin at SS, flat)
    * - 10
      - Different counting conventions gave 5 or 6 cycles of transmit latency, and one more for the second half of an x8 beat.
      - minor
@@ -71,7 +71,7 @@ Runs named in runs/ are recorded there when they are made.
      - A 75 um crossing band has 2,733 M4 and M6 tracks, about 2,050 after the stock routing adjustment and fewer after the M6 straps, for 2,048 long nets plus the clock trunk and local wiring.
      - minor
      - A 95 um band with thinned M6 straps, and the outline recomputed to about 1,590 x 176 um.
-     - Runs 03 and 05 (global route of the placed top: busiest cut 49.8% of usable M4 and 47.9% of M6 tracks, 37 edges over by 39 tracks near the centre)
+     - Runs 03, 05 and 10 (routed top: busiest cut 76% of usable M4 and 73% of M6 tracks, no overflow of the full capacity, 0 router violations; the outline is frozen at 1,589.76 x 164.16 um)
    * - 12
      - A configuration beat that waited for a gap blocked the transmit port, which data and configuration use together, at full rate, and ready depended combinationally on ``ll_tx_cfg``.
      - serious

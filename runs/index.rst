@@ -119,3 +119,58 @@ The record of each run is in the file named in the first column.
      -
      -
      -
+   * - :doc:`08-partition-first-pass`
+     - partition
+     - 389e6f1
+     - sign-off
+     - -109.7
+     - -17,510
+     - -38.4
+     - 0
+     - 0
+     - 15,638
+     - 2,704
+   * - :doc:`09-partition-signoff`
+     - partition
+     - dc25042
+     - SIGNOFF PASS
+     - +38.0
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 15,421
+     - 2,681
+   * - :doc:`10-top-first-pass`
+     - top
+     - c2f1694
+     - GDS, sign-off stopped
+     - -48.7
+     - -25,823
+     - +8.4
+     - 0 (107 in the band over the adjusted capacity)
+     - 0
+     - 84,761
+     -
+   * - :doc:`11-own-checks-and-flat-timing`
+     - both
+     - c2f1694
+     - own checks, flat timing
+     - -120.9 flat
+     -
+     - -566.4 flat, shift
+     -
+     -
+     -
+     -
+   * - :doc:`12-coverage-and-mutants`
+     - both
+     - eff4e7f
+     - coverage, mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     -

@@ -14,4 +14,8 @@ read_def $::env(INPUT)
 gui::set_display_controls "Layers/*" visible true
 gui::set_display_controls "Nets/Power" visible true
 gui::set_display_controls "Nets/Ground" visible true
-save_image -resolution 0.05 $::env(OUTPUT)
+set resolution 0.05
+if {[info exists ::env(PICTURE_UM_PER_PIXEL)]} {
+  set resolution $::env(PICTURE_UM_PER_PIXEL)
+}
+save_image -resolution $resolution $::env(OUTPUT)
