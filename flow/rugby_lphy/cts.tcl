@@ -42,7 +42,9 @@ set root_y [[$mux getBBox] yCenter]
 # The tree builder gives macros a branch of their own, which reached the partitions'
 # pins through as many levels as the registers and clocked the SRAMs well before the
 # deskew registers around them. The SRAMs' clock pins join the register tree once it
-# stands, and the partitions' pins get a trunk of their own.
+# stands, and the partitions' pins get a trunk of their own. Each partition's scan_clk
+# pin hangs on the trunk beside its core_clk pin, so that in shift mode both sides of
+# the partition take scan_clk at the same time.
 set sram_clock_pins {}
 set partition_clock_pins {}
 foreach inst [$block getInsts] {
@@ -58,6 +60,7 @@ foreach inst [$block getInsts] {
     set iterm [$inst findITerm core_clk]
     lappend partition_clock_pins $iterm
     $iterm disconnect
+    [$inst findITerm scan_clk] disconnect
   }
 }
 puts "off the tree: [llength $sram_clock_pins] SRAM and [llength $partition_clock_pins] partition clock pins"
@@ -219,7 +222,9 @@ proc trunk_branch {net x pins} {
   set centre [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
   set net [trunk_run $net $x $::trunk_y $centre $::trunk_y]
   if {[llength $pins] == 1} {
-    [lindex $pins 0] connect $net
+    set pin [lindex $pins 0]
+    $pin connect $net
+    [[$pin getInst] findITerm scan_clk] connect $net
     return
   }
   set pins [lsort -command {apply {{a b} {expr {[[$a getBBox] xCenter] - [[$b getBBox] xCenter]}}}} $pins]

@@ -577,7 +577,7 @@ module rugby_lphy (
   lphy_lane_pair u_pair_0 (
     .core_clk(clock),
     .core_rst_n(core_rst_n),
-    .scan_clk(scan_clk),
+    .scan_clk(clock),
     .scan_mode(scan_mode),
     .scan_en(scan_en),
     .scan_in({scan_in[16], scan_in[1], scan_in[0]}),
@@ -645,7 +645,7 @@ module rugby_lphy (
   lphy_lane_pair u_pair_1 (
     .core_clk(clock),
     .core_rst_n(core_rst_n),
-    .scan_clk(scan_clk),
+    .scan_clk(clock),
     .scan_mode(scan_mode),
     .scan_en(scan_en),
     .scan_in({scan_in[17], scan_in[3], scan_in[2]}),
@@ -713,7 +713,7 @@ module rugby_lphy (
   lphy_lane_pair u_pair_2 (
     .core_clk(clock),
     .core_rst_n(core_rst_n),
-    .scan_clk(scan_clk),
+    .scan_clk(clock),
     .scan_mode(scan_mode),
     .scan_en(scan_en),
     .scan_in({scan_in[18], scan_in[5], scan_in[4]}),
@@ -781,7 +781,7 @@ module rugby_lphy (
   lphy_lane_pair u_pair_3 (
     .core_clk(clock),
     .core_rst_n(core_rst_n),
-    .scan_clk(scan_clk),
+    .scan_clk(clock),
     .scan_mode(scan_mode),
     .scan_en(scan_en),
     .scan_in({scan_in[19], scan_in[7], scan_in[6]}),
@@ -849,7 +849,7 @@ module rugby_lphy (
   lphy_lane_pair u_pair_4 (
     .core_clk(clock),
     .core_rst_n(core_rst_n),
-    .scan_clk(scan_clk),
+    .scan_clk(clock),
     .scan_mode(scan_mode),
     .scan_en(scan_en),
     .scan_in({scan_in[20], scan_in[9], scan_in[8]}),
@@ -917,7 +917,7 @@ module rugby_lphy (
   lphy_lane_pair u_pair_5 (
     .core_clk(clock),
     .core_rst_n(core_rst_n),
-    .scan_clk(scan_clk),
+    .scan_clk(clock),
     .scan_mode(scan_mode),
     .scan_en(scan_en),
     .scan_in({scan_in[21], scan_in[11], scan_in[10]}),
@@ -985,7 +985,7 @@ module rugby_lphy (
   lphy_lane_pair u_pair_6 (
     .core_clk(clock),
     .core_rst_n(core_rst_n),
-    .scan_clk(scan_clk),
+    .scan_clk(clock),
     .scan_mode(scan_mode),
     .scan_en(scan_en),
     .scan_in({scan_in[22], scan_in[13], scan_in[12]}),
@@ -1053,7 +1053,7 @@ module rugby_lphy (
   lphy_lane_pair u_pair_7 (
     .core_clk(clock),
     .core_rst_n(core_rst_n),
-    .scan_clk(scan_clk),
+    .scan_clk(clock),
     .scan_mode(scan_mode),
     .scan_en(scan_en),
     .scan_in({scan_in[23], scan_in[15], scan_in[14]}),
