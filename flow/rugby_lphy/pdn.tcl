@@ -36,13 +36,13 @@ add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch
 
 # M6 straps, band by band
 # Each band gets its own set, centred in it: one pair in the buffer strip, which lifts
-# the strip's M5 straps to M7, dense pairs over the deskew SRAMs, thinned pairs over
+# the strip's M5 straps to M7, pairs at their pitch over the deskew SRAMs and over
 # the crossing and one pair in the link-layer band.
 set pair_height [expr {2 * $m6_width + $m6_spacing}]
 foreach {bottom top pitch} [list \
     $core_bottom [expr {$partition_bottom - $macro_halo_y}] 0 \
     $deskew_y $crossing_y $m6_pitch \
-    $crossing_y $link_y $m6_thin_pitch \
+    $crossing_y $link_y $m6_crossing_pitch \
     $link_y $core_top 0] {
   set height [expr {$top - $bottom}]
   if {$pitch == 0} {

@@ -73,20 +73,22 @@ set pin_length 0.192
 set rail_width 0.018
 set m5_width 0.12
 set m5_spacing 0.072
-set m5_pitch 10.8
+set m5_pitch 5.4
 set m5_offset 2.7
 
-# M6 straps run every 10.8 over the deskew band and are thinned over the crossing.
+# M6 straps run every 10.8 over the deskew band and the crossing. Thinned to 21.6 over the
+# crossing, with M5 every 10.8, the top's grid dropped 2.5% at the middle of the band
+# against its 1% share (run 10).
 set m6_width 0.288
 set m6_spacing 0.096
 set m6_pitch 10.8
-set m6_thin_pitch 21.6
+set m6_crossing_pitch 10.8
 
-# Nine M7 pairs repeat with each partition, 198.144 / 9 = 22.016 apart (344 M7 tracks),
+# Eighteen M7 pairs repeat with each partition, 198.144 / 18 = 11.008 apart (172 M7 tracks),
 # placed so that one pair runs over the middle of every SRAM.
 set m7_width 0.544
 set m7_spacing 0.544
-set m7_pairs_per_partition 9
+set m7_pairs_per_partition 18
 
 # Straps over each SRAM on M5 join its M4 supply pins, and M6 pairs every 5.4 over it
 # take its current of about 4 mA (2.7 mW) to the M7 pair above, so no M5 strap carries
