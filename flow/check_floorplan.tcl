@@ -330,10 +330,26 @@ if {$is_top} {
   # the track to which each pin is moved
   set tracks_x [[$block findTrackGrid [$tech findLayer $edge_pin_layer]] getGridX]
   set track [um [expr {[lindex $tracks_x 1] - [lindex $tracks_x 0]}]]
+  # A data bit that reaches a centre output's register in the same cycle belongs with the
+  # centre pins, and is judged there.
+  set centre_data {}
+  foreach clock_pin [get_fanin -to [get_ports {ll_tx_ready ll_tx_cfg_ready ll_rx_valid ll_rx_cfg}] -startpoints_only] {
+    set inputs [get_pins -of_objects [get_cells -of_objects $clock_pin] -filter "direction == input"]
+    foreach start [get_fanin -to $inputs -startpoints_only] {
+      if {[get_property $start is_port] && [string match ll_tx_data* [get_full_name $start]]} {
+        lappend centre_data [get_full_name $start]
+      }
+    }
+  }
+  set centre_data [lsort -unique $centre_data]
+
   set north_ok 0
   set wrong {}
   foreach term [$block getBTerms] {
     set name [$term getName]
+    if {$name in $centre_data} {
+      continue
+    }
     if {[regexp {^ll_(tx|rx)_data\[(\d+)\]$} $name -> direction bit]} {
       set lane [expr {$bit / 64}]
     } elseif {[regexp {^ll_rx_flit_start\[(\d+)\]$} $name -> word]} {
@@ -378,6 +394,7 @@ if {$is_top} {
 
   # Clock, reset and link-layer control at the middle of the north edge
   set centre_names {core_clk core_rst_n ll_tx_valid ll_tx_cfg ll_tx_ready ll_tx_cfg_ready ll_rx_valid ll_rx_cfg scan_clk scan_mode scan_en}
+  lappend centre_names {*}$centre_data
   set middle [um [$die xCenter]]
   set reach [expr {[llength $centre_names] * $macro_step_x}]
   set wrong {}
