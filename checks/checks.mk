@@ -106,13 +106,16 @@ own-check-case-tx:
 own-check-case-core:
 	$(call expect_failure,core_clock,tests/cases/core_clock_without_clock.tcl,$(call check_environment,$(PAIR),$(SDC_$(PAIR)),SS),$(CHECK_BUILD)/case_core_clock.log,core_clk in the partition at SS: no clock)
 
+own-check-case-core-levels:
+	$(call expect_failure,core_clock,tests/cases/core_clock_register_unclocked.tcl,$(call flat_environment,SS,$(SDC_$(TOP))),$(CHECK_BUILD)/case_core_clock_levels.log,core_clk across levels at SS: .*does not reach [0-9]+ sinks)
+
 own-check-case-area:
 	$(call expect_failure,area,tests/cases/area_all_slvt.tcl,$(call check_environment,$(PAIR),$(SDC_$(PAIR)),SS),$(CHECK_BUILD)/case_area.log,slvt_share )
 
 own-check-case-flat: $(FLAT_PREPARE)
 	$(call expect_failure,flat_timing,tests/cases/flat_timing_slow_boundary_net.tcl,$(call flat_environment,SS,$(SDC_$(TOP))) MODE=func,$(CHECK_BUILD)/case_flat_timing.log,setup/boundary .* to u_pair_3/)
 
-OWN_CHECK_CASES := own-check-case-rx own-check-case-tx own-check-case-core own-check-case-area own-check-case-flat
+OWN_CHECK_CASES := own-check-case-rx own-check-case-tx own-check-case-core own-check-case-core-levels own-check-case-area own-check-case-flat
 
 own-check-cases: $(OWN_CHECK_CASES)
 

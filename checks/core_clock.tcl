@@ -58,14 +58,37 @@ foreach library_cell [get_lib_cells -quiet */*] {
 }
 
 # Late arrivals by sink, and at the clock port
+# A register that the clock reaches only through a clock mux input which this mode does
+# not select, and that another clock reaches instead, is that clock's sink here (the
+# partitions' receive registers take scan_clk from the core_clk trunk in shift mode).
+# A register that no clock reaches stays a missing sink.
 set source [lindex [rise_arrival [get_ports $clock] $clock] 1]
 set unclocked {}
+set elsewhere 0
+set other_clocks {}
+foreach other [all_clocks] {
+  if {[get_name $other] ne $clock} {
+    lappend other_clocks [get_name $other]
+  }
+}
+proc other_clock_reaches {pin} {
+  foreach other $::other_clocks {
+    if {[rise_arrival $pin $other] ne {}} {
+      return 1
+    }
+  }
+  return 0
+}
 proc arrivals_of {pins} {
   set found {}
   foreach pin $pins {
     set arrival [rise_arrival $pin $::clock]
     if {$arrival eq {}} {
-      lappend ::unclocked [get_full_name $pin]
+      if {[other_clock_reaches $pin]} {
+        incr ::elsewhere
+      } else {
+        lappend ::unclocked [get_full_name $pin]
+      }
     } else {
       dict set found [get_full_name $pin] [lindex $arrival 1]
     }
@@ -77,6 +100,9 @@ set gate_arrivals [arrivals_of $gates]
 set macro_arrivals [arrivals_of $macros]
 if {[llength $unclocked] > 0} {
   missing sinks "$clock does not reach [llength $unclocked] sinks: [lrange $unclocked 0 2]"
+}
+if {$elsewhere > 0} {
+  puts [format "info  %-36s %10d     registers that another clock reaches in this mode" sinks/elsewhere $elsewhere]
 }
 
 proc spread {arrivals} {

@@ -94,6 +94,8 @@ Each pin's figures are written to ``build/own_checks/reports/tx_window_CORNER.rp
 The core_clk skew counts every register on core_clk's rising edge, the registers behind the clock gates included.
 The clock gates' own clock pins are reported beside it but not counted, since a gate sits above the subtree that it gates and leads its registers by that subtree's delay by design (about 160 ps in the routed partition), and sign-off times its enable with the gating check.
 Across the levels the SRAMs' clock pins are counted as well.
+A register that core_clk reaches only through a clock mux input that the mode does not select, and that another clock reaches instead, belongs to that clock and is counted there (``sinks/elsewhere``): since the partitions' ``scan_clk`` pins hang on the core_clk trunk, core_clk reaches every receive register through the partition's receive clock mux, whose func-mode input is rx_clk.
+A register that no clock reaches is a missing sink and fails the check.
 Insertion counts only registers, from the arrival at the top's ``core_clk`` pin.
 At FF the core_clk figures are reported and not judged, since the targets hold at SS.
 
@@ -121,7 +123,7 @@ A missing database, netlist, parasitics or constraints file, a missing clock, a 
 A limit can be tightened for a trial through the environment (``LIMIT_RX_SPREAD_PS=20``, for example), but never relaxed.
 
 Each check has a known fault in ``tests/cases/`` and a make target that must see the check fail with a line that only that fault gives.
-``make own-check-cases`` runs all five.
+``make own-check-cases`` runs all six.
 
 .. list-table::
    :header-rows: 1
@@ -138,6 +140,9 @@ Each check has a known fault in ``tests/cases/`` and a make target that must see
    * - ``own-check-case-core``
      - ``core_clock_without_clock.tcl`` deletes core_clk and the forwarded clocks made from it
      - ``FAIL  core_clk in the partition at SS: no clock core_clk``
+   * - ``own-check-case-core-levels``
+     - ``core_clock_register_unclocked.tcl`` stops lane 0's rx_clk at the first partition's pin, so that no clock reaches that lane's registers behind the clock mux
+     - ``FAIL  core_clk across levels at SS``, which does not reach those sinks
    * - ``own-check-case-area``
      - ``area_all_slvt.tcl`` swaps every standard cell that may change to its SLVT twin
      - ``FAIL  slvt_share``
