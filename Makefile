@@ -31,7 +31,9 @@ SHELL := /bin/bash
 # One tool session at a time, so that THREADS bounds the whole run
 .NOTPARALLEL:
 
-THREADS ?= 4
+# The placer and router give a different layout for each thread count, which the stamps
+# therefore hold; the recorded layouts (runs 09 on) were built at eight.
+THREADS ?= 8
 PLATFORM_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 export PLATFORM_DIR
 # The constraints source the SDC procedures of sign-off from here.
