@@ -174,3 +174,14 @@ The record of each run is in the file named in the first column.
      -
      -
      -
+   * - :doc:`13-top-rebuild-and-signoff`
+     - top
+     - 9953ed5
+     - GDS, full sign-off run
+     - -51.6 (sign-off -50.9)
+     - -28,251
+     - +6.2 (sign-off -14.8)
+     - 0 (114 in the band over the adjusted capacity)
+     - 0
+     - 85,065
+     - 11,519

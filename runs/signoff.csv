@@ -12,8 +12,26 @@ lphy_lane_pair,exceptions,13
 lphy_lane_pair,hold_slack_ns,0.004896
 lphy_lane_pair,max_delays_ns,3.8
 lphy_lane_pair,period_ns,1
-lphy_lane_pair,power_mw,6.1326
+lphy_lane_pair,power_mw,6.14218
 lphy_lane_pair,setup_slack_ns,0.038011
 lphy_lane_pair,synth_cells,9115
 lphy_lane_pair,timed_endpoints,17912
 lphy_lane_pair,wire_length_um,73640.8
+rugby_lphy,bench_rx_flit_cycles,2
+rugby_lphy,bench_tx_flit_cycles,2
+rugby_lphy,bench_tx_latency_cycles,5
+rugby_lphy,bench_workload_end_ns,1584.5
+rugby_lphy,bench_workload_start_ns,84.5
+rugby_lphy,cell_area_um2,11519
+rugby_lphy,core_area_um2,259082
+rugby_lphy,die_area_um2,260975
+rugby_lphy,excepted_endpoints,936
+rugby_lphy,exceptions,11
+rugby_lphy,hold_slack_ns,-0.014839
+rugby_lphy,max_delays_ns,1.8
+rugby_lphy,period_ns,1
+rugby_lphy,power_mw,219.672
+rugby_lphy,setup_slack_ns,-0.050854
+rugby_lphy,synth_cells,39728
+rugby_lphy,timed_endpoints,66675
+rugby_lphy,wire_length_um,2.61377e+06
