@@ -153,6 +153,9 @@ Each check has a known fault in ``tests/cases/`` and a make target that must see
 Results
 -------
 
+The latest figures are those of run 13 (the partition of run 09 and the rebuilt top), where 4 of the 14 targets fail, all of them flat timing: func setup -133.4 ps at SS on the receive chains' scan inputs and -4.8 ps at FF on ``phy_tx_start_9``, and shift hold -2.6 ps at SS and -105.6 ps at FF on the functional D pins of receive scan flops.
+The rest of this section records the first routed databases, the run that the checks were first seen on.
+
 The first routed databases of both levels were checked together: 14 targets ran and 6 failed.
 The partition holds every receive and transmit target at both corners, and its core_clk skew at SS.
 It misses utilization, because its standard cells grew from 10,310 at placement to 15,583 through the clock tree and repair, so the cells and taps fill 72.3% of the core against 58%.
