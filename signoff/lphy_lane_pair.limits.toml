@@ -4,7 +4,7 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size 24,000 cells; the ceiling is twice that, since synthesis settings alone move the count by half.
+# The statement of work estimates 24,000 cells; the ceiling is twice that, since synthesis settings alone move the count by half.
 cells = 48000
 
 [limits]
@@ -57,3 +57,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+# Outline fixed at RTL freeze: 190.08 x 27.54 um, 94 rows at 58% utilization.
+[[goal]]
+figure = "die_area_um2"
+min = 5230
+max = 5235

@@ -4,7 +4,7 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size 17,000 cells of the top's own logic; the ceiling is twice that.
+# The statement of work estimates 17,000 cells of the top's own logic; the ceiling is twice that.
 cells = 34000
 
 [limits]
@@ -81,6 +81,14 @@ modes = ["func"]
 input_ns = [0.0, 0.50]
 output_ns = [0.0, 0.50]
 
+# Scan ports carry no data in func mode, where scan_en and scan_mode are 0: the chip's test
+# logic beside the block holds them within a quarter period. They are not link-layer ports.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.25]
+output_ns = [0.0, 0.25]
+
 [[timing.port]]
 name = "*"
 modes = ["func"]
@@ -117,3 +125,10 @@ max = 2.0
 [[goal]]
 figure = "bench_tx_latency_cycles"
 max = 8
+
+# Outline fixed at RTL freeze: 1,589.76 x 164.16 um, from the partitions at 58% utilization
+# and the crossing band's measured routing needs.
+[[goal]]
+figure = "die_area_um2"
+min = 260900
+max = 260976
