@@ -82,7 +82,9 @@ set link_outputs [get_ports -filter "direction == output" ll_*]
 set_output_delay {*}$core_outside -max 500 $link_outputs
 set_output_delay {*}$core_outside -min 0 $link_outputs
 
-# Scan chains, 500 ps outside
+# Scan chains, 250 ps outside
+# The scan ports carry no data in func mode (scan_en and scan_mode are 0), so the chip's test logic
+# holds them to a quarter period rather than the link layer's half period.
 # Chain N below 16 is lane N's receive side, on rx_clk_N, and the others run on core_clk.
 for {set chain 0} {$chain < 32} {incr chain} {
     if {$chain < 16} {
@@ -90,9 +92,9 @@ for {set chain 0} {$chain < 32} {incr chain} {
     } else {
         set outside $core_outside
     }
-    set_input_delay {*}$outside -max 500 [get_ports "scan_in\[$chain\]"]
+    set_input_delay {*}$outside -max 250 [get_ports "scan_in\[$chain\]"]
     set_input_delay {*}$outside -min 0 [get_ports "scan_in\[$chain\]"]
-    set_output_delay {*}$outside -max 500 [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}$outside -max 250 [get_ports "scan_out\[$chain\]"]
     set_output_delay {*}$outside -min 0 [get_ports "scan_out\[$chain\]"]
 }
 
