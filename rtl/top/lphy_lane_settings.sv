@@ -20,6 +20,7 @@ module lphy_lane_settings
   input  logic        disable_lane,
   input  logic        rx_ready,
   input  logic        rx_rst_n,
+  input  logic        scan_mode,
   output logic [22:0] tx_seed,
   output logic [22:0] rx_seed,
   output logic        rx_scramble,
@@ -34,6 +35,7 @@ module lphy_lane_settings
   logic [22:0] seed_pick;
   logic        scramble_pick;
   logic        enable_pick;
+  logic        rx_reset_copy_n;
   logic        rx_running_reset_n;
   logic        rx_stopped;
 
@@ -66,8 +68,11 @@ module lphy_lane_settings
   lphy_synchronizer u_rx_reset_sync (
     .clk(clk),
     .data_in(rx_rst_n),
-    .data_out(rx_running_reset_n)
+    .data_out(rx_reset_copy_n)
   );
+
+  // Held inactive in scan mode, like the reset synchronizers
+  assign rx_running_reset_n = rx_reset_copy_n | scan_mode;
 
   assign rx_stopped = !rx_ready && (!rx_enable || !rx_running_reset_n);
   assign rx_out_of_reset = rx_running_reset_n;

@@ -515,6 +515,7 @@ module rugby_lphy (
       .disable_lane(lane_disable[lane]),
       .rx_ready(lane_rx_ready[lane]),
       .rx_rst_n(rx_reset_n[lane]),
+      .scan_mode(scan_mode),
       .tx_seed(lane_tx_seed[lane]),
       .rx_seed(lane_rx_seed[lane]),
       .rx_scramble(lane_rx_scramble[lane]),
