@@ -269,6 +269,28 @@ foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
 
+# Forwarded clocks
+# Data leaves on core_clk's rising edge and tx_fclk_N on its falling edge, through the
+# same trunk, whose inverters pass the falling edge some 50 ps sooner than the rising
+# one. Only the variation on the common path is pessimism, so the forwarded edge at the
+# top's pins came too early for the PHY's setup, by up to 26.9 ps at SS in flat timing.
+# Each tx_fclk_N gets two delay cells ahead of its port buffer, which move the edge
+# later into the PHY's hold margin of about 390 ps. The partition's own window at its
+# edge is not touched.
+foreach port [get_ports tx_fclk_*] {
+  set name [get_full_name $port]
+  set port_buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == output"]]
+  set kept [list [get_full_name $port_buffer]]
+  unset_dont_touch $kept
+  foreach cell $forward_delay_cells {
+    set delay [insert_buffer -buffer_cell $cell \
+      -load_pins [get_pins -of_objects $port_buffer -filter "direction == input"] \
+      -buffer_name ${name}_delay -net_name ${name}_delayed]
+    lappend kept [get_full_name $delay]
+  }
+  set_dont_touch $kept
+}
+
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect

@@ -43,6 +43,34 @@ for {set step 0} {$step < $steps} {incr step} {
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+
+# Scan inputs into the partitions
+# Each runs from its port to the first flop of a partition's chain, and sign-off read
+# the trunk to the core chains' flops about 20 ps later at FF than this extraction, so
+# these inputs get delay up to a margin of their own. They carry no data in func mode,
+# whose quarter-period budget leaves them some 200 ps of setup, so the delay costs
+# nothing else.
+foreach port [get_ports scan_in*] {
+  set paths [find_timing_paths -from $port -path_delay min -scenes {func_FF shift_FF} \
+    -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $paths] == 0} {
+    continue
+  }
+  set endpoint [get_property [lindex $paths 0] endpoint]
+  set slack [get_property [lindex $paths 0] slack]
+  if {[$endpoint is_top_level_port] || [get_property [get_cells -of_objects $endpoint] ref_name] ne $partition_master
+      || $slack >= $scan_input_hold_margin} {
+    continue
+  }
+  set count [expr {int(ceil(($scan_input_hold_margin - $slack) / $scan_input_hold_step))}]
+  set box [[sta::sta_to_db_pin $endpoint] getBBox]
+  set location [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yMax]]]
+  for {set step 0} {$step < $count} {incr step} {
+    insert_buffer -buffer_cell $scan_input_hold_cell -net [get_full_name [get_nets -of_objects $endpoint]] \
+      -location $location -buffer_name scan_hold -net_name scan_hold
+  }
+  puts [format "%s: hold %.1f ps at FF, %d delay cells" [get_full_name $port] $slack $count]
+}
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

@@ -119,8 +119,12 @@ set flow_corners {SS FF}
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_max_skew 40
+set forward_delay_cells {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R}
 set hold_margin 5
 set estimate_hold_margin -40
+set scan_input_hold_margin 35
+set scan_input_hold_cell BUFx2_ASAP7_75t_R
+set scan_input_hold_step 11.0
 
 # The partitions' trunk runs 5 above the bottom of the crossing band, with SLVT clock
 # inverters at most 100 apart, so that a branch of 99 (half the partition pitch) has
