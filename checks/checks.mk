@@ -61,8 +61,17 @@ own-check-flat-$(1)-$(2): $(FLAT_PREPARE)
 OWN_CHECKS += own-check-flat-$(1)-$(2)
 endef
 
+# rx_clk insertion over every sink of each lane, on both levels together
+define rx_clock_check
+own-check-rx-clock-$(1):
+	$$(call run_check,rx_clock,$$(call flat_environment,$(1),$(SDC_$(TOP))),$(CHECK_BUILD)/rx_clock_$(1).log)
+
+OWN_CHECKS += own-check-rx-clock-$(1)
+endef
+
 OWN_CHECKS :=
 $(foreach corner,$(CHECK_CORNERS),$(eval $(call corner_checks,$(corner))))
+$(foreach corner,$(CHECK_CORNERS),$(eval $(call rx_clock_check,$(corner))))
 $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(eval $(call flat_check,$(mode),$(corner)))))
 
 own-check-area-partition:
@@ -72,6 +81,27 @@ own-check-area-top:
 	$(call run_check,area,$(call check_environment,$(TOP),$(SDC_$(TOP)),SS) PARTITION=$(PAIR),$(CHECK_BUILD)/area_$(TOP).log)
 
 OWN_CHECKS += own-check-area-partition own-check-area-top
+
+# Transmit outputs through the partition's view and flat, at both corners, and the
+# view's error against flat on each (a report, not a check)
+define tx_outputs_report
+tx-outputs-$(1):
+	$$(call run_check,tx_outputs,$$(call check_environment,$(TOP),$(SDC_$(TOP)),$(1)) \
+	  MACRO_LIBS_$(1)="$$(MACRO_LIBS_$(TOP)_$(1))" VIEW=hierarchical,$(CHECK_BUILD)/tx_outputs_hierarchical_$(1).log)
+	$$(call run_check,tx_outputs,$$(call flat_environment,$(1),$(SDC_$(TOP))) VIEW=flat,$(CHECK_BUILD)/tx_outputs_flat_$(1).log)
+endef
+$(foreach corner,$(CHECK_CORNERS),$(eval $(call tx_outputs_report,$(corner))))
+
+tx-outputs: $(CHECK_CORNERS:%=tx-outputs-%)
+	@for corner in $(CHECK_CORNERS); do \
+	  join -t "$$(printf '\t')" <(tail -n +2 $(CHECK_BUILD)/tx_outputs_hierarchical_$$corner.tsv | sort) \
+	    <(tail -n +2 $(CHECK_BUILD)/tx_outputs_flat_$$corner.tsv | sort) | \
+	  awk -F '\t' -v corner=$$corner '{ error = $$2 - $$3; if (NR == 1 || error > worst) { worst = error; port = $$1 } \
+	    if (NR == 1 || error < least) least = error; count++ } \
+	    END { printf "%s: %d outputs, view minus flat %.1f to %.1f ps, largest on %s\n", corner, count, least, worst, port }'; \
+	done
+
+.PHONY: tx-outputs $(CHECK_CORNERS:%=tx-outputs-%)
 
 # Every check runs, even after one has failed, and the last line counts them.
 own-checks:
@@ -115,7 +145,11 @@ own-check-case-area:
 own-check-case-flat: $(FLAT_PREPARE)
 	$(call expect_failure,flat_timing,tests/cases/flat_timing_slow_boundary_net.tcl,$(call flat_environment,SS,$(SDC_$(TOP))) MODE=func,$(CHECK_BUILD)/case_flat_timing.log,setup/boundary .* to u_pair_3/)
 
+own-check-case-rx-clock:
+	$(call expect_failure,rx_clock,tests/cases/rx_clock_slow_entry_gate.tcl,$(call flat_environment,SS,$(SDC_$(TOP))),$(CHECK_BUILD)/case_rx_clock.log,lane_11/insertion .* u_pair_5/u_buffer_1\.g_entry\[7\]\.)
+
 OWN_CHECK_CASES := own-check-case-rx own-check-case-tx own-check-case-core own-check-case-core-levels own-check-case-area own-check-case-flat
+OWN_CHECK_CASES += own-check-case-rx-clock
 
 own-check-cases: $(OWN_CHECK_CASES)
 

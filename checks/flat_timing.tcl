@@ -53,8 +53,8 @@ foreach side {max min} check {setup hold} {
 
 # rx_clk from the top's pin
 # Pair p holds lanes 2p and 2p + 1. The partition's pin is reached where the clock meets
-# the first cells inside it.
-set insertion_limit [limit rx_insertion_ps 350]
+# the first cells inside it. Both figures are reported; rx_clock.tcl judges the lane's
+# insertion over every sink.
 if {$stage ne "final"} {
   set lanes {}
   puts "info  rx_clk from the top's pins is not measured with the ideal clocks of placement"
@@ -74,8 +74,8 @@ foreach lane [lsort -integer -unique $lanes] {
   }
   note lane_$lane/rx_to_partition [expr {[lindex [late_range $entry] 1] - [lindex $source 1]}] ps \
     "from the top's $clock pin to $pin_name"
-  judge lane_$lane/rx_insertion [expr {[lindex [late_range $arrivals] 1] - [lindex $source 1]}] \
-    $insertion_limit ps max "from the top's $clock pin to [llength $registers] capture registers"
+  note lane_$lane/rx_to_capture [expr {[lindex [late_range $arrivals] 1] - [lindex $source 1]}] ps \
+    "from the top's $clock pin to [llength $registers] capture registers"
 }
 
 finish $title

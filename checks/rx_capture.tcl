@@ -1,4 +1,4 @@
-# Receive capture of the partition: rx_clk arrival spread and insertion per lane
+# Receive capture of the partition: rx_clk arrival spread per lane
 
 source [file join [file dirname [info script]] common.tcl]
 
@@ -17,10 +17,11 @@ if {[llength $lanes] == 0} {
 }
 
 set spread_limit [limit rx_spread_ps 80]
-set insertion_limit [limit rx_insertion_ps 350]
 
 # Capture registers per lane
-# Insertion counts from the arrival at the partition's rx_clk pin.
+# The insertion target covers every sink of the lane from the top's pins, which only
+# both levels read together show, so the capture registers' share from the partition's
+# pin is reported here and not judged.
 foreach lane [lsort -integer -unique $lanes] {
   set clock rx_clk_$lane
   set pins [capturing_registers [get_ports -quiet phy_rx_*_$lane]]
@@ -52,8 +53,8 @@ foreach lane [lsort -integer -unique $lanes] {
   lassign [late_range $arrivals] earliest latest
   judge lane_$lane/spread [expr {$latest - $earliest}] $spread_limit ps max \
     "[llength $pins] registers"
-  judge lane_$lane/insertion [expr {$latest - [lindex $source 1]}] $insertion_limit ps max \
-    "from the $clock pin"
+  note lane_$lane/capture_insertion [expr {$latest - [lindex $source 1]}] ps \
+    "from the partition's $clock pin"
 }
 
 finish $title

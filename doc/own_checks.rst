@@ -17,8 +17,13 @@ Each script prints one line per item with its figure and limit, then a last line
    * - ``own-check-rx-SS``, ``-FF``
      - ``rx_capture.tcl``
      - the partition
-     - per lane, the spread of rx_clk arrivals over the capture registers, and rx_clk insertion from the partition's pin to them
-     - 80 ps, 350 ps
+     - per lane, the spread of rx_clk arrivals over the capture registers, with their insertion from the partition's pin reported
+     - 80 ps
+   * - ``own-check-rx-clock-SS``, ``-FF``
+     - ``rx_clock.tcl``
+     - both levels, flat
+     - per lane, rx_clk insertion from the top's ``rx_clk_N`` pin to every sink of the lane
+     - 350 ps
    * - ``own-check-tx-SS``, ``-FF``
      - ``tx_window.tcl``
      - the partition
@@ -50,7 +55,7 @@ Each script prints one line per item with its figure and limit, then a last line
      - worst setup and hold slack, over all paths and over those that cross a partition boundary, and in func mode rx_clk insertion from the top's pins
      - 0 ps, 350 ps
 
-``make own-checks`` runs all fourteen targets, goes on after a failure and ends with the number that failed.
+``make own-checks`` runs all sixteen targets, goes on after a failure and ends with the number that failed.
 The limits are the specification's.
 Each session reads one corner's libraries only, SS (0.63 V, 100 C) or FF, so that no figure mixes the corners.
 Logs and reports are written to ``build/own_checks/``, and every session uses two threads.
@@ -106,7 +111,81 @@ A channel is the gap between the east edge of one partition instance and the wes
 
 A flat check fails on any negative setup or hold slack, in either mode and at either corner.
 It also reports the total negative slack, and writes the worst paths that cross a partition boundary to ``build/own_checks/reports/flat_MODE_CORNER_setup_boundary.rpt`` and ``_hold_boundary.rpt``.
-In func mode it adds rx_clk per lane: the delay from the top's ``rx_clk_N`` pin to the first cells inside the partition, which is reported, and the insertion from the top's pin to the lane's capture registers, which must stay within 350 ps.
+In func mode it adds rx_clk per lane: the delay from the top's ``rx_clk_N`` pin to the first cells inside the partition, and from the same pin to the lane's capture registers. Both are reported, and the 350 ps limit is judged over every sink by ``rx_clock.tcl`` (section rx_clk insertion).
+
+rx_clk insertion
+----------------
+
+The 350 ps limit holds for a lane's whole rx_clk tree, from the top's ``rx_clk_N`` pin to the last clock pin that the clock reaches, and the capture registers sit on its shortest branch.
+``rx_clock.tcl`` therefore reads both levels flat, as the flat timing does, and judges each of the 16 lanes at SS and at FF, one corner per session.
+
+The sinks of lane N are the clock pins that rx_clk_N reaches from its port in func mode.
+The script walks forward from the port through both levels and keeps every clock pin that it meets, then adds every register that the timer clocks from rx_clk_N, so a sink found either way is counted.
+In the routed partition a lane has 1,884 sinks: the capture registers, the ordered-set detection, descrambler and lane state, the elastic buffer's entries and their 24 write clock gates, its write pointers and overflow flag, the synchronizers that bring its read pointer and grant into rx_clk, and the lane's reset synchronizer.
+The figure of a lane is the latest late arrival over its sinks less the late arrival at the port, and its line names the sink that gives it and counts the sinks by kind.
+
+A lane fails when its port carries no clock, when its clock reaches no sink, or when the walk reaches a sink at which the timer gives the clock no arrival (a lane's clock tied off at the partition's pin, for example).
+A session fails when its corner is not named SS or FF, when the SRAM's library for that corner is not given, on placed levels, which have no clock tree, and on any input that it cannot read.
+
+On the routed top of run 13, with the partition of run 09, every lane passes at both corners, with 21 ps to spare at SS.
+Local lane 1 of each partition is later than local lane 0 by less than a picosecond at SS and by 1.3 ps at FF.
+Lanes 1 and 13 tie for the worst figure at SS and every odd lane ties at FF, and the check names lane 1 at both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+     - Limit
+   * - Insertion, even lanes (local lane 0)
+     - 328.4 to 328.5 ps
+     - 182.4 ps
+     - 350 ps
+   * - Insertion, odd lanes (local lane 1)
+     - 328.8 to 329.0 ps
+     - 183.7 ps
+     - 350 ps
+   * - Worst lane as named, and its latest sink
+     - lane 1, ``u_pair_0/u_buffer_1.g_entry[21].word[38]``
+     - lane 1, ``u_pair_0/u_buffer_1.write_gray[5]``
+     -
+   * - Sinks per lane
+     - 1,884 (1,860 registers, 24 clock gates)
+     - 1,884
+     -
+
+The capture registers see the clock at about half the figure, and the rest of the lane sets it, as the arrivals of lane 1 at SS show.
+The deeper part comes within 3 ps of the 332 ps that run 11 read from the flow's reports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks of lane 1
+     - Count
+     - Arrival at SS
+   * - Capture registers
+     - 66
+     - 167.8 to 172.2 ps
+   * - Write clock gates of the elastic buffer
+     - 24
+     - 190.6 to 192.8 ps
+   * - Ordered-set detection, descrambler and lane state
+     - 165
+     - 315.2 to 323.8 ps
+   * - Elastic-buffer entries
+     - 1,584
+     - 318.7 to 329.0 ps
+   * - Write pointers, synchronizers and overflow flag
+     - 43
+     - 324.1 to 325.6 ps
+   * - Reset synchronizer
+     - 2
+     - 320.8 ps
+
+With the known fault below, lane 11 reads 506.4 ps at SS, at a register of the slowed entry, and the other 15 lanes keep their figures.
+Its capture registers still read 172.0 ps from the top's pin in the flat timing, so a check of the capture registers alone would pass it.
+Each session takes a little over a minute, most of it in reading both levels.
 
 Clock-pin slew
 --------------
@@ -123,7 +202,7 @@ A missing database, netlist, parasitics or constraints file, a missing clock, a 
 A limit can be tightened for a trial through the environment (``LIMIT_RX_SPREAD_PS=20``, for example), but never relaxed.
 
 Each check has a known fault in ``tests/cases/`` and a make target that must see the check fail with a line that only that fault gives.
-``make own-check-cases`` runs all six.
+``make own-check-cases`` runs all seven.
 
 .. list-table::
    :header-rows: 1
@@ -149,6 +228,9 @@ Each check has a known fault in ``tests/cases/`` and a make target that must see
    * - ``own-check-case-flat``
      - ``flat_timing_slow_boundary_net.tcl`` puts 1500 ps on the top's wire into ``u_pair_3/tx_valid_0``
      - ``FAIL  setup/boundary``, on a path that ends in ``u_pair_3``
+   * - ``own-check-case-rx-clock``
+     - ``rx_clock_slow_entry_gate.tcl`` gives the write clock gate of elastic-buffer entry 7 on lane 11 a delay of 200 ps, which no capture register sees
+     - ``FAIL  lane_11/insertion``, latest at a register of that entry in ``u_pair_5/u_buffer_1``
 
 Results
 -------
