@@ -344,6 +344,7 @@ EARLY_DEPS_$(TOP) := $(BUILD)/$(TOP)/synth.v $(PAIR_VIEWS)
 # partition's too. Coverage runs from RTL freeze on.
 SOURCE_CHECKS_$(PAIR) := lock,design,bench
 SOURCE_CHECKS_$(TOP) := lock,design,bench,mutants,coverage
+# Sign-off's own parallel jobs, which unlike THREADS change no layout
 SIGNOFF_JOBS ?= 8
 
 define signoff_rules
@@ -390,10 +391,10 @@ include checks/checks.mk
 SIGNOFF_STEPS := signoff-$(PAIR) signoff-$(TOP) own-checks simulations-final
 
 signoff-$(PAIR): $(BUILD)/$(PAIR)/final.gds $(PAIR_VIEWS)
-	signoff run signoff/$(PAIR).toml -j $(THREADS)
+	signoff run signoff/$(PAIR).toml -j $(SIGNOFF_JOBS)
 
 signoff-$(TOP): $(BUILD)/$(TOP)/final.gds
-	signoff run signoff/$(TOP).toml -j $(THREADS)
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS)
 
 simulations-final:
 	$(MAKE) --no-print-directory simulations SIM_STAGE=final
