@@ -413,3 +413,6 @@ signoff:
 	test $$failed -eq 0
 
 .PHONY: signoff signoff-$(PAIR) signoff-$(TOP) simulations-final
+
+# Hand-off views, pin order, PHY view and per-lane figures
+include handoff.mk

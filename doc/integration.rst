@@ -1,56 +1,112 @@
 Integration notes
 =================
 
-rugby-lphy is handed to the chip as one hard block, ``rugby_lphy``, of about 1,590 x 178 um.
+rugby-lphy is handed to the chip as one hard block, ``rugby_lphy``, of 1,589.76 x 164.16 um.
 It sits in the strip between the PHY on its south long edge and the link layer on its north edge, with lane 0 at the west end.
-Inside it, eight copies of the hardened partition ``lphy_lane_pair`` sit along the south edge, and the top's logic and sixteen SRAMs fill the rest.
-The outline is an estimate until RTL freeze, when the trial's global route fixes it.
+Inside it, eight copies of the hardened partition ``lphy_lane_pair`` (190.08 x 27.54 um) sit along the south edge, and the top's logic and sixteen deskew SRAMs fill the rest.
 What the block does at its ports is given in Interface, and its design in Specification.
+These notes cover what the chip needs to place, time, test and power the block.
 
 Views
 -----
 
-``make views`` writes every view below from the routed databases of both levels.
-No routed database exists yet, so none of these views exists yet.
-The constraints are the exception, since the SDC of each level and mode stands in constraints/ already (``rugby_lphy_func.sdc``, ``rugby_lphy_shift.sdc`` and the two of ``lphy_lane_pair``).
-The PHY's timing view is written from the port budgets, not from a layout, and does not exist yet either.
+``make handoff`` writes every view below under ``build/handoff/``, from the routed databases of both levels, and ``make views`` still writes the partition's own views that the top's flow reads.
+The views come from the layout as it stands in the build folder, so they are only as final as that layout (see Known weaknesses).
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Levels
+     - File under ``build/handoff/``
      - Contents
    * - GDS
-     - top, partition
-     - Full layout. The top's GDS holds the partition's.
-   * - LEF
-     - top, partition
-     - Abstract with pins and obstructions, up to M7 for the top and M6 for the partition
-   * - Liberty
-     - top, partition
-     - Timing model at each corner that sign-off times: SS (0.63 V, 100 C) and FF
+     - ``LEVEL/LEVEL.gds``
+     - The full layout, as the gds stage merged it. The top's GDS holds the partition's. The SRAM has no layout in the kit and stays an empty cell of its own name.
+   * - Abstract
+     - ``LEVEL/LEVEL.lef``
+     - Pins, obstructions by layer (M1 to M7 at the top, M1 to M6 in the partition) and the supply pins, which are the grid's top straps
+   * - Timing
+     - ``LEVEL/LEVEL_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - Func mode at each corner. Each is written in a session with that corner's libraries alone, from the func constraints without their driving cells, so no arc carries a port driver's delay. At the top the partition and the SRAM enter through their own views of that corner.
    * - Netlist
-     - top, partition
-     - Final Verilog netlist, with the partition as one module instantiated eight times
-   * - SPEF
-     - top, partition
-     - Extracted parasitics at each corner
-   * - SDC
-     - top, partition
-     - Constraints for each mode, ``func`` and ``shift``
-   * - PHY timing view
-     - PHY
-     - Liberty of the PHY as a black box, holding the PHY's side of the budgets below
+     - ``LEVEL/LEVEL.v``
+     - The routed netlist without fill and tap cells. The top instantiates ``lphy_lane_pair`` eight times as a module of its own.
+   * - Parasitics
+     - ``LEVEL/LEVEL_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - The final stage's extraction. ASAP7 has one set of extraction rules, so the three are the same file.
+   * - Constraints
+     - ``LEVEL/LEVEL_func.sdc``, ``LEVEL/LEVEL_shift.sdc``
+     - The constraints of each mode as the routed level reads them. The committed files in ``constraints/`` count their link-layer and scan budgets from the mean clock arrival at the port registers, through a procedure of the sign-off installation. The hand-off files name the register nearest that mean, found at SS, as the reference pin instead, so they stand alone.
    * - Pin order
-     - top
-     - Every pin of the top, by edge, from west to east
+     - ``LEVEL/LEVEL_pins.txt``
+     - Every signal pin with its direction, edge, layer, centre and size, in edge order (section Pin order)
+   * - PHY view
+     - ``phy/``
+     - Liberty and abstract of the PHY as a black box, and a wrapper that abuts it to the top (section PHY view)
+   * - Per-lane figures
+     - ``lanes/lane_report.rst``
+     - Receive clocks, transmit window, core_clk and latency, lane by lane (section Per-lane figures)
 
-The deskew SRAM has a typical view only.
-Timing through it, and the SRAM power in the IR-drop figures, are therefore estimates.
+``make pin-order``, ``make phy-view``, ``make phy-timing`` and ``make lane-report`` write the parts alone.
+``ROUTED=DIR`` makes them read ``DIR/LEVEL/final.odb``, ``.v`` and ``.spef`` in place of the build folder's, which serves while a layout is being rebuilt.
 
-Clocks and resets
------------------
+Modes
+-----
+
+The block has two modes, and each has its own constraints.
+In both, case analysis on the test controls selects the mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_mode``
+     - ``scan_en``
+     - Clocks
+     - Other case analysis
+   * - ``func``
+     - 0
+     - 0
+     - core_clk, rx_clk_N and tx_fclk_N (N = 0 to 15)
+     -
+   * - ``shift``
+     - 1
+     - 1
+     - scan_clk, and tx_fclk_N generated from it
+     - ``rx_clk_N`` held at 0, since each partition's clock mux takes scan_clk instead
+
+In shift mode every flop shifts on scan_clk, the resets are held inactive, and the SRAMs stay out of the chains.
+The Liberty views are of func mode only, so the chip times shift mode on the netlists and SPEF.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Enters or leaves
+     - Inside the block
+   * - ``core_clk``
+     - 1.000 ns, from the chip PLL
+     - Enters at the middle of the north edge (x = 794.892 um)
+     - Through the test clock mux to a trunk along the strip, which feeds every partition's core_clk pin and the top's own trees. Insertion is 582.6 ps at SS to the latest register of both levels, against the specification's 595 ps, and skew across the levels is 61.2 ps.
+   * - ``rx_clk_N``
+     - 0.9997 ns, 1 GHz +300 ppm from the PHY
+     - Enters on the south edge among lane N's receive pins (lane 0 at x = 30.300 um)
+     - Straight up into its partition and its own scan mux. It reaches the capture registers in 172.2 ps at SS and every register of the lane in 329.0 ps.
+   * - ``tx_fclk_N``
+     - 1.000 ns, generated from core_clk and inverted
+     - Leaves on the south edge among lane N's transmit pins (lane 0 at x = 77.100 um)
+     - Driven in the partition from the leaf that clocks the lane's launch flops, with a matched delay, and given the same port buffer as the data pins
+   * - ``scan_clk``
+     - 10 ns, shift mode only
+     - Enters at the middle of the north edge beside core_clk
+     - Selected by the core_clk mux into the same trunk, and by each partition's receive muxes
+
+Every clock is timed with 30 ps of setup and 10 ps of hold uncertainty and 5% of on-chip variation on cells and wires.
+Each rx_clk_N is asynchronous to core_clk and to every other lane, and its crossings are bounded at 800 ps inside the partition.
 
 The chip must provide these.
 
@@ -60,109 +116,277 @@ The chip must provide these.
    * - Port
      - Requirement
    * - ``core_clk``
-     - 1.0 GHz from the chip PLL. The block is timed with 30 ps of setup and 10 ps of hold uncertainty. Its insertion inside the block is up to 595 ps, as its Liberty reports.
+     - 1.0 GHz, running during ``core_rst_n``
    * - ``rx_clk_N``
-     - From the PHY, 1.0 GHz within 300 ppm, one per lane, asynchronous to core_clk and to every other lane. It may stop while ``rx_rst_n_N`` is low.
+     - From the PHY, 1.0 GHz within 300 ppm, one per lane. It may stop while ``rx_rst_n_N`` is low.
    * - ``scan_clk``
      - 100 MHz, in shift mode only
-   * - ``core_rst_n``
-     - Active low, asserted asynchronously, at least 16 core_clk cycles long with core_clk running
-   * - ``rx_rst_n_N``
-     - From the PHY, active low, asserted asynchronously, at least 16 core_clk cycles long and with 8 rising edges of rx_clk_N while it is low
    * - ``scan_mode``
-     - Static, 0 in function and 1 in shift mode
+     - Static, 0 in func and 1 in shift mode
 
-``tx_fclk_N`` is an output, core_clk inverted and forwarded with lane N's transmit data.
+Port budgets
+------------
 
-Each input is timed as driven by a BUFx4_ASAP7_75t_R, and each output as loading 10 fF.
-The chip's drivers must be at least that strong and its loads no larger.
+Budgets are given at the block's pins.
+The link-layer and scan budgets count from the mean arrival of their clock at the block's port registers, which the Liberty views give as the clock pin's insertion.
+The chip's clock tree must clock the link layer's and the test logic's registers at that arrival, or take the difference out of their share.
+Each input is timed as driven by a BUFx4_ASAP7_75t_R and each output as loading 10 fF, so the chip's drivers must be at least that strong and its loads no larger.
 
-Test
-----
+.. list-table::
+   :header-rows: 1
 
-In shift mode ``scan_mode`` and ``scan_en`` are 1, every flop of the block shifts on scan_clk, and the block's resets are held inactive.
-Every port has an input or output delay of 0 to 3 ns on scan_clk in that mode.
+   * - Ports
+     - Mode
+     - Clock
+     - Budget outside the block
+   * - ``phy_rx_data_N``, ``phy_rx_hdr_N``, ``phy_rx_valid_N``, ``phy_rx_start_N``
+     - func
+     - ``rx_clk_N`` at the pin
+     - Input delay 0.12 to 0.40 ns
+   * - ``phy_tx_data_N``, ``phy_tx_hdr_N``, ``phy_tx_valid_N``, ``phy_tx_start_N``
+     - func
+     - ``tx_fclk_N`` at the pin
+     - Output delay -0.10 to 0.40 ns
+   * - ``ll_tx_data``, ``ll_tx_valid``, ``ll_tx_cfg``
+     - func
+     - core_clk
+     - Input delay 0 to 0.50 ns
+   * - ``ll_tx_ready``, ``ll_tx_cfg_ready``, ``ll_rx_data``, ``ll_rx_valid``, ``ll_rx_flit_start``, ``ll_rx_cfg``
+     - func
+     - core_clk
+     - Output delay 0 to 0.50 ns
+   * - ``scan_in[k]``, ``scan_out[k]``
+     - func
+     - ``rx_clk_k`` for k below 16, else core_clk
+     - 0 to 0.25 ns each way. The scan ports carry no data in func mode, so the chip's test logic holds them to a quarter period.
+   * - Every port but the clocks, resets and test controls
+     - shift
+     - scan_clk
+     - 0 to 3 ns each way
+   * - ``core_rst_n``, ``rx_rst_n_N``
+     - both
+     - none
+     - Asynchronous. A bound of 1 ns from the pin keeps the wire short, and there is no hold check.
+
+Every output is registered, except ``tx_fclk_N``.
+Every ``ll_`` input goes straight to a register, apart from ``ll_tx_valid``, ``ll_tx_cfg`` and ``ll_tx_data[63]``, which also reach the register of ``ll_tx_cfg_ready`` in the same cycle and so enter at the middle of the north edge.
+
+PHY view
+--------
+
+The PHY is a black box, and its view is ours.
+``make phy-view`` writes it from the top's south-edge pins in ``build/handoff/phy/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``lphy_phy_model_early.lib``, ``lphy_phy_model_late.lib``
+     - Cell ``lphy_phy_model``, read for hold and for setup. Only the clock-to-output arcs differ between the two.
+   * - ``lphy_phy_model.lef``
+     - Abstract of 1,589.76 x 20 um with each pin straight below the top's, on the same layer and of the same size
+   * - ``rugby_lphy_with_phy.v``
+     - Wrapper with ``u_lphy`` and ``u_phy`` joined pin to pin, and the top's other ports as its own
+
+Per lane N the model drives ``rx_clk_N``, ``rx_rst_n_N`` and the receive pins, and takes ``tx_fclk_N`` and the transmit pins.
+It holds the PHY's side of the budgets above:
+
+- ``rx_clk_N`` is a clock source at the PHY's pin, of the receive period.
+- Each receive pin has a rising-edge arc from ``rx_clk_N`` of 120 ps in the early view and 400 ps in the late one, with a 20 ps transition. The arc is the PHY's guarantee at the pins, so it carries no on-chip variation and does not depend on the load.
+- Each transmit pin has a setup check of 400 ps and a hold check of 100 ps against the rising edge of ``tx_fclk_N``, and loads 10 fF. ``tx_fclk_N`` is created on the PHY's pin, generated from core_clk and inverted.
+- ``rx_rst_n_N`` is asynchronous and carries no arc.
+
+The PHY abuts the top when it is placed at (0, -20 um) under the top at the origin, in R0.
+Its 20 um height is only a placeholder, and the model has no supply pins, since the PHY's own abstract brings both.
+
+``make phy-timing`` times the routed top, with the partitions and SRAMs by their views as sign-off times it, and the PHY connected through the wrapper, in func mode at SS and FF.
+It writes ``phy/phy_timing_SS.rpt`` and ``_FF.rpt``, with each lane's worst setup and hold beside the port-budget slacks of the last sign-off run.
+The worst over the sixteen lanes, in ps, are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - SS, PHY view
+     - SS, sign-off
+     - FF, PHY view
+     - FF, sign-off
+   * - Receive setup
+     - +540.6
+     - +545.3
+     - +559.5
+     - +564.3
+   * - Receive hold
+     - +42.1
+     - +36.1
+     - +66.4
+     - +60.6
+   * - Transmit setup
+     - -43.1
+     - +16.3
+     - -15.1
+     - +42.5
+   * - Transmit hold
+     - +225.5
+     - +284.3
+     - +275.5
+     - +332.2
+
+Receive agrees within 6 ps.
+The model's receive pins switch in 20 ps and its rx_clk source has no transition of its own, while sign-off drives the ports through a BUFx4, which accounts for the rest.
+
+Transmit differs by about 58 ps at both corners, setup worse and hold better by the same amount, and the cause is in the timer, not the view.
+Data leaves on core_clk's rising edge and tx_fclk_N comes from its falling edge, and both pass the top's trunk before they split in the partition.
+Sign-off removes the whole gap between the late rising and the early falling arrival at the partition's core_clk pin as common-path pessimism (92.9 ps at SS on lane 0).
+The layout tool's timer removes only the part that variation causes (30.5 ps), and keeps the difference between the trunk's rise and fall delays, which is real.
+So the PHY should expect the tighter figures: transmit data reaches the pins 15 to 43 ps short of the 400 ps setup that the PHY asks for.
+The worst lane is lane 9 (``phy_tx_start_9``), which is also the transmit output that flat timing of both levels fails at FF.
+Timed by sign-off's timer, the same view and wrapper give +17.0 ps at SS and +43.6 ps at FF, within 1.1 ps of sign-off's own figures, so the view itself holds the budgets as sign-off reads them.
+
+Pin order
+---------
+
+``LEVEL_pins.txt`` lists the south and north edges from west to east, then the west and east edges from south to north.
+``make pin-order`` writes it and holds the routed top to these rules, failing where one is broken.
+
+- South edge: lanes in the PHY's bump order, lane 0 at the west. Each lane has 139 pins side by side, in its half of ``u_pair_p`` (p = N / 2, rounded down), local lane 0 to the west. Lane 0 spans x = 8.652 to 99.036 um and lane 15 x = 1,490.700 to 1,581.084 um.
+- Within a lane: the 64 receive data bits with ``rx_clk_N`` among them, then the header, valid and start bits and ``rx_rst_n_N``, then the transmit data bits with ``tx_fclk_N`` among them, then the transmit header, valid and start.
+- North edge: bits 64 N to 64 N + 63 of ``ll_tx_data`` and ``ll_rx_data`` over lane N's column, interleaved and in bit order from the west, with bits 2 N and 2 N + 1 of ``ll_rx_flit_start`` beside their halves. ``ll_tx_data[63]`` is the exception and sits at the middle.
+- North edge, over each partition ``u_pair_p`` between its two lanes: ``scan_in`` and ``scan_out`` of chains 2p, 2p + 1, 16 + p and 24 + p.
+- North edge, middle: ``core_clk``, with ``core_rst_n``, ``ll_tx_valid``, ``ll_tx_cfg``, ``ll_tx_ready``, ``ll_tx_cfg_ready``, ``ll_rx_valid``, ``ll_rx_cfg``, ``scan_clk``, ``scan_mode``, ``scan_en`` and ``ll_tx_data[63]`` beside it.
+
+Every pin is on M5, 0.024 um wide and 0.192 um deep.
+On the routed top all 35 rules hold.
+The ``ll`` bits therefore sit over the lanes that carry them in x16 without reversal, and the link layer should place its own registers the same way.
+
+Scan chains
+-----------
+
+There are 32 chains, each within one clock root, so none needs a lockup latch.
+The scan flops drive QN only and every flop inverts, so a chain of odd length, counting the inverters of its port buffers, delivers its input inverted.
+The lengths are those that the scan shift simulation traces in the routed netlists.
 
 .. list-table::
    :header-rows: 1
 
    * - Chains (``scan_in`` and ``scan_out`` bits)
      - Contents
+     - Flops each
+     - ``scan_out`` gives
    * - 0 to 15
-     - Receive side of lane N
+     - Receive side of lane N, on rx_clk_N in func mode
+     - 1,858
+     - the input as shifted in
    * - 16 to 23
      - Core side of partition ``u_pair_p`` (chain 16 + p)
-   * - 24 to 31
-     - The top's own flops
+     - 592
+     - the input as shifted in
+   * - 24 to 30
+     - The top's own flops, one chain over each partition
+     - 1,728
+     - the input as shifted in
+   * - 31
+     - The top's own flops over ``u_pair_7``
+     - 1,725
+     - the input inverted
 
-The SRAMs are not in any chain.
-ASAP7's scan flop has only an inverted output, so a chain may hand out its bits inverted.
-Each chain's length and polarity are recorded with the first scan insertion, and the pin-order view lists its ports.
+``scan_out`` is defined only in shift mode, and in func mode it carries each chain's last flop.
+The SRAMs and the reset synchronizers are in no chain.
 
-PHY timing
-----------
+Resets
+------
 
-These are budgets at the block's pins in functional mode, at every corner.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Ports
-     - Budget
-     - Meaning for the PHY
-   * - ``phy_rx_data_N``, ``phy_rx_hdr_N``, ``phy_rx_valid_N``, ``phy_rx_start_N``
-     - Input delay 0.12 to 0.40 ns to ``rx_clk_N`` at the pin
-     - Each word must reach the pins between 120 and 400 ps after the rx_clk_N edge that launches it
-   * - ``phy_tx_data_N``, ``phy_tx_hdr_N``, ``phy_tx_valid_N``, ``phy_tx_start_N``
-     - Output delay -0.10 to 0.40 ns to ``tx_fclk_N``
-     - The PHY gets 400 ps of setup and 100 ps of hold around each rising edge of tx_fclk_N at the pins
-
-The block holds each lane's transmit pins within 40 ps of its tx_fclk_N at the partition edge, 3.24 um inside the die edge, and gives the data and clock pins the same port buffers below it.
-The PHY must carry data and forwarded clock from the pins to its own flops with the matching that its side of the budget needs, in both directions.
-
-Link-layer timing
------------------
-
-Every ``ll_`` port is registered in the block and timed on core_clk.
+Both resets are asserted asynchronously and released through a synchronizer in their own clock domain, and shift mode holds them inactive.
+No port accepts a transfer while the logic behind it is in reset.
 
 .. list-table::
    :header-rows: 1
 
-   * - Ports
-     - Budget at the block's pins
-   * - ``ll_tx_data``, ``ll_tx_valid``, ``ll_tx_cfg``
-     - Input delay 0 to 0.50 ns. The link layer and the channel may take 500 ps, and an input may change right at the edge.
-   * - ``ll_tx_ready``, ``ll_tx_cfg_ready``, ``ll_rx_data``, ``ll_rx_valid``, ``ll_rx_flit_start``, ``ll_rx_cfg``
-     - Output delay 0 to 0.50 ns. The channel and the link layer's setup get 500 ps, and the link layer's hold must be met at 0.
+   * - Reset
+     - Minimum length
+     - What it alone does
+     - How the block comes back
+   * - ``core_rst_n``
+     - 16 core_clk cycles, with core_clk running
+     - Resets every core_clk flop at both levels: registers to their reset values, transmit, deskew, lane map, flit count and the read sides of the elastic buffers. From the first core_clk edge ``ll_tx_ready``, ``ll_tx_cfg_ready``, ``ll_rx_valid`` and every ``phy_tx_valid_N`` are low.
+     - Every active lane sends EIEOS and SDS with the reset settings before its first data. Every receive lane goes down and comes up at the far end's next EIEOS and SDS.
+   * - ``rx_rst_n_N``
+     - 16 core_clk cycles, and 8 rising edges of rx_clk_N while it is low
+     - Resets lane N's capture, descrambler, lane state and the write side of its elastic buffer, and drops its received words. ``LANE_STATUS.UP[N]`` clears within 4 core_clk cycles.
+     - Transmit is unaffected. If lane N is active, receive stops within 24 cycles and restarts on the next SDS after the lane is up again.
 
-The budgets count from the mean arrival of core_clk at the block's ``ll`` registers, which the block's Liberty gives.
-The chip's clock tree must clock the link layer's registers at that arrival, or take the difference out of the link layer's 500 ps.
-
-Pin order
----------
-
-The pin-order view is the exact list.
-These rules set it.
-
-- South edge: lanes in the PHY's bump order, lane 0 at the west. Lane N's pins lie in its half of ``u_pair_p`` (p = N / 2, rounded down), local lane 0 to the west.
-- South edge, within a lane: ``rx_clk_N`` beside the lane's receive data pins, ``tx_fclk_N`` beside its transmit pins, and ``rx_rst_n_N`` with the receive group.
-- North edge: bits 64 N + 63 to 64 N of ``ll_tx_data`` and ``ll_rx_data`` directly above lane N, and bits 2 N and 2 N + 1 of ``ll_rx_flit_start`` with them.
-- North edge, above each partition ``u_pair_p`` between its two lanes: the ``scan_in`` and ``scan_out`` bits of chains 2p, 2p + 1 and 16 + p, and of one of the top's chains.
-- North edge, middle: ``core_clk``, with ``core_rst_n``, ``ll_tx_valid``, ``ll_tx_cfg``, ``ll_tx_ready``, ``ll_tx_cfg_ready``, ``ll_rx_valid``, ``ll_rx_cfg``, ``scan_clk``, ``scan_mode`` and ``scan_en`` beside it.
-
-The ``ll`` bits therefore sit above the lanes that carry them in x16 without reversal, and the link layer should place its own registers the same way.
+rx_clk_N may be stopped during its reset, and its 8 edges may come after it restarts.
+The two pointers of an elastic buffer are never reset separately, so no word from before a reset of either side is delivered after it.
 
 What the link layer must do
 ---------------------------
 
 - Present a data beat only in a cycle in which ``ll_tx_ready`` is high, and a configuration beat only in a cycle in which ``ll_tx_cfg_ready`` is high. Both are registered, so the link layer knows a cycle ahead which kind of beat each cycle takes, and the two are never high together.
-- Present a data beat in every cycle in which ``ll_tx_ready`` is high. At 64 GT/s this means sending its own idle flits when it has nothing else. A cycle with ready high and no beat goes out as zero data, at either rate, and is counted in ``MISSING``.
-- Take each read response from the ``ll_rx`` beat that has ``ll_rx_cfg`` high, and not as receive data. Since ``ll_tx_cfg_ready`` stays low until the response has gone, one read at most is outstanding and responses come in order.
+- Keep ``ll_tx_valid`` high with a data beat in every cycle in which ``ll_tx_ready`` is high. At 64 GT/s this means sending its own idle flits when it has nothing else. A cycle with ready high and no beat goes out as zero data, at either rate, and is counted in ``MISSING``.
+- Hold a presented beat until it is accepted.
+- Take each read response from the ``ll_rx`` beat that has ``ll_rx_cfg`` high, and not as receive data. Since ``ll_tx_cfg_ready`` stays low until the response has gone, one read at most is outstanding and responses come in order. A read must not be timed out, because its wait has no bound behind a receive backlog.
 - Ask the far end, through its own link layer, to write ``CTRL.RETRAIN`` whenever this block's receive lanes are down: after a core reset, after a receive reset of an active lane, and after any change to width, reversal, rate, seeds or scrambling.
 - Read ``ll_rx_flit_start`` from the first valid beat on. Flits start at the first data word after SDS.
 
 Power
 -----
 
-The block's static IR drop is signed off at 2% per rail, 1.0% in the partition's grid and 1.0% in the top's, with each SRAM at no less than 2 mW.
-The drop of the chip's grid above the block comes on top of that figure.
+The block's static IR drop is signed off at 2% per rail in all, shared out as 1.0% in the partition's grid and 1.0% in the top's, because the drops of the two levels add.
+Each SRAM counts at least 2 mW. Its Liberty gives about 2.7 mW with both clocks running at 1 GHz, which is the harder case, so the analysis takes that figure.
+The last runs measured 0.38% in the partition and 0.92% on VDD and 0.93% on VSS in the top, at SS (0.63 V).
+The top's supply pins are its M7 straps, eighteen pairs over each partition.
+The drop of the chip's grid above the block comes on top of these figures.
+
+Per-lane figures
+----------------
+
+``make lane-report`` times both routed levels as one design at SS and FF and writes ``lanes/lane_report.rst``.
+The worst lane at SS, against the specification's limits, gives these figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Worst lane, SS
+     - Limit
+   * - Capture-clock arrival spread
+     - 5.2 ps
+     - 80 ps
+   * - rx_clk insertion to the capture registers, and to every register of the lane
+     - 172.2 ps, 329.0 ps
+     - 350 ps
+   * - Transmit data against tx_fclk at the partition edge
+     - data leads by 22.0 ps
+     - 40 ps
+   * - The same at the top's pins
+     - data leads by 38.7 ps
+     -
+   * - core_clk insertion, and skew, in a lane's partition
+     - 582.6 ps, 24.4 ps
+     - 595 ps, 80 ps
+   * - Transmit latency, x16 and x8
+     - 5 cycles, 6 for the second half of an x8 beat
+     - 8 cycles
+
+The partition-edge window is the partition's own check, the same for every copy.
+The latency comes from the transmit latency simulation on the routed netlists, which runs x16 and x8 without reversal only.
+
+What rests on an estimate
+-------------------------
+
+The deskew SRAM has a typical view only, which stands for every corner with 10% of variation each way on its delays.
+Every figure of a path that starts or ends at an SRAM pin, and the SRAM power in the drop figures, is therefore an estimate.
+The PHY view holds the budgets, not a layout of the PHY, so the PHY timing above is only as good as the PHY's own view of its side.
+
+Known weaknesses
+----------------
+
+The block is not signed off yet, and the README's status and ``signoff/pending`` list what is open.
+These touch integration most:
+
+- The views are those of the layout in the build folder when ``make handoff`` ran. The release run rebuilds both levels first.
+- Transmit setup at the PHY's pins is short by up to 43 ps at SS by the layout tool's timer, while sign-off passes it (section PHY view).
+- Transmit latency has not been measured in x16 reversed or x8 reversed.
+- The scan ports of the partitions' core chains and the receive chains' ``scan_out`` miss their func-mode budgets by 9.7 to 50.9 ps.
+- The hand-off constraints fix each mean-arrival budget to one register found at SS, where sign-off finds the mean again at every corner.
