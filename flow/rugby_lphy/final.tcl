@@ -6,6 +6,7 @@ source $here/settings.tcl
 source $here/timing.tcl
 
 read_db $::env(INPUT)
+set_cut_resistance
 read_scenes
 set ::clock_tree_built 1
 read_flow_constraints

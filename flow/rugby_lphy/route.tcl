@@ -6,6 +6,7 @@ source $here/settings.tcl
 source $here/timing.tcl
 
 read_db $::env(INPUT)
+set_cut_resistance
 read_scenes
 set ::clock_tree_built 1
 read_flow_constraints
@@ -41,7 +42,7 @@ for {set step 0} {$step < $steps} {incr step} {
 
 # Repair in both modes at both corners
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
 # Scan inputs into the partitions

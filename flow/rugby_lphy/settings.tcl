@@ -146,6 +146,10 @@ set balance_steps 6
 # register over lane 0 to ll_tx_cfg_ready's register at the centre.
 set routed_setup_margin 25
 
+# Route
+# The second route moves some wires after the repair on extracted ones.
+set route_setup_margin 10
+
 # Fill
 # Each threshold flavour has its own implant, so every flavour's spacers are offered.
 set decap_cells {DECAPx10_ASAP7_75t_R DECAPx10_ASAP7_75t_L DECAPx10_ASAP7_75t_SL}

@@ -321,3 +321,23 @@ proc report_clock_tree {stage} {
     report_clock_skew -hold -clock core_clk -scenes func_$corner -include_internal_latency -digits 1 >> $file
   }
 }
+
+# Cut resistance for the extraction
+# The technology LEF gives the cuts no resistance, so the extraction took every via as a
+# short and read the long crossing wires and the trunk a few percent faster than
+# sign-off does (a crossing path 30 ps short at SS where the flow read +0.2 ps). The
+# platform's RC settings give each cut's resistance, in kohm.
+proc set_cut_resistance {} {
+  set channel [open $::platform_dir/setRC.tcl]
+  set text [read $channel]
+  close $channel
+  set tech [ord::get_db_tech]
+  set cuts 0
+  foreach {- name value} [regexp -all -inline {set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $text] {
+    [$tech findLayer $name] setResistance [expr {$value * 1000.0}]
+    incr cuts
+  }
+  if {$cuts == 0} {
+    error "no cut resistance in $::platform_dir/setRC.tcl"
+  }
+}
