@@ -43,6 +43,44 @@ for {set step 0} {$step < $steps} {incr step} {
 # Repair in both modes at both corners
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin
+
+# Long crossing paths
+# Sign-off's extraction gives the long crossing wires up to 9% more capacitance than the
+# flow's, so a 700 um path that the flow read above +10 ps missed by 29.5 ps there, and
+# the repair above leaves such paths alone once it judges the area too dear. Every
+# inverter and buffer on a register path within the margin steps up one drive strength.
+# The transmit outputs are left out: their slack is set by the forwarded clock.
+set upsized {}
+foreach path [find_timing_paths -path_delay max -scenes func_SS -group_path_count 1000 \
+    -endpoint_path_count 1 -slack_max $route_setup_margin] {
+  if {[[get_property $path endpoint] is_top_level_port]} {
+    continue
+  }
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output" || [$pin is_top_level_port]} {
+      continue
+    }
+    set inst [get_cells -of_objects $pin]
+    if {[get_full_name $inst] in $upsized || [[sta::sta_to_db_inst $inst] isDoNotTouch]} {
+      continue
+    }
+    if {[regexp {^(INV|BUF)x(\d+)(f?)_ASAP7_75t_(\w+)$} [get_property $inst ref_name] -> kind drive fast flavour]} {
+      set stronger {}
+      foreach cell [get_lib_cells -quiet */${kind}x*_ASAP7_75t_$flavour] {
+        if {[regexp "^${kind}x(\\d+)${fast}_ASAP7_75t_$flavour\$" [get_name $cell] -> size] && $size > $drive
+            && ($stronger eq {} || $size < [lindex $stronger 0])} {
+          set stronger [list $size $cell]
+        }
+      }
+      if {$stronger ne {}} {
+        replace_cell $inst [get_name [lindex $stronger 1]]
+        lappend upsized [get_full_name $inst]
+      }
+    }
+  }
+}
+puts "long crossing paths: [llength $upsized] cells one drive strength up"
 repair_timing -hold -hold_margin $hold_margin
 
 # Scan inputs into the partitions

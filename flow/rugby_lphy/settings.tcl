@@ -148,7 +148,7 @@ set routed_setup_margin 25
 
 # Route
 # The second route moves some wires after the repair on extracted ones.
-set route_setup_margin 10
+set route_setup_margin 40
 
 # Fill
 # Each threshold flavour has its own implant, so every flavour's spacers are offered.
