@@ -298,6 +298,10 @@ The capacity is 64 ns of skew between lanes at the receive pins, on top of the s
 With every lane on one receive clock at 64 GT/s, a lane whose marker comes up to 68 words after the earliest lane's is aligned, and one 69 or more words after it sets ``STATUS.DESKEW``.
 Between lanes on different receive clocks the synchronizers move that limit by up to one word either way.
 
+After ``STATUS.DESKEW`` the lane that waited keeps in its elastic buffer the words that it took in while the deskew held it, and drains them only at SKP and training ordered sets.
+Until then its SDS marker arrives late by those words, so the limit above does not hold: a far-end retrain with the lanes still beyond the deskew's capacity either aligns or sets ``STATUS.DESKEW`` again, and the leading lane may also set its ``EB_OVERFLOW`` bit.
+No beat of the training that went beyond capacity is delivered.
+
 At 64 GT/s a 256-byte flit is two beats, and ``ll_rx_flit_start[0]`` is set on its first beat.
 At 32 GT/s the beats carry the packed stream of 68-byte flits, 128 bytes a beat, and bit i of ``ll_rx_flit_start`` is set where a flit starts at bytes 4 i to 4 i + 3.
 Flits are counted from the first data word after SDS, which starts a flit, and SKP ordered sets of any length leave the count unchanged.
@@ -336,14 +340,20 @@ Its ``ll_rx_data`` holds the register value in bits 31:0, the address in bits 43
 One read is outstanding at most, since ``ll_tx_cfg_ready`` stays low from the acceptance of a read until its response has gone.
 Responses therefore come back in order.
 
-The wait has no bound in general, because receive data never waits for a response and ``ll_rx`` has no back-pressure.
+Receive data never waits for a response and ``ll_rx`` has no back-pressure, so the wait follows the receive rate.
 In x8 receive beats are at least two cycles apart, so the response is loaded by edge a + 5.
 In x16 a beat goes out in every cycle in which every active lane has a word, and a free cycle comes only when the lane with the fewest words runs short.
 At 32 GT/s that is frequent, since a lane carries 32 words in 65 cycles.
 At 64 GT/s it happens once for each word that the far end's SKP ordered sets remove beyond its clock offset, and after a realignment the words that the lanes gained while receive waited go out first.
 With the far end 300 ppm fast and sending an SKP ordered set every 370 data blocks, that is one free cycle in about 420 cycles for two-word SKP ordered sets and one in about 950 for one-word ones.
 At the far end's limit of 1,600 data blocks with one-word SKP ordered sets it is one in about 81,000, and each word gained in a realignment costs as much again.
-The link layer can rely on every response arriving, in order, unless a core reset comes first, and must not time a read out.
+
+The bound is set by that worst case: 64 GT/s x16, every lane 300 ppm fast (rx_clk period 0.9997 ns) and one-word SKP ordered sets every 1,600 data blocks.
+A lane then receives 3,200 data words in 3,201 x 0.9997 = 3,200.04 cycles, so each SKP interval leaves 0.0397 free cycles, and the next free cycle can take 26 intervals (83,201 cycles) to come.
+Each word that the latest lane holds at the read's acceptance adds about 80,000 cycles, and a realignment can leave up to 69 such words (68 on one receive clock and one more between clocks).
+The first edge from a + 4 on without a receive beat therefore comes within 5,644,870 cycles, and a read accepted at edge a is answered by edge a + 5,644,873, about 5.6 ms.
+At 32 GT/s x16 a lane leaves 33 of every 65 cycles free, and the bound is a + 142.
+The link layer can rely on every response arriving within these bounds, in order, unless a core reset comes first.
 
 Registers
 ---------
@@ -501,7 +511,7 @@ While ``core_rst_n`` is low, ``ll_tx_ready``, ``ll_tx_cfg_ready``, ``ll_rx_valid
 While ``rx_rst_n_N`` is low, lane N's received words are dropped.
 rx_clk_N may be stopped during its reset, and its 8 edges may come after it restarts.
 ``LANE_STATUS.UP[N]`` clears within 4 core_clk cycles of ``rx_rst_n_N`` falling, whether rx_clk_N runs or not, and receive stops within 24 cycles of a receive reset or a ``LANE_DISABLE`` change.
-A far-end retrain that starts 16 or more cycles after a reset ends brings receive back; ``STATUS.DESKEW`` and ``EB_OVERFLOW`` may be set on the way and are cleared by software.
+A far-end retrain that starts 16 or more cycles after a reset ends, with rx_clk_N running, brings receive back; ``STATUS.DESKEW`` and ``EB_OVERFLOW`` may be set on the way and are cleared by software.
 Receive settings written while a lane is in reset reach that lane if its reset ends at least 2 cycles after the write is accepted.
 
 The two pointers of an elastic buffer are never reset separately.

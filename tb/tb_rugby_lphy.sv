@@ -406,6 +406,10 @@ module tb_rugby_lphy;
   // the accepting one, and from then on it must take the first cycle without a receive beat
   localparam int RESPONSE_READY = 4;
 
+  // Latest response edge after the accepting one: 64 GT/s x16 with every lane 300 ppm fast, one-word SKP
+  // ordered sets every 1,600 data blocks and 69 words left on the latest lane by a realignment
+  localparam longint RESPONSE_BOUND = 5_644_873;
+
   // Link layer: state of the current cycle
 
   bit shown_valid = 0;
@@ -893,8 +897,9 @@ module tb_rugby_lphy;
                        cfg_ready_now, at, ready_now, reads.size()));
         check_receive_port(at);
         for (int i = 0; i < reads.size(); i++)
-          if (at - reads[i].accepted == 4000)
-            report_error($sformatf("no response to the read of 0x%03h after 4000 cycles", reads[i].address));
+          if (at - reads[i].accepted == RESPONSE_BOUND + 1)
+            report_error($sformatf("no response to the read of 0x%03h after %0d cycles", reads[i].address,
+                         RESPONSE_BOUND));
         check_losses(at);
       end
     end
@@ -1059,10 +1064,11 @@ module tb_rugby_lphy;
     queue_access(1, address, data, 0, 0, 0, 0.0, 0.0, miss);
   endfunction
 
+  // Beats wait for an SKP gap of the bench's own intervals, and a read outstanding is left to its bound
   task automatic config_wait();
     int waited;
     waited = 0;
-    while ((config_queue.size() > 0 || reads.size() > 0) && waited < 4000) begin
+    while (config_queue.size() > 0 && waited < 4000) begin
       @(posedge core_clk);
       waited++;
     end
@@ -1070,6 +1076,8 @@ module tb_rugby_lphy;
       report_error($sformatf("%0d configuration accesses still waiting after 4000 cycles", config_queue.size()));
       config_queue.delete();
     end
+    while (reads.size() > 0 && cycle - reads[0].accepted <= RESPONSE_BOUND + 1)
+      @(posedge core_clk);
   endtask
 
   // Receive clocks
@@ -1859,11 +1867,17 @@ module tb_rugby_lphy;
     subtest_done();
 
     // One lane leaves out 72 words before an SKP, so it waits at its marker longer than the deskew holds:
-    // DESKEW is set and nothing more is delivered until the next SDS
+    // DESKEW is set and nothing more is delivered until the next SDS. The far end then retrains at once with
+    // the lanes still 72 words apart. The leading lane's elastic buffer still holds the words that it took in
+    // while held, which delay its SDS marker, so that training either aligns or times out again, and only the
+    // leading lane's buffer may overflow on the way.
     subtest("realign_beyond_capacity");
     begin
       longint slip;
-      longint delivered;
+      int slip_epoch;
+      logic [15:0] leading;
+      int retrain_wait = 120;
+      void'($value$plusargs("retrain_wait=%d", retrain_wait));
       cycles(60);
       far_tx.slipped = 0;
       far_tx.slip_blocks = 36;
@@ -1871,24 +1885,35 @@ module tb_rugby_lphy;
       while (far_tx.slipped != far_tx.slip_lanes)
         @(posedge core_clk);
       slip = far_tx.slip_word;
+      slip_epoch = far_tx.epoch;
+      leading = far_tx.slip_lanes;
       far_tx.slip_lanes = 0;
       far_tx.slip_blocks = 1;
       loss_check = 0;
       realign_state = 2;
-      cycles(200);
-      delivered = scoreboard.delivered(far_tx.epoch);
-      if (delivered > slip)
-        report_error($sformatf("%0d beats delivered after a wait beyond the deskew's capacity at beat %0d", delivered - slip,
-                     slip));
-      deskew_state = 1;
-      queue_read(ADDR_STATUS);
-      queue_write(ADDR_STATUS, STATUS_DESKEW | STATUS_REALIGN);
+      deskew_state = 2;
+      overflow_possible = 1;
+      cycles(retrain_wait);
+      far_retrain();
+      cycles(300);
+      if (scoreboard.delivered(slip_epoch) > slip)
+        report_error($sformatf("%0d beats delivered after a wait beyond the deskew's capacity at beat %0d",
+                     scoreboard.delivered(slip_epoch) - slip, slip));
+      if (scoreboard.delivered(far_tx.epoch) == 0)
+        queue_expect(ADDR_STATUS, STATUS_DESKEW, STATUS_DESKEW);
+      queue_expect(ADDR_EB_OVERFLOW, 0, 32'hFFFF & ~32'(leading));
       config_wait();
-      deskew_state = 0;
-      realign_state = 0;
+      $display("NOTE lanes %h slipped; %0d beats of the retrain delivered, EB_OVERFLOW %h", leading,
+               scoreboard.delivered(far_tx.epoch), last_value[ADDR_EB_OVERFLOW]);
 
       // The slip left the lanes 72 words apart, so the far end starts afresh
       far_stop();
+      queue_write(ADDR_STATUS, STATUS_DESKEW | STATUS_REALIGN);
+      queue_write(ADDR_EB_OVERFLOW, 32'hFFFF);
+      config_wait();
+      deskew_state = 0;
+      realign_state = 0;
+      overflow_possible = 0;
       interrupt_receive(cycle, 0);
       far_start(5.0);
       expect_receive(40, 600);
@@ -2424,6 +2449,58 @@ module tb_rugby_lphy;
     deskew_state = 0;
     realign_state = 0;
     cycles(100);
+    settle();
+    subtest_done();
+
+    // Lane 1 overflows and then has its clock stopped in a receive reset, possibly with an overflow report in
+    // flight. The report gives one pulse at most, so a clear well after the last dropped word holds.
+    subtest("ppm_eb_overflow_clock_stopped");
+    far_stop();
+    set_group(1, 250000.0, random_fraction());
+    place_lanes(16'h0002, 1);
+    deskew_state = 2;
+    realign_state = 2;
+    overflow_possible = 1;
+    loss_check = 0;
+    rx_unjudged = 1;
+    far_tx.skp_interval = 1000;
+    far_start(5.0);
+    cycles(200);
+    for (int attempt = 0; attempt < 6; attempt++) begin
+      longint since [16];
+      cycles($urandom_range(5, 11));
+      to_phase(random_fraction());
+      rx_stopped[1] = 1;
+      #(0.7 * core_period);
+      rx_rst_n[1] = 0;
+      interrupt_receive(cycle, 24);
+      cycles(40);
+      queue_write(ADDR_EB_OVERFLOW, 32'h0002);
+      config_wait();
+      cycles(40);
+      queue_expect(ADDR_EB_OVERFLOW, 0, 32'h0002);
+      config_wait();
+      rx_stopped[1] = 0;
+      since[1] = rx_edges_seen[1];
+      wait_rx_edges(16'h0002, since, 8);
+      rx_rst_n[1] = 1;
+      cycles(60);
+    end
+    far_stop();
+    place_lanes(16'hFFFF, 0);
+    rx_unjudged = 0;
+    interrupt_receive(cycle, 0);
+    far_tx.skp_interval = 32;
+    far_start(5.0);
+    expect_receive(16, 600);
+    loss_check = 1;
+    queue_write(ADDR_EB_OVERFLOW, 32'hFFFF);
+    queue_write(ADDR_STATUS, STATUS_DESKEW | STATUS_REALIGN);
+    config_wait();
+    overflow_possible = 0;
+    deskew_state = 0;
+    realign_state = 0;
+    cycles(60);
     settle();
     subtest_done();
 
