@@ -235,7 +235,10 @@ Each check has a known fault in ``tests/cases/`` and a make target that must see
 Results
 -------
 
-The latest figures are those of run 13 (the partition of run 09 and the rebuilt top), where 4 of the 14 targets fail, all of them flat timing: func setup -133.4 ps at SS on the receive chains' scan inputs and -4.8 ps at FF on ``phy_tx_start_9``, and shift hold -2.6 ps at SS and -105.6 ps at FF on the functional D pins of receive scan flops.
+The latest figures are those of run 15 (the partition of run 09 and the top as the committed flow builds it), where 2 of the 16 targets fail, both flat shift-mode hold: -14.3 ps at SS and -102.0 ps at FF, on the functional D pins of receive scan flops (``phy_rx_data_8[34]`` into a capture flop, and ``rx_seed[5]`` of lane 11 into a receive scrambler flop).
+Flat func timing passes (setup +16.3 ps at SS and +16.2 ps at FF, hold +2.5 ps), rx_clk insertion over every sink is 329.0 ps at SS, core_clk insertion across the levels 580.7 ps with 73.3 ps of skew, and the transmit outputs through the partition's view read 10 to 16 ps below flat on every output (``make tx-outputs``).
+Run 14 explains the shift-mode misses: the launch is on the top's register tree and the capture behind the trunk and the partition's receive clock mux, and an earlier tap of the partitions' ``scan_clk`` on the trunk would break the receive-to-core synchronizer paths inside the partitions.
+Sign-off cannot see these paths, since the partition's views are func-mode views and the shift constraints hold every rx_clk at 0, so flat timing is their only check in shift mode.
 The rest of this section records the first routed databases, the run that the checks were first seen on.
 
 The first routed databases of both levels were checked together: 14 targets ran and 6 failed.

@@ -185,3 +185,36 @@ The record of each run is in the file named in the first column.
      - 0
      - 85,065
      - 11,519
+   * - :doc:`14-closure-by-class`
+     - partition
+     - b39465f
+     - full sign-off run on run 09's layout
+     - +38.0 (sign-off)
+     - 0
+     - +4.9 (sign-off)
+     - 0
+     - 0
+     - 15,421
+     -
+   * - :doc:`14-closure-by-class`
+     - top
+     - b39465f
+     - GDS, full sign-off run
+     - +0.2 (sign-off -29.5)
+     - 0
+     - +9.9 (sign-off +4.9)
+     - 0 (157 in the band over the adjusted capacity)
+     - 0
+     - 85,006
+     - 57,568 (design area, partitions and SRAMs included)
+   * - :doc:`15-crossing-paths`
+     - top
+     - 2f8413f
+     - GDS, sign-off slack checks
+     - +0.2 (sign-off +14.1)
+     - 0
+     - +9.9 (sign-off +4.9)
+     - 0 (157 in the band over the adjusted capacity)
+     - 0
+     - 85,006
+     - 57,568
