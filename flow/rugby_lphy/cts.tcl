@@ -125,6 +125,22 @@ set sram_leaves [dict create]
 foreach iterm $sram_clock_pins {
   dict lappend sram_leaves [$iterm getInst] $iterm
 }
+
+# Supply straps on M5, from which each SRAM clock buffer takes its place
+# The core grid's M5 straps stop at the SRAMs' halos, so the rails of the rows beside an
+# SRAM run up to a strap pitch past the last one. A clock buffer at the end of such a
+# rail dropped 7.7 mV on VSS, the worst point of the die, so the buffer sits under the
+# last strap pair before the halo instead.
+set m5_straps {}
+foreach net_name {VDD VSS} {
+  foreach wire [[$block findNet $net_name] getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M5"} {
+        lappend m5_straps [list [$box xCenter] [$box yMin] [$box yMax]]
+      }
+    }
+  }
+}
 dict for {sram pins} $sram_leaves {
   set box [[lindex $pins 0] getBBox]
   set leaf [nearest_leaf [$box xCenter] [$box yCenter]]
@@ -154,14 +170,32 @@ dict for {sram pins} $sram_leaves {
   foreach iterm $pins {
     $iterm connect $net
   }
-  # Beside the SRAM's clock pins, on the side of its logic
+  # Beside the SRAM's clock pins, on the side of its logic, centred on the nearest
+  # strap pair outside the halo
   set sram_box [$sram getBBox]
-  if {[$box xCenter] > [$sram_box xCenter]} {
-    set x [expr {[$sram_box xMax] + [ord::microns_to_dbu $macro_halo_x]}]
-  } else {
-    set x [expr {[$sram_box xMin] - [ord::microns_to_dbu $macro_halo_x] - [$master getWidth]}]
+  set halo [ord::microns_to_dbu $macro_halo_x]
+  set east [expr {[$box xCenter] > [$sram_box xCenter]}]
+  set strap_x {}
+  foreach strap $m5_straps {
+    lassign $strap center bottom top
+    if {$bottom > [$box yCenter] || $top < [$box yCenter]} {
+      continue
+    }
+    if {$east} {
+      set gap [expr {$center - [$sram_box xMax] - $halo}]
+    } else {
+      set gap [expr {[$sram_box xMin] - $halo - $center}]
+    }
+    if {$gap > 0} {
+      lappend strap_x [list $gap $center]
+    }
   }
-  $driver setLocation $x [$box yCenter]
+  set strap_x [lsort -integer -index 0 $strap_x]
+  if {[llength $strap_x] < 2} {
+    error "[$sram getName]: no M5 strap pair beside the SRAM"
+  }
+  set centre [expr {([lindex $strap_x 0 1] + [lindex $strap_x 1 1]) / 2}]
+  $driver setLocation [expr {$centre - [$master getWidth] / 2}] [$box yCenter]
   $driver setPlacementStatus PLACED
   puts "[$sram getName]: clock beside [$leaf getName], by [$master getName]"
 }
