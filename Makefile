@@ -11,7 +11,8 @@
 #   cts        place.odb          -> cts.odb         flow/LEVEL/cts.tcl
 #   grt        cts.odb            -> grt.odb         flow/LEVEL/grt.tcl
 #   route      grt.odb            -> route.odb       flow/LEVEL/route.tcl
-#   final      route.odb          -> final.odb       flow/LEVEL/final.tcl (fill, netlist, SPEF)
+#   eco        route.odb          -> eco.odb         flow/rugby_lphy/eco.tcl (the top only)
+#   final      route.odb, eco.odb -> final.odb       flow/LEVEL/final.tcl (fill, netlist, SPEF)
 #   gds        final.def          -> final.gds       flow/common/merge_gds.py
 #   views      final.odb          -> views/          abstract LEF and Liberty for SS, TT, FF
 #
@@ -119,7 +120,7 @@ layout_environment = DESIGN=$(1) INPUT=$(2) OUTPUT=$(3) SDC_FILE=$(SDC_$(1)) \
 
 # $(call level_scripts,level,stage): the stage's script and the level's other files,
 # settings among them, but not the other stages' scripts
-STAGE_SCRIPTS := floorplan pdn place cts grt route final
+STAGE_SCRIPTS := floorplan pdn place cts grt route eco final
 level_scripts = flow/$(1)/$(2).tcl $(filter-out $(STAGE_SCRIPTS:%=flow/$(1)/%.tcl),$(wildcard flow/$(1)/*.tcl))
 
 # $(call later_stage,level,stage,previous stage): a layout stage after placement, which
@@ -135,6 +136,10 @@ $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/stamps/$(2)
 	  $$(call run_layout,flow/$(1)/$(2).tcl,$(BUILD)/$(1)/$(2).log)
 endef
 later_stage = $(eval $(call later_stage_rules,$(1),$(2),$(3)))
+
+# The top has an ECO stage on its routed database before fill.
+FINAL_INPUT_$(PAIR) := route
+FINAL_INPUT_$(TOP) := eco
 
 # Stages of one level
 define level_rules
@@ -182,7 +187,7 @@ $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/stamps/place
 $(call later_stage,$(1),cts,place)
 $(call later_stage,$(1),grt,cts)
 $(call later_stage,$(1),route,grt)
-$(call later_stage,$(1),final,route)
+$(call later_stage,$(1),final,$(FINAL_INPUT_$(1)))
 
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb flow/common/merge_gds.py $(MACRO_GDS_DEPS_$(1))
 	@echo "GDS of $(1)"
@@ -213,6 +218,9 @@ $(1)-picture: $(BUILD)/$(1)/place.png
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+$(call later_stage,$(TOP),eco,route)
+$(TOP)-eco: $(BUILD)/$(TOP)/eco.odb
+.PHONY: $(TOP)-eco
 
 # The README's picture of the placed top, drawn a little coarser than the stage's own
 doc/images/$(TOP)_place.png: $(BUILD)/$(TOP)/place.odb $(PICTURE_$(TOP))
@@ -386,15 +394,19 @@ include tb/simulations.mk
 include checks/checks.mk
 
 # Sign-off: both levels to GDS, the sign-off command on each, partition first, then the
-# project's own checks and simulations on the routed levels. Every step runs, and the
-# last line counts them.
-SIGNOFF_STEPS := signoff-$(PAIR) signoff-$(TOP) own-checks simulations-final
+# project's own checks and simulations on the routed levels and the hand-off. Every step
+# runs, and the last line counts them.
+SIGNOFF_STEPS := signoff-$(PAIR) signoff-$(TOP) own-checks simulations-final handoff
+
+# Each run records its figures in runs/signoff.csv. A level is run against the release
+# bars when signoff/pending holds no row of its own.
+release_option = $(if $(shell grep -q '^$(1):' signoff/pending && echo open),,--release)
 
 signoff-$(PAIR): $(BUILD)/$(PAIR)/final.gds $(PAIR_VIEWS)
-	signoff run signoff/$(PAIR).toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/$(PAIR).toml -j $(SIGNOFF_JOBS) --record $(call release_option,$(PAIR))
 
 signoff-$(TOP): $(BUILD)/$(TOP)/final.gds
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --record $(call release_option,$(TOP))
 
 simulations-final:
 	$(MAKE) --no-print-directory simulations SIM_STAGE=final
