@@ -137,8 +137,23 @@ $(PHY)/phy_timing_$(1).rpt: $(PHY_VIEWS) $(call routed,$(TOP),v) $(call routed,$
 endef
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call phy_timing_rules,$(corner))))
 
+# The same wrapper with the top as its own Liberty view of the corner, as chip integration
+# times it, beside the netlist run
+define phy_view_timing_rules
+$(PHY)/phy_view_timing_$(1).rpt: private THREADS = $(HANDOFF_THREADS)
+$(PHY)/phy_view_timing_$(1).rpt: $(PHY_VIEWS) $(HANDOFF)/$(TOP)/$(TOP)_$(1).lib $(PHY)/phy_timing_$(1).rpt \
+  flow/common/phy_view_timing.tcl $(COMMON)
+	@echo "PHY timing of the view at $(1)"
+	DESIGN=$(TOP) CORNER=$(1) TOP_VIEW=$(HANDOFF)/$(TOP)/$(TOP)_$(1).lib NETLIST_REPORT=$(PHY)/phy_timing_$(1).rpt \
+	  PHY_DIR=$(PHY) PHY_MODEL=$(PHY_MODEL) REPORTS=$(HANDOFF_REPORTS) OUTPUT=$$@ \
+	  $$(call run_layout,flow/common/phy_view_timing.tcl,$(PHY)/phy_view_timing_$(1).log)
+	@grep -E '^(worst|moved|PASS|FAIL)' $$@
+endef
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call phy_view_timing_rules,$(corner))))
+
 phy-view: $(PHY_VIEWS)
 phy-timing: $(HANDOFF_CORNERS:%=$(PHY)/phy_timing_%.rpt)
+phy-view-timing: $(HANDOFF_CORNERS:%=$(PHY)/phy_view_timing_%.rpt)
 
 # Per-lane report
 # Both levels as one design, each corner in a session of its own. The partition-edge
@@ -167,6 +182,6 @@ $(LANES)/lane_report.rst: $(LANE_FIGURES) flow/common/lane_table.tcl
 
 lane-report: $(LANES)/lane_report.rst
 
-handoff: handoff-views pin-order phy-view phy-timing lane-report
+handoff: handoff-views pin-order phy-view phy-timing phy-view-timing lane-report
 
-.PHONY: handoff handoff-views pin-order phy-view phy-timing lane-report
+.PHONY: handoff handoff-views pin-order phy-view phy-timing phy-view-timing lane-report
