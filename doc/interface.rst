@@ -156,7 +156,7 @@ N runs from 0 to 15 and names the physical lane, in the PHY's bump order with la
      - scan_clk
      - Scan chain outputs, defined only in shift mode (in func mode they carry each chain's last flop)
 
-All outputs are registered, except ``tx_fclk_N``, which is core_clk itself.
+All outputs are registered, except ``tx_fclk_N``, which is core_clk inverted, forwarded from the leaf that clocks the lane's launch flops.
 ``ll_tx_ready`` and ``ll_tx_cfg_ready`` are never high in the same cycle.
 
 Scan chains are grouped by clock root.
@@ -297,6 +297,11 @@ A lane that waits longer than the deskew's capacity sets ``STATUS.DESKEW`` and r
 The capacity is 64 ns of skew between lanes at the receive pins, on top of the spread that the elastic buffers' synchronizers and the clocks' offset add.
 With every lane on one receive clock at 64 GT/s, a lane whose marker comes up to 68 words after the earliest lane's is aligned, and one 69 or more words after it sets ``STATUS.DESKEW``.
 Between lanes on different receive clocks the synchronizers move that limit by up to one word either way.
+
+An elastic-buffer overflow on an active lane has the same outcome while the deskew waits at SDS markers or while receive is aligned: ``STATUS.DESKEW`` is set and receive stops until the next SDS on every active lane, because the lost word puts that lane out of step with the others.
+The overflow reaches the deskew about six cycles after the word is lost, and the lost word is then still behind a full elastic buffer, so no beat that holds or follows it is delivered.
+An alignment made in those cycles delivers its first beats, which are whole and in order, and then stops, and ``LANE_STATUS.ALIGNED`` reads 0 from then on.
+An overflow while no active lane waits at an SDS marker and receive is not aligned has no effect beyond ``EB_OVERFLOW``, since the lanes discard their words up to the next SDS then.
 
 After ``STATUS.DESKEW`` the lane that waited keeps in its elastic buffer the words that it took in while the deskew held it, and drains them only at SKP and training ordered sets.
 Until then its SDS marker arrives late by those words, so the limit above does not hold: a far-end retrain with the lanes still beyond the deskew's capacity either aligns or sets ``STATUS.DESKEW`` again, and the leading lane may also set its ``EB_OVERFLOW`` bit.

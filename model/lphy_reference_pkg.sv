@@ -1278,7 +1278,6 @@ package lphy_reference_pkg;
   typedef struct {
     bit rate32;
     longint delivered;
-    longint beats;
     bit closed;
   } epoch_record_t;
 
@@ -1294,11 +1293,6 @@ package lphy_reference_pkg;
     longint gap_to;
     logic [15:0] gap_pieces;
 
-    // Whole beats may be missing, where every lane lost the same words at a full elastic buffer; flit starts
-    // then follow the beats delivered
-    bit skips_allowed;
-    longint skipped;
-
     function new(int stream_id);
       stream = stream_id;
       current = -1;
@@ -1306,8 +1300,6 @@ package lphy_reference_pkg;
       delivered_total = 0;
       drain_until = -1;
       gap_epoch = -1;
-      skips_allowed = 0;
-      skipped = 0;
     endfunction
 
     // Beats from index from up to index to of epoch e may be dropped, or delivered with the given pieces
@@ -1330,7 +1322,6 @@ package lphy_reference_pkg;
       epoch_record_t record;
       record.rate32 = rate32;
       record.delivered = 0;
-      record.beats = 0;
       record.closed = 0;
       epochs[e] = record;
     endfunction
@@ -1362,13 +1353,6 @@ package lphy_reference_pkg;
             epochs[current].delivered = gap_to;
             found = current;
           end
-        end else if (skips_allowed) begin
-          for (longint ahead = index + 1; ahead <= index + 32 && found < 0; ahead++)
-            if (data === beat_value(stream, current, ahead)) begin
-              skipped += ahead - index;
-              epochs[current].delivered = ahead;
-              found = current;
-            end
         end
       end
       if (found < 0) begin
@@ -1401,12 +1385,11 @@ package lphy_reference_pkg;
         current = found;
         waiting = 0;
       end
-      index = skips_allowed ? epochs[current].beats : epochs[current].delivered;
+      index = epochs[current].delivered;
       if (flit_start !== flit_starts(epochs[current].rate32, index))
         report_error($sformatf("ll_rx_flit_start %h at epoch %0d beat %0d, expected %h", flit_start, current, index,
                      flit_starts(epochs[current].rate32, index)));
       epochs[current].delivered++;
-      epochs[current].beats++;
       delivered_total++;
     endfunction
 

@@ -107,6 +107,28 @@ four-state-case: $(CELL_MODELS)
 	@grep -q '^FOUR STATE FAIL' $(FOUR_STATE_CASE_RUN)/run.log
 	@echo "the four-state check failed $(FOUR_STATE_CASE), as it must"
 
+# The check must also fail on a top whose copy of rx_rst_n follows the pin in scan mode.
+FOUR_STATE_SCAN_CASE := tests/cases/four_state_rx_reset_unmasked.sed
+FOUR_STATE_SCAN_CASE_RUN := $(SIMS)/four_state_scan_case
+LANE_SETTINGS := rtl/top/lphy_lane_settings.sv
+
+four-state-scan-case: $(CELL_MODELS)
+	@mkdir -p $(FOUR_STATE_SCAN_CASE_RUN)
+	sed -f $(FOUR_STATE_SCAN_CASE) $(LANE_SETTINGS) >$(FOUR_STATE_SCAN_CASE_RUN)/lphy_lane_settings.sv
+	@if cmp -s $(LANE_SETTINGS) $(FOUR_STATE_SCAN_CASE_RUN)/lphy_lane_settings.sv; then \
+	  echo "$(FOUR_STATE_SCAN_CASE) changed nothing in $(LANE_SETTINGS)"; exit 1; \
+	fi
+	@printf '%s\n' $(filter-out $(LANE_SETTINGS),$(FOUR_STATE_FILES)) \
+	  $(FOUR_STATE_SCAN_CASE_RUN)/lphy_lane_settings.sv >$(FOUR_STATE_SCAN_CASE_RUN)/files.f
+	@if $(call simulate,$(FOUR_STATE_SCAN_CASE_RUN)/files.f,tb_four_state,$(FOUR_STATE_SCAN_CASE_RUN)/run.log,\
+	    $(call simulation_include,tb)); then \
+	  echo "the four-state check passed $(FOUR_STATE_SCAN_CASE)"; exit 1; \
+	fi
+	@grep '^FOUR STATE' $(FOUR_STATE_SCAN_CASE_RUN)/run.log
+	@grep -q '^FOUR STATE scan mode with rx_rst_n unknown: [0-9]* scan_clk edges checked, unknown control output bits [1-9]' \
+	  $(FOUR_STATE_SCAN_CASE_RUN)/run.log
+	@echo "the four-state check failed $(FOUR_STATE_SCAN_CASE), as it must"
+
 # Transmit latency on the top's netlist with the partition's
 TX_LATENCY_FILES := $(CELL_MODELS) model/fakeregfile_64x64.sv $(call netlist_of,$(PAIR)) \
   $(call netlist_of,$(TOP)) tb/tb_tx_latency.sv
@@ -139,7 +161,7 @@ tx-latency-case: $(BUILD)/$(PAIR)/$(SIM_STAGE).odb $(BUILD)/$(TOP)/$(SIM_STAGE).
 	@echo "the transmit latency check failed $(TX_LATENCY_CASE), as it must"
 
 simulations: $(LEVELS:%=scan-shift-%) four-state tx-latency
-simulation-cases: scan-shift-case four-state-case tx-latency-case
+simulation-cases: scan-shift-case four-state-case four-state-scan-case tx-latency-case
 
-.PHONY: scan-shift-case four-state four-state-case tx-latency tx-latency-rtl tx-latency-case simulations \
-  simulation-cases
+.PHONY: scan-shift-case four-state four-state-case four-state-scan-case tx-latency tx-latency-rtl tx-latency-case \
+  simulations simulation-cases

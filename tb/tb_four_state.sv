@@ -7,6 +7,9 @@ module tb_four_state;
   localparam int CORE_RESET_CYCLES = 16;
   localparam int RX_RESET_EDGES = 8;
   localparam int RUN_CYCLES = 1000;
+  localparam int TRAFFIC_START_CYCLES = 60;
+  localparam int SCAN_CYCLES = 24;
+  localparam real SCAN_HALF_PERIOD = 5.0;
 
   logic core_clk = 0;
   logic core_rst_n = 1;
@@ -39,8 +42,9 @@ module tb_four_state;
   `include "rugby_lphy_instance.svh"
 
   // Power-up
-  // Every input is known from time 0. The PHY side stays idle, and the link layer
-  // presents a data beat in every cycle, as it must whenever ll_tx_ready is high.
+  // Every input is known from time 0. The PHY side is idle until the far end starts,
+  // and the link layer presents a data beat in every cycle, as it must whenever
+  // ll_tx_ready is high.
   initial begin
     for (int lane = 0; lane < 16; lane++) begin
       rx_clk[lane] = 0;
@@ -53,6 +57,37 @@ module tb_four_state;
     for (int word = 0; word < 32; word++)
       ll_tx_data[32 * word +: 32] = 32'hC0DE_0000 + word;
     ll_tx_valid = 1;
+  end
+
+  // Far end
+  // Once the lanes are out of reset, every lane sends an EIEOS block, an SDS block and
+  // then data blocks, 0.2 ns after its own rx_clk edge, so that receive comes up and
+  // aligns. Data words never match an ordered set's first word.
+  localparam logic [63:0] EIEOS_WORD = 64'hFF00_FF00_FF00_FF00;
+  localparam logic [63:0] SDS_FIRST = 64'h5555_5555_5555_55E1;
+  localparam logic [63:0] SDS_SECOND = 64'h5555_5555_5555_5555;
+
+  bit traffic_on = 0;
+
+  for (genvar lane = 0; lane < 16; lane++) begin : far_end
+    int word_count = 0;
+    always @(posedge rx_clk[lane]) begin
+      #0.2;
+      if (traffic_on) begin
+        phy_rx_valid[lane] <= 1;
+        phy_rx_start[lane] <= (word_count % 2 == 0);
+        phy_rx_hdr[lane] <= (word_count < 4) ? 2'b01 : 2'b10;
+        if (word_count < 2)
+          phy_rx_data[lane] <= EIEOS_WORD;
+        else if (word_count == 2)
+          phy_rx_data[lane] <= SDS_FIRST;
+        else if (word_count == 3)
+          phy_rx_data[lane] <= SDS_SECOND;
+        else
+          phy_rx_data[lane] <= {16'hDA7A, 8'(lane), 40'(word_count)};
+        word_count++;
+      end
+    end
   end
 
   // Clocks
@@ -112,6 +147,8 @@ module tb_four_state;
         join_none
       end
     join
+    wait (core_edges >= TRAFFIC_START_CYCLES);
+    traffic_on = 1;
   end
 
   // Checks
@@ -125,6 +162,10 @@ module tb_four_state;
   int ready_cycles = 0;
   int cfg_ready_cycles = 0;
   int lane_words = 0;
+  int rx_valid_cycles = 0;
+  int scan_unknown_count = 0;
+  int scan_edges = 0;
+  int unknown_count_before_scan = 0;
 
   task automatic count_unknown(string name, logic [63:0] value, int width);
     for (int bit_index = 0; bit_index < width; bit_index++)
@@ -137,21 +178,26 @@ module tb_four_state;
       end
   endtask
 
+  task automatic check_control_outputs();
+    count_unknown("ll_tx_ready", ll_tx_ready, 1);
+    count_unknown("ll_tx_cfg_ready", ll_tx_cfg_ready, 1);
+    count_unknown("ll_rx_valid", ll_rx_valid, 1);
+    count_unknown("ll_rx_cfg", ll_rx_cfg, 1);
+    count_unknown("phy_tx_valid", phy_tx_valid, 16);
+    count_unknown("phy_tx_start", phy_tx_start, 16);
+    for (int lane = 0; lane < 16; lane++)
+      count_unknown($sformatf("phy_tx_hdr_%0d", lane), phy_tx_hdr[lane], 2);
+    count_unknown("scan_out", scan_out, 32);
+  endtask
+
   initial begin
     @(posedge core_clk);
     repeat (RUN_CYCLES) begin
       #0.25;
       checked_edges++;
-      count_unknown("ll_tx_ready", ll_tx_ready, 1);
-      count_unknown("ll_tx_cfg_ready", ll_tx_cfg_ready, 1);
-      count_unknown("ll_rx_valid", ll_rx_valid, 1);
-      count_unknown("ll_rx_cfg", ll_rx_cfg, 1);
-      count_unknown("phy_tx_valid", phy_tx_valid, 16);
-      count_unknown("phy_tx_start", phy_tx_start, 16);
-      for (int lane = 0; lane < 16; lane++)
-        count_unknown($sformatf("phy_tx_hdr_%0d", lane), phy_tx_hdr[lane], 2);
-      count_unknown("scan_out", scan_out, 32);
+      check_control_outputs();
       ready_cycles += (ll_tx_ready === 1'b1);
+      rx_valid_cycles += (ll_rx_valid === 1'b1 && ll_rx_cfg === 1'b0);
       cfg_ready_cycles += (ll_tx_cfg_ready === 1'b1);
       for (int lane = 0; lane < 16; lane++)
         lane_words += (phy_tx_valid[lane] === 1'b1);
@@ -175,13 +221,41 @@ module tb_four_state;
       @(posedge core_clk);
     end
 
+    // Scan mode with unknown receive resets
+    // With traffic up, the test pins switch every flop to scan_clk with shift disabled,
+    // and every rx_rst_n goes unknown, as a tester may leave them. The resets are held
+    // inactive in scan mode, so no control output may follow them. The outputs are
+    // sampled a quarter period after each scan_clk edge.
+    #0.3;
+    scan_mode = 1;
+    scan_en = 0;
+    for (int lane = 0; lane < 16; lane++)
+      rx_rst_n[lane] = 1'bx;
+    unknown_count_before_scan = unknown_count;
+    repeat (SCAN_CYCLES) begin
+      #(SCAN_HALF_PERIOD);
+      scan_clk = 1;
+      #(SCAN_HALF_PERIOD / 2.0);
+      scan_edges++;
+      check_control_outputs();
+      count_unknown("tx_fclk", tx_fclk, 16);
+      #(SCAN_HALF_PERIOD / 2.0);
+      scan_clk = 0;
+    end
+    scan_unknown_count = unknown_count - unknown_count_before_scan;
+
     $display("FOUR STATE core reset %0d cycles, receive resets %0d cycles and %0d rx_clk edges at least",
              core_reset_cycles, CORE_RESET_CYCLES, RX_RESET_EDGES);
     $display("FOUR STATE ll_tx_ready high in %0d cycles, ll_tx_cfg_ready in %0d, %0d lane words sent",
              ready_cycles, cfg_ready_cycles, lane_words);
+    $display("FOUR STATE ll_rx_valid high with a receive beat in %0d cycles", rx_valid_cycles);
     $display("FOUR STATE %0d edges checked, unknown control output bits %0d, outputs not low in core reset %0d, tx_fclk errors %0d",
-             checked_edges, unknown_count, low_in_reset_errors, clock_errors);
-    if (unknown_count > 0 || low_in_reset_errors > 0 || clock_errors > 0) begin
+             checked_edges, unknown_count - scan_unknown_count, low_in_reset_errors, clock_errors);
+    $display("FOUR STATE scan mode with rx_rst_n unknown: %0d scan_clk edges checked, unknown control output bits %0d",
+             scan_edges, scan_unknown_count);
+    if (rx_valid_cycles == 0)
+      $display("FOUR STATE receive never came up before the scan window");
+    if (unknown_count > 0 || low_in_reset_errors > 0 || clock_errors > 0 || rx_valid_cycles == 0) begin
       $display("FOUR STATE FAIL: first unknown at edge %0d", first_unknown_edge);
       $error("four-state check failed");
     end else begin

@@ -246,6 +246,8 @@ module tb_rugby_lphy;
   bit models_ready = 0;
 
   string test_name = "";
+  string test_list [$];
+  string test_part = "";
   longint trace_from = -1;
   longint trace_to = -1;
   int seed_value = 1;
@@ -1867,58 +1869,73 @@ module tb_rugby_lphy;
     subtest_done();
 
     // One lane leaves out 72 words before an SKP, so it waits at its marker longer than the deskew holds:
-    // DESKEW is set and nothing more is delivered until the next SDS. The far end then retrains at once with
-    // the lanes still 72 words apart. The leading lane's elastic buffer still holds the words that it took in
-    // while held, which delay its SDS marker, so that training either aligns or times out again, and only the
-    // leading lane's buffer may overflow on the way.
+    // DESKEW is set and nothing more is delivered until the next SDS. The far end then retrains with the lanes
+    // still 72 words apart. The leading lane's elastic buffer still holds the words that it took in while held,
+    // which delay its SDS marker, so that training either aligns or times out again. Only the leading lane's
+    // buffer may overflow on the way. A retrain just before the timeout (90 cycles after the slip, in the runs
+    // with seeds 1 and 3) has it overflow in the cycles in which the deskew aligns. Beats delivered from that
+    // alignment must be whole and in order, and receive must then stop with DESKEW set.
     subtest("realign_beyond_capacity");
     begin
       longint slip;
       int slip_epoch;
       logic [15:0] leading;
+      longint retrain_beats;
       int retrain_wait = 120;
+      int waits [$];
       void'($value$plusargs("retrain_wait=%d", retrain_wait));
-      cycles(60);
-      far_tx.slipped = 0;
-      far_tx.slip_blocks = 36;
-      far_tx.slip_lanes = 16'h1 << $urandom_range(15);
-      while (far_tx.slipped != far_tx.slip_lanes)
-        @(posedge core_clk);
-      slip = far_tx.slip_word;
-      slip_epoch = far_tx.epoch;
-      leading = far_tx.slip_lanes;
-      far_tx.slip_lanes = 0;
-      far_tx.slip_blocks = 1;
-      loss_check = 0;
-      realign_state = 2;
-      deskew_state = 2;
-      overflow_possible = 1;
-      cycles(retrain_wait);
-      far_retrain();
-      cycles(300);
-      if (scoreboard.delivered(slip_epoch) > slip)
-        report_error($sformatf("%0d beats delivered after a wait beyond the deskew's capacity at beat %0d",
-                     scoreboard.delivered(slip_epoch) - slip, slip));
-      if (scoreboard.delivered(far_tx.epoch) == 0)
-        queue_expect(ADDR_STATUS, STATUS_DESKEW, STATUS_DESKEW);
-      queue_expect(ADDR_EB_OVERFLOW, 0, 32'hFFFF & ~32'(leading));
-      config_wait();
-      $display("NOTE lanes %h slipped; %0d beats of the retrain delivered, EB_OVERFLOW %h", leading,
-               scoreboard.delivered(far_tx.epoch), last_value[ADDR_EB_OVERFLOW]);
+      waits.push_back(retrain_wait);
+      if (retrain_wait != 120)
+        waits.push_back(120);
+      foreach (waits[i]) begin
+        cycles(60);
+        far_tx.slipped = 0;
+        far_tx.slip_blocks = 36;
+        far_tx.slip_lanes = 16'h1 << $urandom_range(15);
+        while (far_tx.slipped != far_tx.slip_lanes)
+          @(posedge core_clk);
+        slip = far_tx.slip_word;
+        slip_epoch = far_tx.epoch;
+        leading = far_tx.slip_lanes;
+        far_tx.slip_lanes = 0;
+        far_tx.slip_blocks = 1;
+        loss_check = 0;
+        realign_state = 2;
+        deskew_state = 2;
+        overflow_possible = 1;
+        cycles(waits[i]);
+        far_retrain();
+        cycles(300);
+        if (scoreboard.delivered(slip_epoch) > slip)
+          report_error($sformatf("%0d beats delivered after a wait beyond the deskew's capacity at beat %0d",
+                       scoreboard.delivered(slip_epoch) - slip, slip));
+        retrain_beats = scoreboard.delivered(far_tx.epoch);
+        cycles(100);
 
-      // The slip left the lanes 72 words apart, so the far end starts afresh
-      far_stop();
-      queue_write(ADDR_STATUS, STATUS_DESKEW | STATUS_REALIGN);
-      queue_write(ADDR_EB_OVERFLOW, 32'hFFFF);
-      config_wait();
-      deskew_state = 0;
-      realign_state = 0;
-      overflow_possible = 0;
-      interrupt_receive(cycle, 0);
-      far_start(5.0);
-      expect_receive(40, 600);
-      loss_check = 1;
-      settle();
+        // A training that delivers nothing, or stops, must have set DESKEW
+        if (scoreboard.delivered(far_tx.epoch) == retrain_beats)
+          queue_expect(ADDR_STATUS, STATUS_DESKEW, STATUS_DESKEW);
+        queue_expect(ADDR_EB_OVERFLOW, 0, 32'hFFFF & ~32'(leading));
+        config_wait();
+        $display("NOTE retrain %0d cycles after the slip: lanes %h slipped; %0d beats of the retrain delivered%s, EB_OVERFLOW %h",
+                 waits[i], leading, scoreboard.delivered(far_tx.epoch),
+                 (scoreboard.delivered(far_tx.epoch) == retrain_beats) ? " before a stop" : "",
+                 last_value[ADDR_EB_OVERFLOW]);
+
+        // The slip left the lanes 72 words apart, so the far end starts afresh
+        far_stop();
+        queue_write(ADDR_STATUS, STATUS_DESKEW | STATUS_REALIGN);
+        queue_write(ADDR_EB_OVERFLOW, 32'hFFFF);
+        config_wait();
+        deskew_state = 0;
+        realign_state = 0;
+        overflow_possible = 0;
+        interrupt_receive(cycle, 0);
+        far_start(5.0);
+        expect_receive(40, 600);
+        loss_check = 1;
+        settle();
+      end
     end
     subtest_done();
 
@@ -2380,6 +2397,7 @@ module tb_rugby_lphy;
     logic [15:0] lanes;
     logic [15:0] fast;
     logic [15:0] paused;
+    longint stopped_at;
     for (int variant = 0; variant < 4; variant++) begin
       setup = default_setup();
       setup.far_interval = 32;
@@ -2453,7 +2471,8 @@ module tb_rugby_lphy;
     subtest_done();
 
     // Lane 1 overflows and then has its clock stopped in a receive reset, possibly with an overflow report in
-    // flight. The report gives one pulse at most, so a clear well after the last dropped word holds.
+    // flight. The report gives one pulse at most, so a clear well after the last dropped word holds. The far
+    // end retrains after each reset, since lane 1 overflows again only once it is up.
     subtest("ppm_eb_overflow_clock_stopped");
     far_stop();
     set_group(1, 250000.0, random_fraction());
@@ -2466,7 +2485,7 @@ module tb_rugby_lphy;
     far_tx.skp_interval = 1000;
     far_start(5.0);
     cycles(200);
-    for (int attempt = 0; attempt < 6; attempt++) begin
+    for (int attempt = 0; attempt < 10; attempt++) begin
       longint since [16];
       cycles($urandom_range(5, 11));
       to_phase(random_fraction());
@@ -2484,7 +2503,9 @@ module tb_rugby_lphy;
       since[1] = rx_edges_seen[1];
       wait_rx_edges(16'h0002, since, 8);
       rx_rst_n[1] = 1;
-      cycles(60);
+      cycles(20);
+      far_retrain();
+      cycles(400);
     end
     far_stop();
     place_lanes(16'hFFFF, 0);
@@ -2532,9 +2553,10 @@ module tb_rugby_lphy;
     settle();
     subtest_done();
 
-    // Every lane on one clock a twentieth fast, with no delays between lanes: each buffer fills and drops the
-    // same words, since the lanes see the same edges. A full buffer drops only the word that arrives at it, so
-    // the beats still delivered are whole and in order.
+    // Every lane on one clock a twentieth fast, with no delays between lanes, so every buffer fills and drops
+    // the same words. The first overflow on an active lane while aligned sets DESKEW and stops receive until
+    // the next SDS. The beats before the stop must be whole and in order, with none skipped, so that a beat
+    // holding or following a lost word fails the scoreboard.
     subtest("ppm_eb_full_on_every_lane");
     setup = default_setup();
     setup.jitter = -1;
@@ -2547,28 +2569,46 @@ module tb_rugby_lphy;
     realign_state = 2;
     overflow_possible = 1;
     loss_check = 0;
-    scoreboard.skipped = 0;
-    scoreboard.skips_allowed = 1;
     bring_up(setup);
     full_epoch = far_tx.epoch;
-    cycles(1500);
+
+    // Cleared before the first overflow, so that the read below sees the overflow's own DESKEW
+    queue_write(ADDR_STATUS, STATUS_DESKEW | STATUS_REALIGN);
+    config_wait();
+    cycles(1000);
+    stopped_at = scoreboard.delivered(full_epoch);
+    cycles(500);
+    $display("NOTE %0d beats delivered before the first overflow stopped receive, %0d sent", stopped_at,
+             far_tx.beats_sent(full_epoch));
+    if (scoreboard.delivered(full_epoch) != stopped_at)
+      report_error($sformatf("full buffers: %0d beats delivered after receive should have stopped",
+                   scoreboard.delivered(full_epoch) - stopped_at));
+    if (stopped_at == 0 || stopped_at + 100 > far_tx.beats_sent(full_epoch))
+      report_error($sformatf("full buffers: receive did not stop at the overflow (%0d of %0d beats delivered)",
+                   stopped_at, far_tx.beats_sent(full_epoch)));
     far_stop();
-    cycles(60);
-    scoreboard.skips_allowed = 0;
-    $display("NOTE %0d beats delivered with %0d left out at full buffers", scoreboard.delivered(full_epoch),
-             scoreboard.skipped);
-    if (scoreboard.skipped == 0 || scoreboard.delivered(full_epoch) < 1000)
-      report_error($sformatf("full buffers: %0d beats delivered, %0d left out", scoreboard.delivered(full_epoch),
-                   scoreboard.skipped));
+    deskew_state = 1;
     queue_expect(ADDR_EB_OVERFLOW, 32'hFFFF, 32'hFFFF_FFFF);
-    queue_read(ADDR_STATUS);
+    queue_expect(ADDR_STATUS, STATUS_DESKEW, STATUS_DESKEW);
+    queue_expect(ADDR_LANE_STATUS, 0, 32'h1_0000);
+    config_wait();
+
+    // A far-end retrain at the usual rate brings receive back
+    set_group(0, 0.0, 0.1 + 0.8 * random_fraction());
+    interrupt_receive(cycle, 0);
+    far_tx.skp_interval = 32;
+    far_start(5.0);
+    expect_receive(16, 600);
+    loss_check = 1;
     queue_write(ADDR_EB_OVERFLOW, 32'hFFFF);
     queue_write(ADDR_STATUS, STATUS_DESKEW | STATUS_REALIGN);
     config_wait();
-    loss_check = 1;
     overflow_possible = 0;
     deskew_state = 0;
     realign_state = 0;
+    cycles(60);
+    expect_up(0, 0);
+    settle();
     subtest_done();
   endtask
 
@@ -2601,21 +2641,32 @@ module tb_rugby_lphy;
     place_lanes(16'hFFFF, 0);
     models_ready = 1;
     $display("NOTE test %s, seed %0d, core_clk period %0.3f ns", test_name, seed_value, core_period);
-    case (test_name)
-      "workload": test_workload();
-      "flit68": test_flit68();
-      "reversed": test_reversed();
-      "x8": test_x8();
-      "tx_gaps": test_tx_gaps();
-      "skew": test_skew();
-      "sds_align": test_sds_align();
-      "cfg_reads": test_cfg_reads();
-      "rx_reset": test_rx_reset();
-      "core_reset": test_core_reset();
-      "reset_sweep": test_reset_sweep();
-      "ppm": test_ppm();
-      default: report_error($sformatf("unknown test '%s'", test_name));
-    endcase
+
+    // Several tests can share a run, named with commas between them
+    foreach (test_name[i])
+      if (test_name[i] == ",") begin
+        test_list.push_back(test_part);
+        test_part = "";
+      end else begin
+        test_part = {test_part, test_name.substr(i, i)};
+      end
+    test_list.push_back(test_part);
+    foreach (test_list[t])
+      case (test_list[t])
+        "workload": test_workload();
+        "flit68": test_flit68();
+        "reversed": test_reversed();
+        "x8": test_x8();
+        "tx_gaps": test_tx_gaps();
+        "skew": test_skew();
+        "sds_align": test_sds_align();
+        "cfg_reads": test_cfg_reads();
+        "rx_reset": test_rx_reset();
+        "core_reset": test_core_reset();
+        "reset_sweep": test_reset_sweep();
+        "ppm": test_ppm();
+        default: report_error($sformatf("unknown test '%s'", test_list[t]));
+      endcase
     if (subtest_count == 0)
       report_error("no subtest ran");
     if (error_count == 0) begin

@@ -1,12 +1,11 @@
-// Transmit latency of the top at 64 GT/s, x16 and then x8, from the accepting ll_tx edge to the lane pins
+// Transmit latency of the top at 64 GT/s, x16 and x8, normal and reversed, from the accepting ll_tx edge to the lane pins
 `timescale 1ns/1fs
 
 module tb_tx_latency;
 
   localparam int CORE_RESET_CYCLES = 16;
   localparam int RX_RESET_EDGES = 8;
-  localparam int RUN_CYCLES = 1100;
-  localparam int WRITE_EDGE = 120;
+  localparam int RUN_CYCLES = 1200;
   localparam int MIN_BEATS = 64;
   localparam int LIMIT = 8;
   localparam int SPECIFIED = 5;
@@ -121,14 +120,28 @@ module tb_tx_latency;
   // Link layer
   // A data beat is presented whenever ll_tx_ready may be high, and the next one after
   // each accepted beat, as the link layer sends its own idle flits when it has nothing
-  // else. Once the x16 beats are measured, a write of CTRL (x8, scrambled) waits for a
-  // cycle with ll_tx_cfg_ready high, which at 64 GT/s x16 is an SKP gap.
-  localparam logic [63:0] WRITE_X8 = {1'b1, 19'd0, 12'h000, 32'h0000_0009};
+  // else. Configuration writes wait for a cycle with ll_tx_cfg_ready high, which at
+  // 64 GT/s x16 is an SKP gap. The first two, while the lanes train after reset, set
+  // the SKP interval to its least (32 blocks) and retrain, so that the interval holds
+  // from that training's SDS and later writes wait 64 cycles at most. The CTRL writes
+  // then step through x8, x16 reversed and x8 reversed, scrambled.
+  localparam int WRITES = 5;
+  localparam int WRITE_EDGE [WRITES] = '{0, 0, 250, 500, 750};
+  localparam logic [11:0] WRITE_ADDRESS [WRITES] = '{12'h001, 12'h000, 12'h000, 12'h000, 12'h000};
+  localparam logic [31:0] WRITE_DATA [WRITES] = '{32'd32, 32'h108, 32'h009, 32'h00A, 32'h00B};
+  localparam string WRITE_NAME [WRITES] = '{"SKP_INTERVAL", "CTRL to retrain", "CTRL to x8",
+                                            "CTRL to x16 reversed", "CTRL to x8 reversed"};
 
   int presented = 0;
   int accepted_edge [MAX_BEATS];
+  int writes_done = 0;
   bit write_pending = 0;
-  int write_edge = -1;
+  int write_edge [WRITES] = '{-1, -1, -1, -1, -1};
+
+  // Lane settings that the far end follows, taken at the write's edge and used from each
+  // lane's next EIEOS on
+  bit settings_x8 = 0;
+  bit settings_reverse = 0;
 
   always @(posedge core_clk) begin
     edge_count++;
@@ -142,15 +155,20 @@ module tb_tx_latency;
     end
     if (ll_tx_valid && ll_tx_cfg && ll_tx_cfg_ready === 1'b1) begin
       write_pending = 0;
-      write_edge = edge_count;
+      write_edge[writes_done] = edge_count;
+      if (WRITE_ADDRESS[writes_done] == 12'h000) begin
+        settings_x8 = WRITE_DATA[writes_done][0];
+        settings_reverse = WRITE_DATA[writes_done][1];
+      end
+      writes_done++;
     end
-    if (released && edge_count == WRITE_EDGE)
+    if (released && writes_done < WRITES && edge_count >= WRITE_EDGE[writes_done])
       write_pending = 1;
 
     #0.2;
     if (write_pending && ll_tx_cfg_ready === 1'b1) begin
       ll_tx_cfg = 1;
-      ll_tx_data = {960'd0, WRITE_X8};
+      ll_tx_data = {960'd0, 1'b1, 19'd0, WRITE_ADDRESS[writes_done], WRITE_DATA[writes_done]};
     end else begin
       ll_tx_cfg = 0;
       ll_tx_data = beat_data(presented);
@@ -159,14 +177,24 @@ module tb_tx_latency;
 
   // Far end
   // Each lane is descrambled as the interface's scrambler section gives: the state is
-  // loaded with the lane's seed at every EIEOS and steps 64 times per data word. A lane
-  // word names its beat and the logical lane it was sent for, which in x8 is the lane
-  // itself for the first half of a beat and the lane + 8 for the second.
+  // loaded with the seed of the lane's logical lane at every EIEOS and steps 64 times per
+  // data word. A lane word names its beat and the 64-bit piece of the beat that it
+  // carries. Physical lane N carries logical lane l (N, or 15 - N reversed), which is
+  // piece l, and in x8 piece l + 8 for the second half of the beat. A lane takes the
+  // settings at its EIEOS, and may take any beat as its first data word after one.
+  localparam int NORMAL = 0;
+  localparam int REVERSED = 1;
+
   logic [22:0] state [16];
   bit ordered_set [16];
+  bit lane_x8 [16];
+  bit lane_reverse [16];
+  bit fresh [16];
   int last_beat [16];
   bit last_half [16];
-  int launched_edge [16][MAX_BEATS][2];
+  int launched_edge [16][MAX_BEATS];
+  int beat_x8 [MAX_BEATS];
+  int beat_reverse [MAX_BEATS];
   int data_words = 0;
 
   function automatic logic [63:0] descramble(int lane, logic [63:0] word);
@@ -180,14 +208,22 @@ module tb_tx_latency;
     return plain;
   endfunction
 
-  initial
+  initial begin
     for (int lane = 0; lane < 16; lane++) begin
       state[lane] = 'x;
+      lane_x8[lane] = 0;
+      lane_reverse[lane] = 0;
+      fresh[lane] = 1;
       last_beat[lane] = -1;
       last_half[lane] = 1;
       for (int beat = 0; beat < MAX_BEATS; beat++)
-        launched_edge[lane][beat] = '{-1, -1};
+        launched_edge[lane][beat] = -1;
     end
+    for (int beat = 0; beat < MAX_BEATS; beat++) begin
+      beat_x8[beat] = -1;
+      beat_reverse[beat] = -1;
+    end
+  end
 
   always @(posedge core_clk) begin
     #0.25;
@@ -197,6 +233,8 @@ module tb_tx_latency;
         logic [63:0] plain;
         int beat;
         int half;
+        int logical;
+        int piece;
         bit in_order;
         if ($isunknown(phy_tx_valid[lane])) begin
           report_error($sformatf("lane %0d: phy_tx_valid unknown", lane));
@@ -211,59 +249,76 @@ module tb_tx_latency;
         end
         if (phy_tx_start[lane]) begin
           ordered_set[lane] = word inside {SKP_WORD, EIEOS_WORD, SDS_WORD};
-          if (word == EIEOS_WORD)
-            state[lane] = SEED[lane % 8];
+          if (word == EIEOS_WORD) begin
+            lane_x8[lane] = settings_x8;
+            lane_reverse[lane] = settings_reverse;
+            state[lane] = SEED[(settings_reverse ? 15 - lane : lane) % 8];
+            fresh[lane] = 1;
+          end
         end
         if (ordered_set[lane])
           continue;
 
         // A beat's second half follows its first on the same lane, and beats follow
-        // one another without a gap.
+        // one another without a gap. Every piece of a beat goes out once, under one
+        // setting.
         data_words++;
         plain = descramble(lane, word);
         beat = plain[31:0];
-        half = plain[47:40] == lane + 8 ? 1 : 0;
+        logical = lane_reverse[lane] ? 15 - lane : lane;
+        half = (lane_x8[lane] && plain[47:40] == logical + 8) ? 1 : 0;
+        piece = logical + 8 * half;
         if (half == 1)
-          in_order = lane < 8 && beat == last_beat[lane] && last_half[lane] == 0;
+          in_order = beat == last_beat[lane] && last_half[lane] == 0;
         else
-          in_order = beat == last_beat[lane] + 1;
-        if (plain[63:48] != 16'h7A11 || plain[39:32] != 8'h00 || (half == 0 && plain[47:40] != lane) ||
-            !in_order || beat >= presented) begin
+          in_order = fresh[lane] || beat == last_beat[lane] + 1;
+        if (plain[63:48] != 16'h7A11 || plain[39:32] != 8'h00 || plain[47:40] != piece || !in_order ||
+            beat < 0 || beat >= presented || (lane_x8[lane] && logical >= 8)) begin
           report_error($sformatf("lane %0d edge %0d: word %h, descrambled %h, after beat %0d half %0d", lane,
                                  edge_count, word, plain, last_beat[lane], last_half[lane]));
           continue;
         end
-        launched_edge[lane][beat][half] = edge_count;
+        if (launched_edge[piece][beat] >= 0 || (beat_x8[beat] >= 0 &&
+            (beat_x8[beat] != lane_x8[lane] || beat_reverse[beat] != lane_reverse[lane]))) begin
+          report_error($sformatf("lane %0d edge %0d: beat %0d piece %0d again, or under other settings", lane,
+                                 edge_count, beat, piece));
+          continue;
+        end
+        launched_edge[piece][beat] = edge_count;
+        beat_x8[beat] = lane_x8[lane];
+        beat_reverse[beat] = lane_reverse[lane];
+        fresh[lane] = 0;
         last_beat[lane] = beat;
         last_half[lane] = half;
       end
   end
 
   // Latency
-  // A beat is x8 when lane 0 sent its second half. An x16 beat must reach all 16 lanes,
-  // an x8 beat both halves on lanes 0 to 7 and nothing on lanes 8 to 15.
+  // An x16 beat must reach all 16 lanes, and an x8 beat both halves on its 8 lanes.
+  // Lanes outside the active set carry nothing, which the checks above see as a piece
+  // sent twice or a lane out of order.
   localparam int WIDE = 0;
   localparam int FIRST_HALF = 1;
   localparam int SECOND_HALF = 2;
 
-  int measured_beats [3] = '{0, 0, 0};
-  int smallest [3] = '{1000, 1000, 1000};
-  int largest [3] = '{0, 0, 0};
+  int measured_beats [2][3] = '{'{0, 0, 0}, '{0, 0, 0}};
+  int smallest [2][3] = '{'{1000, 1000, 1000}, '{1000, 1000, 1000}};
+  int largest [2][3] = '{'{0, 0, 0}, '{0, 0, 0}};
 
-  function automatic void add_latency(int figure, int latency, int beat, int lane);
-    smallest[figure] = latency < smallest[figure] ? latency : smallest[figure];
-    largest[figure] = latency > largest[figure] ? latency : largest[figure];
+  function automatic void add_latency(int order, int figure, int latency, int beat, int piece);
+    smallest[order][figure] = latency < smallest[order][figure] ? latency : smallest[order][figure];
+    largest[order][figure] = latency > largest[order][figure] ? latency : largest[order][figure];
     if (latency > LIMIT)
-      report_error($sformatf("beat %0d on lane %0d: %0d cycles", beat, lane, latency));
+      report_error($sformatf("beat %0d piece %0d: %0d cycles", beat, piece, latency));
   endfunction
 
-  function automatic void show(string what, int figure, int specified);
+  function automatic void show(string what, int order, int figure, int specified);
     $display("TX LATENCY %s: %0d beats, cycles %0d to %0d (specification %0d, limit %0d)", what,
-             measured_beats[figure], smallest[figure], largest[figure], specified, LIMIT);
+             measured_beats[order][figure], smallest[order][figure], largest[order][figure], specified, LIMIT);
   endfunction
 
   initial begin
-    bit x8;
+    int order;
     bit complete;
     wait (released);
     repeat (RUN_CYCLES) @(posedge core_clk);
@@ -272,44 +327,49 @@ module tb_tx_latency;
     for (int beat = 0; beat < presented; beat++) begin
       if (edge_count - accepted_edge[beat] <= LIMIT + 1)
         break;
-      x8 = launched_edge[0][beat][1] >= 0;
-      complete = 1;
-      for (int lane = 0; lane < 16; lane++) begin
-        if (x8 && lane >= 8) begin
-          if (launched_edge[lane][beat][0] >= 0)
-            report_error($sformatf("x8 beat %0d reached lane %0d", beat, lane));
-          continue;
-        end
-        if (launched_edge[lane][beat][0] < 0 || (x8 && launched_edge[lane][beat][1] < 0)) begin
-          report_error($sformatf("beat %0d, accepted at edge %0d, never reached lane %0d", beat, accepted_edge[beat],
-                                 lane));
-          complete = 0;
-          continue;
-        end
-        if (x8) begin
-          add_latency(FIRST_HALF, launched_edge[lane][beat][0] - accepted_edge[beat], beat, lane);
-          add_latency(SECOND_HALF, launched_edge[lane][beat][1] - accepted_edge[beat], beat, lane);
-        end else begin
-          add_latency(WIDE, launched_edge[lane][beat][0] - accepted_edge[beat], beat, lane);
-        end
+      if (beat_x8[beat] < 0) begin
+        report_error($sformatf("beat %0d, accepted at edge %0d, never reached a lane", beat, accepted_edge[beat]));
+        continue;
       end
-      if (complete && x8) begin
-        measured_beats[FIRST_HALF]++;
-        measured_beats[SECOND_HALF]++;
-      end else if (complete) begin
-        measured_beats[WIDE]++;
+      order = beat_reverse[beat];
+      complete = 1;
+      for (int piece = 0; piece < 16; piece++)
+        if (launched_edge[piece][beat] < 0) begin
+          report_error($sformatf("beat %0d, accepted at edge %0d, never sent piece %0d", beat, accepted_edge[beat],
+                                 piece));
+          complete = 0;
+        end
+      if (!complete)
+        continue;
+      for (int piece = 0; piece < 16; piece++) begin
+        if (beat_x8[beat])
+          add_latency(order, piece < 8 ? FIRST_HALF : SECOND_HALF, launched_edge[piece][beat] - accepted_edge[beat],
+                      beat, piece);
+        else
+          add_latency(order, WIDE, launched_edge[piece][beat] - accepted_edge[beat], beat, piece);
+      end
+      if (beat_x8[beat]) begin
+        measured_beats[order][FIRST_HALF]++;
+        measured_beats[order][SECOND_HALF]++;
+      end else begin
+        measured_beats[order][WIDE]++;
       end
     end
 
     $display("TX LATENCY %0d beats accepted, %0d data words descrambled; first beat accepted at edge %0d, launched at edge %0d",
-             presented, data_words, accepted_edge[0], launched_edge[0][0][0]);
-    $display("TX LATENCY write of CTRL to x8 accepted at edge %0d", write_edge);
-    show("x16", WIDE, SPECIFIED);
-    show("x8 first half", FIRST_HALF, SPECIFIED);
-    show("x8 second half", SECOND_HALF, SPECIFIED + 1);
-    if (measured_beats[WIDE] < MIN_BEATS || measured_beats[FIRST_HALF] < MIN_BEATS)
-      report_error($sformatf("only %0d x16 and %0d x8 beats measured", measured_beats[WIDE],
-                             measured_beats[FIRST_HALF]));
+             presented, data_words, accepted_edge[0], launched_edge[0][0]);
+    for (int write = 0; write < WRITES; write++)
+      $display("TX LATENCY write of %s accepted at edge %0d", WRITE_NAME[write], write_edge[write]);
+    show("x16", NORMAL, WIDE, SPECIFIED);
+    show("x8 first half", NORMAL, FIRST_HALF, SPECIFIED);
+    show("x8 second half", NORMAL, SECOND_HALF, SPECIFIED + 1);
+    show("x16 reversed", REVERSED, WIDE, SPECIFIED);
+    show("x8 reversed first half", REVERSED, FIRST_HALF, SPECIFIED);
+    show("x8 reversed second half", REVERSED, SECOND_HALF, SPECIFIED + 1);
+    for (order = NORMAL; order <= REVERSED; order++)
+      if (measured_beats[order][WIDE] < MIN_BEATS || measured_beats[order][FIRST_HALF] < MIN_BEATS)
+        report_error($sformatf("only %0d x16 and %0d x8 beats measured%s", measured_beats[order][WIDE],
+                               measured_beats[order][FIRST_HALF], order == REVERSED ? " reversed" : ""));
     if (errors > 0) begin
       $display("TX LATENCY FAIL: %0d errors", errors);
       $error("transmit latency check failed");

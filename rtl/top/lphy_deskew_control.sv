@@ -4,6 +4,8 @@
 // and when some reach a marker and others do not, the others discard up to their next one. Lane status comes here
 // through a register at each end and is up to three steps late, so the lanes' reports are reduced for each of the
 // four heads that the steps in flight may leave, and only the choice among the four results waits for the last step.
+// An elastic-buffer overflow on an active lane ends a wait or an alignment, since the lost words put the lane out of
+// step with the others.
 module lphy_deskew_control (
   input  logic             clk,
   input  logic             rst_n,
@@ -15,6 +17,7 @@ module lphy_deskew_control (
   input  logic [15:0][3:0] status_sds,
   input  logic [15:0]      status_sds_arrived,
   input  logic [15:0]      status_up,
+  input  logic [15:0]      status_overflow,
   input  logic [3:0]       read_lane,
   output logic             step,
   output logic             skip_to_sds,
@@ -44,6 +47,7 @@ module lphy_deskew_control (
   logic [15:0][3:0]  sds_seen;
   logic [15:0]       sds_arrived;
   logic [15:0]       up;
+  logic [15:0]       overflow_seen;
   logic [15:0]       overdue;
   logic              step_kept;
   logic              step_last;
@@ -70,6 +74,7 @@ module lphy_deskew_control (
   logic              head_any_overdue;
   logic              any_active;
   logic              all_up;
+  logic              any_overflow;
   logic              align;
   logic              leave;
   logic              deliver_step;
@@ -111,6 +116,14 @@ module lphy_deskew_control (
     up <= status_up;
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      overflow_seen <= 16'd0;
+    end else begin
+      overflow_seen <= status_overflow;
+    end
+  end
+
   // All lanes at each of the four words that the steps in flight may leave at their heads
   always_comb begin
     for (int head = 0; head < 4; head++) begin
@@ -137,6 +150,7 @@ module lphy_deskew_control (
 
   assign any_active = |active;
   assign all_up = &(~active | up);
+  assign any_overflow = |(active & overflow_seen);
 
   // Steps in flight: the one the lanes take at the next edge, and the two they took that their status does not show
   // yet. step goes out to the lanes and an equal copy stays here.
@@ -170,14 +184,16 @@ module lphy_deskew_control (
   // Decision
   // After a timeout the lanes' status shows the abandoned SDS markers for three more cycles, until the forget has
   // reached them and come back, so alignment waits that long.
+  // An overflow report comes about six cycles after the loss, and a buffer loses words only when full, so the gap is
+  // then still behind a full elastic buffer. An alignment made in between is left before the gap reaches a beat.
   assign forget_window = forget_kept || forget_last || forget_before;
-  assign align = !aligned && any_active && all_up && head_all_sds && !forget_window;
-  assign leave = aligned && (!all_up || head_any_sds);
+  assign align = !aligned && any_active && all_up && head_all_sds && !forget_window && !any_overflow;
+  assign leave = aligned && (!all_up || head_any_sds || any_overflow);
   assign deliver_step = aligned && head_all_words && (head_all_marker || !head_any_marker);
   assign realign = aligned && !leave && !deliver_step && head_any_marker;
   assign any_waiting = aligned ? realign : head_any_sds && !align;
   assign wait_ended = wait_count == WAIT_LIMIT;
-  assign timeout = any_waiting && (wait_ended || (!aligned && !forget_window && head_any_overdue));
+  assign timeout = any_waiting && (wait_ended || (!aligned && !forget_window && (head_any_overdue || any_overflow)));
   assign step_next = align || (deliver_step && !leave);
 
   // A write that drops receive alignment is seen here one cycle after it takes effect, which keeps its decode at the
@@ -223,7 +239,7 @@ module lphy_deskew_control (
       forget_last <= forget_kept;
       forget_before <= forget_last;
       wait_count <= (any_waiting && !timeout) ? wait_count + 7'd1 : 7'd0;
-      event_deskew <= timeout;
+      event_deskew <= timeout || (aligned && any_overflow);
       event_realign <= realign && head_any_plain;
     end
   end

@@ -537,6 +537,7 @@ module rugby_lphy (
     .status_sds(status_sds),
     .status_sds_arrived(status_sds_arrived),
     .status_up(status_up),
+    .status_overflow(lane_overflow),
     .read_lane(read_lane),
     .step(deskew_step),
     .skip_to_sds(deskew_skip_to_sds),
