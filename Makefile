@@ -398,15 +398,18 @@ include checks/checks.mk
 # runs, and the last line counts them.
 SIGNOFF_STEPS := signoff-$(PAIR) signoff-$(TOP) own-checks simulations-final handoff
 
-# Each run records its figures in runs/signoff.csv. A level is run against the release
-# bars when signoff/pending holds no row of its own.
-release_option = $(if $(shell grep -q '^$(1):' signoff/pending && echo open),,--release)
+# A level with nothing open is run against the release bars, which compare its figures
+# with runs/signoff.csv; any other run records its figures there. The partition's open
+# rows are those under its name, and the top's are its own and the project's.
+open_rows_$(PAIR) = $(shell grep -c '^$(PAIR):' signoff/pending)
+open_rows_$(TOP) = $(shell grep -v '^\#' signoff/pending | awk '$$1 !~ /:/ || $$1 ~ /^$(TOP):/' | grep -c .)
+signoff_option = $(if $(filter 0,$(open_rows_$(1))),--release,--record)
 
 signoff-$(PAIR): $(BUILD)/$(PAIR)/final.gds $(PAIR_VIEWS)
-	signoff run signoff/$(PAIR).toml -j $(SIGNOFF_JOBS) --record $(call release_option,$(PAIR))
+	signoff run signoff/$(PAIR).toml -j $(SIGNOFF_JOBS) $(call signoff_option,$(PAIR))
 
 signoff-$(TOP): $(BUILD)/$(TOP)/final.gds
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --record $(call release_option,$(TOP))
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(call signoff_option,$(TOP))
 
 simulations-final:
 	$(MAKE) --no-print-directory simulations SIM_STAGE=final
