@@ -28,17 +28,23 @@ module fakeregfile_64x64 (
   end
 
   // The macro gives no defined result for a read and a write of one address at one edge. The check samples
-  // at rclk, so it holds for a design that runs both clocks from one source. It starts after the first edge
-  // with both ports idle, because before reset has acted the enables come from flops in any state.
-  logic checking;
+  // at rclk, so it holds for a design that runs both clocks from one source. Before reset has acted the enables
+  // come from flops in any state, and the top's reset reaches the deskew lanes' enable flops one edge after its
+  // synchronizer, so one idle edge proves nothing. The check starts after eight edges in a row with both ports
+  // idle, which a core reset of its minimum length of 16 cycles gives.
+  logic [3:0] idle_edges;
 
-  initial checking = 1'b0;
+  initial idle_edges = 4'd0;
 
   always_ff @(posedge rclk) begin
-    if (!ren_in && !wen_in) begin
-      checking <= 1'b1;
+    if (ren_in || wen_in) begin
+      if (idle_edges < 4'd8) begin
+        idle_edges <= 4'd0;
+      end
+    end else if (idle_edges < 4'd8) begin
+      idle_edges <= idle_edges + 4'd1;
     end
-    if (checking && ren_in && wen_in && raddr_in == waddr_in) begin
+    if (idle_edges == 4'd8 && ren_in && wen_in && raddr_in == waddr_in) begin
       $error("fakeregfile_64x64: read and write of address %0d at one edge", raddr_in);
     end
   end
