@@ -161,7 +161,20 @@ tx-latency-case: $(BUILD)/$(PAIR)/$(SIM_STAGE).odb $(BUILD)/$(TOP)/$(SIM_STAGE).
 	@echo "the transmit latency check failed $(TX_LATENCY_CASE), as it must"
 
 simulations: $(LEVELS:%=scan-shift-%) four-state tx-latency
-simulation-cases: scan-shift-case four-state-case four-state-scan-case tx-latency-case
+# The SRAM model must report a read and a write of one address at one edge.
+SRAM_CASE := tests/cases/sram_collision.sv
+SRAM_CASE_RUN := $(SIMS)/sram_case
 
-.PHONY: scan-shift-case four-state four-state-case four-state-scan-case tx-latency tx-latency-rtl tx-latency-case \
+sram-model-case: | $(BUILD)/.made
+	@mkdir -p $(SRAM_CASE_RUN)
+	@printf '%s\n' model/fakeregfile_64x64.sv $(SRAM_CASE) >$(SRAM_CASE_RUN)/files.f
+	@if $(call simulate,$(SRAM_CASE_RUN)/files.f,sram_collision,$(SRAM_CASE_RUN)/run.log,); then \
+	  echo "the SRAM model passed $(SRAM_CASE)"; exit 1; \
+	fi
+	@grep -q 'read and write of address 21 at one edge' $(SRAM_CASE_RUN)/run.log
+	@echo "the SRAM model reported $(SRAM_CASE), as it must"
+
+simulation-cases: scan-shift-case four-state-case four-state-scan-case tx-latency-case sram-model-case
+
+.PHONY: scan-shift-case four-state four-state-case four-state-scan-case tx-latency tx-latency-rtl tx-latency-case sram-model-case \
   simulations simulation-cases
