@@ -91,7 +91,7 @@ Clocks
    * - ``core_clk``
      - 1.000 ns, from the chip PLL
      - Enters at the middle of the north edge (x = 794.892 um)
-     - Through the test clock mux to a trunk along the strip, which feeds every partition's core_clk pin and the top's own trees. Insertion is 582.6 ps at SS to the latest register of both levels, against the specification's 595 ps, and skew across the levels is 61.2 ps.
+     - Through the test clock mux to a trunk along the strip, which feeds every partition's core_clk pin and the top's own trees. Insertion is 586.6 ps at SS to the latest register of both levels, against the specification's 595 ps, and skew across the levels is 77.6 ps.
    * - ``rx_clk_N``
      - 0.9997 ns, 1 GHz +300 ppm from the PHY
      - Enters on the south edge among lane N's receive pins (lane 0 at x = 30.300 um)
@@ -202,47 +202,61 @@ Its 20 um height is only a placeholder, and the model has no supply pins, since 
 
 ``make phy-timing`` times the routed top, with the partitions and SRAMs by their views as sign-off times it, and the PHY connected through the wrapper, in func mode at SS and FF.
 It writes ``phy/phy_timing_SS.rpt`` and ``_FF.rpt``, with each lane's worst setup and hold beside the port-budget slacks of the last sign-off run.
-The worst over the sixteen lanes, in ps, are these.
+The worst over the sixteen lanes, in ps, on the layout of run 17, are these.
+The last two columns come from ``make phy-view-timing``, which times the same wrapper with the top as its own Liberty view of the corner, as a chip-level run will time it, and writes ``phy/phy_view_timing_SS.rpt`` and ``_FF.rpt``.
+The view's delay arcs are nominal while its setup and hold checks already hold the top's variation, so that run puts the derates on cell delays only.
 
 .. list-table::
    :header-rows: 1
 
    * - Path
-     - SS, PHY view
+     - SS, netlist
      - SS, sign-off
-     - FF, PHY view
+     - SS, top's view
+     - FF, netlist
      - FF, sign-off
+     - FF, top's view
    * - Receive setup
      - +540.6
      - +545.3
+     - +540.5
      - +559.5
      - +564.3
+     - +559.5
    * - Receive hold
      - +42.1
      - +36.1
+     - +42.1
      - +66.4
      - +60.6
+     - +66.3
    * - Transmit setup
-     - -43.1
-     - +16.3
-     - -15.1
-     - +42.5
+     - +1.2
+     - +59.4
+     - -31.3
+     - +7.6
+     - +65.6
+     - -20.4
    * - Transmit hold
-     - +225.5
-     - +284.3
-     - +275.5
-     - +332.2
+     - +174.8
+     - +235.8
+     - +143.1
+     - +248.5
+     - +307.4
+     - +220.8
 
-Receive agrees within 6 ps.
-The model's receive pins switch in 20 ps and its rx_clk source has no transition of its own, while sign-off drives the ports through a BUFx4, which accounts for the rest.
+Receive agrees within 6 ps in all three runs.
+The model's receive pins switch in 20 ps and its rx_clk source has no transition of its own, while sign-off drives the ports through a BUFx4, which accounts for the difference.
 
-Transmit differs by about 58 ps at both corners, setup worse and hold better by the same amount, and the cause is in the timer, not the view.
+Transmit differs by about 58 ps between the netlist run and sign-off, setup worse and hold better by the same amount, and the cause is in the timer.
 Data leaves on core_clk's rising edge and tx_fclk_N comes from its falling edge, and both pass the top's trunk before they split in the partition.
-Sign-off removes the whole gap between the late rising and the early falling arrival at the partition's core_clk pin as common-path pessimism (92.9 ps at SS on lane 0).
-The layout tool's timer removes only the part that variation causes (30.5 ps), and keeps the difference between the trunk's rise and fall delays, which is real.
-So the PHY should expect the tighter figures: transmit data reaches the pins 15 to 43 ps short of the 400 ps setup that the PHY asks for.
-The worst lane is lane 9 (``phy_tx_start_9``), which is also the transmit output that flat timing of both levels fails at FF.
-Timed by sign-off's timer, the same view and wrapper give +17.0 ps at SS and +43.6 ps at FF, within 1.1 ps of sign-off's own figures, so the view itself holds the budgets as sign-off reads them.
+Sign-off removes the whole gap between the late rising and the early falling arrival at the partition's core_clk pin as common-path pessimism, while the layout tool's timer removes only the part that variation causes and keeps the difference between the trunk's rise and fall delays, which is real.
+So the PHY should expect the netlist figures: transmit data meets the PHY's 400 ps setup with 1.2 ps to spare at SS on the worst lane (lane 9, ``phy_tx_start_9``).
+
+The top's own view reads transmit 31 to 33 ps lower than the netlist at SS and 26 to 28 ps lower at FF, on every lane and in setup and hold alike, so it fails transmit setup at both corners.
+That is the common-path credit of the netlist run.
+Data and tx_fclk_N share the core_clk trunk inside the top, but the view holds them as two separate arcs from ``core_clk``, so a timer that reads it has no common path to credit.
+A chip-level run on the view is therefore pessimistic on transmit by that amount, and the transmit budget must be judged on the netlist figures.
 
 Pin order
 ---------
@@ -325,7 +339,7 @@ What the link layer must do
 - Present a data beat only in a cycle in which ``ll_tx_ready`` is high, and a configuration beat only in a cycle in which ``ll_tx_cfg_ready`` is high. Both are registered, so the link layer knows a cycle ahead which kind of beat each cycle takes, and the two are never high together.
 - Keep ``ll_tx_valid`` high with a data beat in every cycle in which ``ll_tx_ready`` is high. At 64 GT/s this means sending its own idle flits when it has nothing else. A cycle with ready high and no beat goes out as zero data, at either rate, and is counted in ``MISSING``.
 - Hold a presented beat until it is accepted.
-- Take each read response from the ``ll_rx`` beat that has ``ll_rx_cfg`` high, and not as receive data. Since ``ll_tx_cfg_ready`` stays low until the response has gone, one read at most is outstanding and responses come in order. A read must not be timed out, because its wait has no bound behind a receive backlog.
+- Take each read response from the ``ll_rx`` beat that has ``ll_rx_cfg`` high, and not as receive data. Since ``ll_tx_cfg_ready`` stays low until the response has gone, one read at most is outstanding and responses come in order. A read's response can wait behind receive data up to the bound given in Interface, section Configuration beats (about 5.6 ms at 64 GT/s x16), so a time-out must be longer than that.
 - Ask the far end, through its own link layer, to write ``CTRL.RETRAIN`` whenever this block's receive lanes are down: after a core reset, after a receive reset of an active lane, and after any change to width, reversal, rate, seeds or scrambling.
 - Read ``ll_rx_flit_start`` from the first valid beat on. Flits start at the first data word after SDS.
 
@@ -334,14 +348,14 @@ Power
 
 The block's static IR drop is signed off at 2% per rail in all, shared out as 1.0% in the partition's grid and 1.0% in the top's, because the drops of the two levels add.
 Each SRAM counts at least 2 mW. Its Liberty gives about 2.7 mW with both clocks running at 1 GHz, which is the harder case, so the analysis takes that figure.
-The last runs measured 0.38% in the partition and 0.92% on VDD and 0.93% on VSS in the top, at SS (0.63 V).
+Run 17 measured 0.32% in the partition and 0.88% on VDD and 0.89% on VSS in the top, at SS (0.63 V).
 The top's supply pins are its M7 straps, eighteen pairs over each partition.
 The drop of the chip's grid above the block comes on top of these figures.
 
 Per-lane figures
 ----------------
 
-``make lane-report`` times both routed levels as one design at SS and FF and writes ``lanes/lane_report.rst``.
+``make lane-report`` times both routed levels as one design at SS and FF and writes ``lanes/lane_report.rst``; run 17's is committed as ``doc/lane_report.rst``.
 The worst lane at SS, against the specification's limits, gives these figures.
 
 .. list-table::
@@ -360,17 +374,17 @@ The worst lane at SS, against the specification's limits, gives these figures.
      - data leads by 22.0 ps
      - 40 ps
    * - The same at the top's pins
-     - data leads by 38.7 ps
+     - data leads by 88.0 ps
      -
    * - core_clk insertion, and skew, in a lane's partition
-     - 582.6 ps, 24.4 ps
+     - 586.6 ps, 24.4 ps
      - 595 ps, 80 ps
-   * - Transmit latency, x16 and x8
+   * - Transmit latency, x16, x16 reversed, x8 and x8 reversed
      - 5 cycles, 6 for the second half of an x8 beat
      - 8 cycles
 
 The partition-edge window is the partition's own check, the same for every copy.
-The latency comes from the transmit latency simulation on the routed netlists, which runs x16 and x8 without reversal only.
+The latency comes from the transmit latency simulation on the routed netlists, in x16, x8 and both reversed. At the top's pins the data leads the forwarded edge by more than at the partition edge, because the top puts two delay cells in each tx_fclk_N for the PHY's setup (section PHY view).
 
 What rests on an estimate
 -------------------------
@@ -386,7 +400,6 @@ The block is not signed off yet, and the README's status and ``signoff/pending``
 These touch integration most:
 
 - The views are those of the layout in the build folder when ``make handoff`` ran. The release run rebuilds both levels first.
-- Transmit setup at the PHY's pins is short by up to 43 ps at SS by the layout tool's timer, while sign-off passes it (section PHY view).
-- Transmit latency has not been measured in x16 reversed or x8 reversed.
-- The scan ports of the partitions' core chains and the receive chains' ``scan_out`` miss their func-mode budgets by 9.7 to 50.9 ps.
+- Transmit setup at the PHY's pins has 1.2 ps to spare at SS by the layout tool's timer, where sign-off reads 59.4 ps, and the top's own Liberty view reads it 31 ps short (section PHY view).
+- Flat shift-mode hold fails on the functional D pins of the receive scan flops (-14.6 ps at SS, -103.4 ps at FF). These paths matter only in a capture cycle on scan_clk, in which the receive registers may then load wrong values.
 - The hand-off constraints fix each mean-arrival budget to one register found at SS, where sign-off finds the mean again at every corner.

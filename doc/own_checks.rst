@@ -235,9 +235,10 @@ Each check has a known fault in ``tests/cases/`` and a make target that must see
 Results
 -------
 
-The latest figures are those of run 15 (the partition of run 09 and the top as the committed flow builds it), where 2 of the 16 targets fail, both flat shift-mode hold: -14.3 ps at SS and -102.0 ps at FF, on the functional D pins of receive scan flops (``phy_rx_data_8[34]`` into a capture flop, and ``rx_seed[5]`` of lane 11 into a receive scrambler flop).
-Flat func timing passes (setup +16.3 ps at SS and +16.2 ps at FF, hold +2.5 ps), rx_clk insertion over every sink is 329.0 ps at SS, core_clk insertion across the levels 580.7 ps with 73.3 ps of skew, and the transmit outputs through the partition's view read 10 to 16 ps below flat on every output (``make tx-outputs``).
-Run 14 explains the shift-mode misses: the launch is on the top's register tree and the capture behind the trunk and the partition's receive clock mux, and an earlier tap of the partitions' ``scan_clk`` on the trunk would break the receive-to-core synchronizer paths inside the partitions.
+The latest figures are those of run 17, the clean ``make signoff`` run, where 2 of the 16 targets fail, both flat shift-mode hold: -14.6 ps at SS and -103.4 ps at FF, on the functional D pins of receive scan flops (``phy_rx_data_8[34]`` into a capture flop, and ``rx_seed[5]`` of lane 9 into a receive scrambler flop, 144.7 ns of negative hold in all at FF).
+Flat func timing passes (setup +16.0 ps at SS and +17.8 ps at FF, hold +6.6 ps at FF), rx_clk insertion over every sink is 329.0 ps at SS, core_clk insertion across the levels 586.6 ps with 77.6 ps of skew and 24.4 ps in a partition, utilization is 56.5% and the channels 8.064 um.
+The launch of the failing paths is on the top's register tree and the capture behind the trunk, the partition's receive clock mux and its receive tree.
+Runs 13, 14 and 16 record three attempts at them: the scan_clk tap on the trunk, an earlier tap, which would break the receive-to-core synchronizer paths inside the partitions, and the trunk's early and late spread and its balance against the top's tree, neither of which closes the gap within the insertion and skew limits.
 Sign-off cannot see these paths, since the partition's views are func-mode views and the shift constraints hold every rx_clk at 0, so flat timing is their only check in shift mode.
 The rest of this section records the first routed databases, the run that the checks were first seen on.
 

@@ -73,6 +73,10 @@ core_clk runs at 1.000 ns and each rx_clk at 300 ppm off it, each lane at its ow
 From the first core_clk edge on, for 1,000 cycles, the bench samples a quarter cycle after each rising edge ``ll_tx_ready``, ``ll_tx_cfg_ready``, ``ll_rx_valid``, ``ll_rx_cfg``, every ``phy_tx_valid_N``, ``phy_tx_start_N`` and ``phy_tx_hdr_N``, and ``scan_out``, and ``tx_fclk_N`` in both halves of the cycle.
 Any unknown or floating bit fails the run, and so does any of ``ll_tx_ready``, ``ll_tx_cfg_ready``, ``ll_rx_valid`` or ``phy_tx_valid_N`` high while core reset lasts, and a ``tx_fclk_N`` that is not core_clk inverted.
 
+Every lane then sends EIEOS, SDS and data, so that receive comes up and aligns.
+After that the bench sets ``scan_mode`` to 1 with ``scan_en`` at 0 and drives every ``rx_rst_n_N`` unknown for 24 scan_clk edges, and the same outputs must stay known.
+This holds only because the top's copy of each receive reset in core_clk is held inactive in scan mode.
+
 Transmit latency
 ----------------
 
@@ -82,8 +86,8 @@ Each lane word of a beat carries a marker, the logical lane it is sent for and t
 The bench descrambles every data word at the lane pins with that lane's seed, reloaded at each EIEOS as the interface's scrambler section gives, and so knows the beat and half of every word.
 
 Latency counts core_clk edges from the edge that accepts a beat (``ll_tx_valid`` and ``ll_tx_ready`` high) to the edge that launches its word at ``phy_tx_data_N``.
-The run first measures x16 beats, then writes CTRL to x8 in the first cycle with ``ll_tx_cfg_ready`` high (the first SKP gap) and measures x8 beats after the retrain.
-Every x16 beat must reach all 16 lanes, and every x8 beat both halves on lanes 0 to 7 and nothing on lanes 8 to 15, in order and with no gap.
+The run first measures x16 beats, then sets the SKP interval to 32 blocks, so that each later configuration beat waits for a gap at most 64 cycles, and steps CTRL through x8, x16 reversed and x8 reversed, measuring beats after each retrain.
+Every x16 beat must reach all 16 lanes, and every x8 beat both halves on the active eight lanes and nothing on the others, in order and with no gap.
 ``make tx-latency-rtl`` runs the same bench on the RTL, for reference.
 
 Known faults
@@ -104,6 +108,10 @@ Known faults
      - ``four_state_core_reset_skipped.args``
      - core reset is never asserted
      - unknown control outputs
+   * - ``four-state-scan-case``
+     - ``four_state_rx_reset_unmasked.sed``
+     - the lane settings' copy of ``rx_rst_n_N`` is not held in scan mode
+     - unknown control outputs in the scan window (``ll_rx_valid`` first)
    * - ``tx-latency-case``
      - ``tx_latency_late_launch.sv``
      - four more register stages on every lane output of the top
@@ -112,7 +120,7 @@ Known faults
 Results
 -------
 
-The netlist runs below passed on the placed netlists of both levels and again on the routed ones (``SIM_STAGE=final``), with the same figures, and the four-state run passed on the RTL.
+The netlist runs below are those of run 17, on the routed netlists of both levels (``SIM_STAGE=final``), and the four-state run is on the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -124,17 +132,17 @@ The netlist runs below passed on the placed netlists of both levels and again on
      - chains 0 and 1 (receive lanes) 1,858 flops, chain 2 (core side) 592; all 4,308 scan flops on a chain, none inverted
      - 3 s with the trace
    * - Scan shift, top
-     - chains 0 to 15: 1,858 flops, chains 16 to 23: 592, chains 24 to 30: 1,728, chain 31: 1,725 (inverted); all 13,821 top flops on a chain, 48,285 in all
+     - chains 0 to 15: 1,858 flops, chains 16 to 23: 592, chains 24 to 30: 1,730, chain 31: 1,727 (inverted); all 13,837 top flops on a chain, 48,301 in all
      - 17 s with the trace
    * - Four-state, RTL
-     - 0 unknown bits in 1,000 cycles, 15,600 lane words sent
+     - 0 unknown bits in 1,000 cycles, 15,600 lane words sent, receive up in 922 cycles; 0 unknown bits in 24 scan_clk edges with every ``rx_rst_n_N`` unknown
      - 1 s
    * - Transmit latency
-     - x16: 5 cycles (740 beats); x8: 5 cycles for the first half and 6 for the second (168 beats)
-     - 11 to 13 s
-   * - Known faults
-     - all three fail as they must
+     - x16 and x16 reversed: 5 cycles (256 beats each); x8 and x8 reversed: 5 cycles for the first half and 6 for the second (101 and 209 beats)
      - 18 s
+   * - Known faults
+     - all five fail as they must (``make simulation-cases``, on run 16's routed netlists, which run 17 rebuilt byte for byte)
+     - 36 s
 
 The simulations are zero-delay, so they check connectivity and function, not timing.
 The latency was measured at 64 GT/s only. At 32 GT/s the x8 second half takes 7 or 8 cycles by construction (Specification, section Latency), which no simulation here measures.

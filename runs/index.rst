@@ -218,3 +218,25 @@ The record of each run is in the file named in the first column.
      - 0
      - 85,006
      - 57,568
+   * - :doc:`16-deskew-overflow-and-supply`
+     - top
+     - ac7746f
+     - GDS, sign-off slack and drop checks
+     - +1.2 (sign-off slack passes)
+     - 0
+     - +10.1
+     - 0 (148 in the band over the adjusted capacity)
+     - 0
+     - 86,707
+     - 57,858
+   * - :doc:`17-clean-signoff-release`
+     - both
+     - 912c155
+     - clean make signoff: GDS, both sign-off runs, own checks, simulations, hand-off
+     - +1.2 (sign-off +13.2)
+     - 0
+     - +10.1 (sign-off +10.2)
+     - 0 (148 in the band over the adjusted capacity)
+     - 0
+     - 86,707
+     - 57,858
