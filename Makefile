@@ -394,9 +394,10 @@ include tb/simulations.mk
 include checks/checks.mk
 
 # Sign-off: both levels to GDS, the sign-off command on each, partition first, then the
-# project's own checks and simulations on the routed levels and the hand-off. Every step
-# runs, and the last line counts them.
-SIGNOFF_STEPS := signoff-$(PAIR) signoff-$(TOP) own-checks simulations-final handoff
+# project's own checks and simulations on the routed levels, their known-fault cases and
+# the hand-off. Every step runs, and the last line counts them.
+SIGNOFF_STEPS := signoff-$(PAIR) signoff-$(TOP) own-checks simulations-final own-check-cases \
+  simulation-cases-final handoff
 
 # A level with nothing open is run against the release bars, which compare its figures
 # with runs/signoff.csv; any other run records its figures there. The partition's open
@@ -414,6 +415,9 @@ signoff-$(TOP): $(BUILD)/$(TOP)/final.gds
 simulations-final:
 	$(MAKE) --no-print-directory simulations SIM_STAGE=final
 
+simulation-cases-final:
+	$(MAKE) --no-print-directory simulation-cases SIM_STAGE=final
+
 signoff:
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
@@ -427,7 +431,7 @@ signoff:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-.PHONY: signoff signoff-$(PAIR) signoff-$(TOP) simulations-final
+.PHONY: signoff signoff-$(PAIR) signoff-$(TOP) simulations-final simulation-cases-final
 
 # Hand-off views, pin order, PHY view and per-lane figures
 include handoff.mk

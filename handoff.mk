@@ -152,8 +152,11 @@ endef
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call phy_view_timing_rules,$(corner))))
 
 phy-view: $(PHY_VIEWS)
+# A FAIL line in a report fails the target, each time it is made.
 phy-timing: $(HANDOFF_CORNERS:%=$(PHY)/phy_timing_%.rpt)
+	@! grep -H '^FAIL' $^
 phy-view-timing: $(HANDOFF_CORNERS:%=$(PHY)/phy_view_timing_%.rpt)
+	@! grep -H '^FAIL' $^
 
 # Per-lane report
 # Both levels as one design, each corner in a session of its own. The partition-edge
@@ -182,6 +185,7 @@ $(LANES)/lane_report.rst: $(LANE_FIGURES) flow/common/lane_table.tcl
 
 lane-report: $(LANES)/lane_report.rst
 
-handoff: handoff-views pin-order phy-view phy-timing phy-view-timing lane-report
+# The view's comparison comes last, so that the per-lane report is made whatever it finds.
+handoff: handoff-views pin-order phy-view phy-timing lane-report phy-view-timing
 
 .PHONY: handoff handoff-views pin-order phy-view phy-timing phy-view-timing lane-report
