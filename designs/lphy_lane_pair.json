@@ -44,15 +44,15 @@
       "+test=workload",
       "+test=flit68",
       "+test=reversed",
-      "+test=x8",
-      "+test=tx_gaps",
+      "+test=x8,tx_gaps",
       "+test=skew",
-      "+test=sds_align",
+      "+test=sds_align +seed=1 +retrain_wait=90",
+      "+test=sds_align +seed=3 +retrain_wait=90",
       "+test=cfg_reads",
       "+test=rx_reset +seed=4",
       "+test=core_reset",
       "+test=reset_sweep",
-      "+test=ppm"
+      "+test=ppm,eb_held"
     ],
     "seconds": 40
   },

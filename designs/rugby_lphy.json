@@ -120,7 +120,7 @@
       "+test=rx_reset +seed=4",
       "+test=core_reset",
       "+test=reset_sweep",
-      "+test=ppm"
+      "+test=ppm,eb_held"
     ],
     "seconds": 40
   },

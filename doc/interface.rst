@@ -172,6 +172,7 @@ At 32 GT/s each block also carries a 2-bit sync header (``10`` for a data block,
 At 64 GT/s there is no sync header and ``phy_tx_hdr_N`` is 0.
 A transmitter always sends two-word blocks.
 A retimer may lengthen or shorten an SKP ordered set, so a received SKP ordered set is one to four words long and ends where the next block starts.
+On receive, a cycle with ``phy_rx_valid_N`` low carries no word and can fall anywhere, including between the two words of a block.
 
 An ordered set is recognized by its first word, which is never scrambled.
 Byte 0 of a word is bits 7:0.
@@ -297,6 +298,9 @@ A lane that waits longer than the deskew's capacity sets ``STATUS.DESKEW`` and r
 The capacity is 64 ns of skew between lanes at the receive pins, on top of the spread that the elastic buffers' synchronizers and the clocks' offset add.
 With every lane on one receive clock at 64 GT/s, a lane whose marker comes up to 68 words after the earliest lane's is aligned, and one 69 or more words after it sets ``STATUS.DESKEW``.
 Between lanes on different receive clocks the synchronizers move that limit by up to one word either way.
+
+While receive is aligned and stalls because an active lane has no word, the deskew takes every other lane's words until that lane holds 63 past those of the last beat delivered, and holds the lane's elastic buffer from then until receive moves on.
+A lane that received exactly 63 such words and then none is therefore held with its elastic buffer empty, and sets no ``EB_UNDERFLOW`` bit.
 
 An elastic-buffer overflow on an active lane has the same outcome while the deskew waits at SDS markers or while receive is aligned: ``STATUS.DESKEW`` is set and receive stops until the next SDS on every active lane, because the lost word puts that lane out of step with the others.
 The overflow reaches the deskew about six cycles after the word is lost, and the lost word is then still behind a full elastic buffer, so no beat that holds or follows it is delivered.

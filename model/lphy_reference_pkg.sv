@@ -394,9 +394,11 @@ package lphy_reference_pkg;
     int gap_left [16];
     bit sds_due [16];
 
-    // A pause: some lanes send nothing for some cycles from their next block boundary
+    // A pause: some lanes send nothing for some cycles from their next block boundary, or from a given data
+    // word of the epoch on, which may fall inside a block
     logic [15:0] pause_lanes;
     int pause_left [16];
+    longint pause_word [16];
 
     function new(int stream_id);
       stream = stream_id;
@@ -422,6 +424,7 @@ package lphy_reference_pkg;
         queue_head[l] = 0;
         queue_count[l] = 0;
         pause_left[l] = 0;
+        pause_word[l] = -1;
         lane_word[l] = 0;
         lane_sent[l] = 0;
         pace[l] = 0;
@@ -689,7 +692,8 @@ package lphy_reference_pkg;
         if (!paced_slot(pace[l] - 1))
           return idle_slot(0);
       end
-      if (pause_lanes[l] && pause_left[l] > 0 && queue_count[l] == 0 && lane_sent[l] > 0) begin
+      if (pause_left[l] > 0 && ((pause_lanes[l] && queue_count[l] == 0 && lane_sent[l] > 0)
+                                || (pause_word[l] >= 0 && lane_sent[l] >= pause_word[l]))) begin
         pause_left[l]--;
         return idle_slot(0);
       end

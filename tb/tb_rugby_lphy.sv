@@ -2612,6 +2612,128 @@ module tb_rugby_lphy;
     subtest_done();
   endtask
 
+  task automatic test_eb_held();
+    setup_t setup;
+    logic [15:0] held;
+    longint stop_word;
+    bit stopping;
+
+    // A lane that the deskew holds counts no underflow, even with its elastic buffer empty. Every lane runs on
+    // one clock at the core's rate, with no SKP ordered set in the window, so no buffer runs dry while words
+    // flow. All lanes stop after the same data word and receive stalls, except a few held lanes, which go on
+    // for exactly the 63 words that the deskew takes before it holds them and then stop too. The held lanes
+    // end with every word in the deskew, so their buffers are empty while held.
+    subtest("eb_held_lanes_no_underflow");
+    setup = default_setup();
+    setup.far_interval = 1500;
+    setup.jitter = -1;
+    set_group(0, 0.0, 0.1 + 0.8 * random_fraction());
+    place_lanes(16'hFFFF, 0);
+    random_delays(8);
+    bring_up(setup);
+    held = 16'h0003 | (16'h1 << $urandom_range(2, 15));
+    queue_write(ADDR_EB_UNDERFLOW, 32'hFFFF);
+    config_wait();
+    stop_word = 0;
+    for (int l = 0; l < 16; l++)
+      if (far_tx.lane_sent[l] > stop_word)
+        stop_word = far_tx.lane_sent[l];
+    stop_word = (stop_word + 100) & ~longint'(1);
+    for (int n = 0; n < 16; n++) begin
+      far_tx.pause_word[far_tx.logical_of_physical(n)] = held[n] ? stop_word + 63 : stop_word;
+      far_tx.pause_left[far_tx.logical_of_physical(n)] = 300;
+    end
+    stopping = 1;
+    while (stopping) begin
+      @(posedge core_clk);
+      stopping = 0;
+      for (int l = 0; l < 16; l++)
+        if (far_tx.lane_sent[l] < far_tx.pause_word[l])
+          stopping = 1;
+    end
+    cycles(40);
+    queue_expect(ADDR_EB_UNDERFLOW, 32'(~held), 32'hFFFF);
+    expect_up(0, 0);
+    config_wait();
+    if (scoreboard.delivered(far_tx.epoch) != stop_word)
+      report_error($sformatf("receive delivered %0d beats in the stall, expected %0d", scoreboard.delivered(far_tx.epoch),
+                   stop_word));
+    for (int l = 0; l < 16; l++)
+      for (int k = 1; k <= 4; k++)
+        if (far_tx.skp_lengths[l][k] != 0)
+          report_error("an SKP was sent before the end of the check");
+    for (int l = 0; l < 16; l++) begin
+      while (far_tx.pause_left[l] > 0)
+        @(posedge core_clk);
+      far_tx.pause_word[l] = -1;
+    end
+    expect_receive(stop_word + 200, 1000);
+
+    // Receive is full until the first SKP, so the far end stops before the reads
+    far_stop();
+    settle();
+    subtest_done();
+
+    // Lane 1 goes on alone while receive stalls, so the deskew holds it, its elastic buffer fills and drops
+    // words, and the overflow ends the alignment. Its clock then stops in a receive reset, with an overflow
+    // report possibly in flight. The report gives one pulse at most, so a clear 40 cycles later holds. The
+    // stall makes the drops come at the same words every time, and the stop moves by three words a try.
+    subtest("eb_held_lane_overflow_clock_stopped");
+    for (int attempt = 0; attempt < 9; attempt++) begin
+      longint since [16];
+      interrupt_receive(cycle, 0);
+      loss_check = 1;
+      far_start(5.0);
+      expect_receive(16, 600);
+      deskew_state = 2;
+      overflow_possible = 1;
+      loss_check = 0;
+      stop_word = 0;
+      for (int l = 0; l < 16; l++)
+        if (far_tx.lane_sent[l] > stop_word)
+          stop_word = far_tx.lane_sent[l];
+      stop_word = (stop_word + 40) & ~longint'(1);
+      for (int n = 0; n < 16; n++)
+        if (n != 1) begin
+          far_tx.pause_word[far_tx.logical_of_physical(n)] = stop_word;
+          far_tx.pause_left[far_tx.logical_of_physical(n)] = 1000;
+        end
+      while (far_tx.lane_sent[far_tx.logical_of_physical(1)] < stop_word + 88 + 3 * attempt)
+        @(posedge core_clk);
+      rx_rst_n[1] = 0;
+      rx_stopped[1] = 1;
+      interrupt_receive(cycle, 24);
+      cycles(40);
+      queue_write(ADDR_EB_OVERFLOW, 32'h0002);
+      config_wait();
+      cycles(40);
+      queue_expect(ADDR_EB_OVERFLOW, 0, 32'h0002);
+      config_wait();
+      rx_stopped[1] = 0;
+      since[1] = rx_edges_seen[1];
+      wait_rx_edges(16'h0002, since, 8);
+      rx_rst_n[1] = 1;
+      cycles(20);
+      far_stop();
+      for (int l = 0; l < 16; l++) begin
+        far_tx.pause_word[l] = -1;
+        far_tx.pause_left[l] = 0;
+      end
+      queue_write(ADDR_EB_OVERFLOW, 32'hFFFF);
+      queue_write(ADDR_STATUS, STATUS_DESKEW);
+      config_wait();
+      deskew_state = 0;
+      overflow_possible = 0;
+    end
+    interrupt_receive(cycle, 0);
+    loss_check = 1;
+    far_start(5.0);
+    expect_receive(16, 600);
+    far_stop();
+    settle();
+    subtest_done();
+  endtask
+
   // Run control
 
   initial begin
@@ -2665,6 +2787,7 @@ module tb_rugby_lphy;
         "core_reset": test_core_reset();
         "reset_sweep": test_reset_sweep();
         "ppm": test_ppm();
+        "eb_held": test_eb_held();
         default: report_error($sformatf("unknown test '%s'", test_list[t]));
       endcase
     if (subtest_count == 0)
