@@ -31,7 +31,7 @@ Runs named in runs/ are recorded there when they are made.
      - 64 words of channel skew, up to 3 of synchronizer spread, the decision and the SRAM read make the early lane hold up to 69 words, and a 64-entry SRAM that never reads and writes one address in a cycle holds 63.
      - serious
      - A per-lane hold into the elastic buffer's read side keeps the excess of up to 6 words there, so EB_DEPTH is at least 16. Specification, section Deskew.
-     - +test=skew (64 ns between lanes 0 and 15 each way with the worst buffer phases, and a larger skew that sets ``STATUS.DESKEW``), +test=ppm
+     - +test=skew (64 ns between lanes 0 and 15 each way with the worst buffer phases, and a larger skew that sets ``STATUS.DESKEW``), +test=ppm, +test=eb_held (a lane held with its elastic buffer empty counts no underflow)
    * - 4
      - The first SKP ordered set comes 370 to 375 blocks into the data stream, so deskew, flit count and x8 pairing had no starting point before it, and a flit count begun there was off at 32 GT/s.
      - serious
