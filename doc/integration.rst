@@ -202,7 +202,7 @@ Its 20 um height is only a placeholder, and the model has no supply pins, since 
 
 ``make phy-timing`` times the routed top, with the partitions and SRAMs by their views as sign-off times it, and the PHY connected through the wrapper, in func mode at SS and FF.
 It writes ``phy/phy_timing_SS.rpt`` and ``_FF.rpt``, with each lane's worst setup and hold beside the port-budget slacks of the last sign-off run.
-The worst over the sixteen lanes, in ps, on the layout of run 17, are these.
+The worst over the sixteen lanes, in ps, on the layout of runs 17 and 18 (the same byte for byte), are these.
 The last two columns come from ``make phy-view-timing``, which times the same wrapper with the top as its own Liberty view of the corner, as a chip-level run will time it, and writes ``phy/phy_view_timing_SS.rpt`` and ``_FF.rpt``.
 The view's delay arcs are nominal while its setup and hold checks already hold the top's variation, so that run puts the derates on cell delays only.
 
@@ -257,6 +257,7 @@ The top's own view reads transmit 31 to 33 ps lower than the netlist at SS and 2
 That is the common-path credit of the netlist run.
 Data and tx_fclk_N share the core_clk trunk inside the top, but the view holds them as two separate arcs from ``core_clk``, so a timer that reads it has no common path to credit.
 A chip-level run on the view is therefore pessimistic on transmit by that amount, and the transmit budget must be judged on the netlist figures.
+``make phy-view-timing`` fails on this, as on any ``FAIL`` line of its reports, and the miss stands as an open item (``handoff_view_tx_setup_ps`` in ``signoff/pending``) until the view carries the credit.
 
 Pin order
 ---------
@@ -348,14 +349,14 @@ Power
 
 The block's static IR drop is signed off at 2% per rail in all, shared out as 1.0% in the partition's grid and 1.0% in the top's, because the drops of the two levels add.
 Each SRAM counts at least 2 mW. Its Liberty gives about 2.7 mW with both clocks running at 1 GHz, which is the harder case, so the analysis takes that figure.
-Run 17 measured 0.32% in the partition and 0.88% on VDD and 0.89% on VSS in the top, at SS (0.63 V).
+Runs 17 and 18 measured 0.32% in the partition and 0.88% on VDD and 0.89% on VSS in the top, at SS (0.63 V).
 The top's supply pins are its M7 straps, eighteen pairs over each partition.
 The drop of the chip's grid above the block comes on top of these figures.
 
 Per-lane figures
 ----------------
 
-``make lane-report`` times both routed levels as one design at SS and FF and writes ``lanes/lane_report.rst``; run 17's is committed as ``doc/lane_report.rst``.
+``make lane-report`` times both routed levels as one design at SS and FF and writes ``lanes/lane_report.rst``; run 18's is committed as ``doc/lane_report.rst``.
 The worst lane at SS, against the specification's limits, gives these figures.
 
 .. list-table::

@@ -120,7 +120,8 @@ Known faults
 Results
 -------
 
-The netlist runs below are those of run 17, on the routed netlists of both levels (``SIM_STAGE=final``), and the four-state run is on the RTL.
+The netlist runs below are those of run 18, on the routed netlists of both levels (``SIM_STAGE=final``), and the four-state run is on the RTL.
+The times are the wall times that each bench prints for the simulator alone.
 
 .. list-table::
    :header-rows: 1
@@ -130,19 +131,19 @@ The netlist runs below are those of run 17, on the routed netlists of both level
      - Time
    * - Scan shift, partition
      - chains 0 and 1 (receive lanes) 1,858 flops, chain 2 (core side) 592; all 4,308 scan flops on a chain, none inverted
-     - 3 s with the trace
+     - 1 s
    * - Scan shift, top
      - chains 0 to 15: 1,858 flops, chains 16 to 23: 592, chains 24 to 30: 1,730, chain 31: 1,727 (inverted); all 13,837 top flops on a chain, 48,301 in all
-     - 17 s with the trace
+     - 4 s
    * - Four-state, RTL
      - 0 unknown bits in 1,000 cycles, 15,600 lane words sent, receive up in 922 cycles; 0 unknown bits in 24 scan_clk edges with every ``rx_rst_n_N`` unknown
-     - 1 s
+     - 2 s
    * - Transmit latency
      - x16 and x16 reversed: 5 cycles (256 beats each); x8 and x8 reversed: 5 cycles for the first half and 6 for the second (101 and 209 beats)
-     - 18 s
+     - 24 s
    * - Known faults
-     - all five fail as they must (``make simulation-cases``, on run 16's routed netlists, which run 17 rebuilt byte for byte)
-     - 36 s
+     - all five fail as they must (``make simulation-cases``, which ``make signoff`` runs, here with ``SIM_STAGE=final``)
+     - under a minute
 
 The simulations are zero-delay, so they check connectivity and function, not timing.
 The latency was measured at 64 GT/s only. At 32 GT/s the x8 second half takes 7 or 8 cycles by construction (Specification, section Latency), which no simulation here measures.
