@@ -118,7 +118,7 @@ After the run
 
 Commit 086a731 adds the bench test ``eb_held``, which holds three lanes with their elastic buffers empty and requires no ``EB_UNDERFLOW``, and stops lane 1's clock with an overflow report in flight at nine fixed points.
 It catches partition mutants 94 and 18 in every run, where 94 had no test and 18 was caught on chance.
-The interface now says when the deskew holds a lane (section Deskew) and that a receive cycle without a word can fall inside a block, and the partition's bench list runs both retrain cases, as the top's does.
+The interface now says when the deskew holds a lane (section Receive) and that a receive cycle without a word can fall inside a block, and the partition's bench list runs both retrain cases, as the top's does.
 Sign-off's bench, coverage and mutant checks were run on that commit at both levels (``--only bench,coverage,mutants``, output folders of their own): bench 15 of 15 and coverage 3 of 3 at both, the partition's mutants caught 30 of 30 and 18 of 20 in control logic (survivors 100 and 101), the top's as before (survivors 16 and 100).
 The output is in runs/excerpts/bench_tests_signoff.txt.
 That commit is not covered by this run, whose bench it changes.
