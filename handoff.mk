@@ -85,10 +85,24 @@ $(TOP_VIEW_SDC): $(SDC_$(TOP)) | $(BUILD)/.made
 $(HANDOFF_STAMPS)/$(TOP)_LEF: $(call routed,$(TOP),odb) flow/common/views.tcl $(COMMON) FORCE | $(BUILD)/.made
 	$(call content_stamp,$(filter-out FORCE,$^),LEF $(LAYOUT_VERSION))
 
+# Beside the model as written, whose delay arcs are nominal, each corner has an early and a
+# late copy that carry the variation, with the core_clk path that a transmit lane shares with
+# its tx_fclk_N left nominal (flow/common/view_variation.tcl).
+TOP_VIEW_KINDS := nominal early late
+top_view_file = $(HANDOFF)/$(TOP)/$(TOP)_$(1)$(if $(filter-out nominal,$(2)),_$(2)).lib
+
 define top_view_rules
 $(HANDOFF_STAMPS)/$(TOP)_$(1): $(call routed,$(TOP),odb) $(call routed,$(TOP),spef) $(TOP_VIEW_SDC) \
-  $(MACRO_LIBS_$(TOP)_$(1)) flow/common/views.tcl $(COMMON) FORCE | $(BUILD)/.made
+  $(MACRO_LIBS_$(TOP)_$(1)) flow/common/views.tcl flow/common/view_variation.tcl $(COMMON) FORCE | $(BUILD)/.made
 	$$(call content_stamp,$$(filter-out FORCE,$$^),$(1) $(LAYOUT_VERSION))
+
+$(foreach kind,$(TOP_VIEW_KINDS),$(call top_view_file,$(1),$(kind))): private THREADS = $(HANDOFF_THREADS)
+$(foreach kind,$(TOP_VIEW_KINDS),$(call top_view_file,$(1),$(kind))) &: $(HANDOFF_STAMPS)/$(TOP)_$(1)
+	@echo "timing views of $(TOP) at $(1)"
+	@mkdir -p $$(@D)
+	VIEW=$(1) VIEW_VARIATION=1 $(call layout_environment,$(TOP),$(call routed,$(TOP),odb),$(call top_view_file,$(1),nominal)) \
+	  REPORTS=$(HANDOFF_REPORTS) SDC_FILE=$(TOP_VIEW_SDC) \
+	  $$(call run_layout,flow/common/views.tcl,$(HANDOFF)/$(TOP)/$(TOP)_$(1).log)
 endef
 $(foreach corner,$(CORNERS),$(eval $(call top_view_rules,$(corner))))
 
@@ -99,14 +113,8 @@ $(HANDOFF)/$(TOP)/$(TOP).lef: $(HANDOFF_STAMPS)/$(TOP)_LEF
 	VIEW=LEF $(call layout_environment,$(TOP),$(call routed,$(TOP),odb),$@) REPORTS=$(HANDOFF_REPORTS) \
 	  $(call run_layout,flow/common/views.tcl,$(HANDOFF)/$(TOP)/$(TOP)_LEF.log)
 
-$(CORNERS:%=$(HANDOFF)/$(TOP)/$(TOP)_%.lib): private THREADS = $(HANDOFF_THREADS)
-$(HANDOFF)/$(TOP)/$(TOP)_%.lib: $(HANDOFF_STAMPS)/$(TOP)_%
-	@echo "timing view of $(TOP) at $*"
-	@mkdir -p $(@D)
-	VIEW=$* $(call layout_environment,$(TOP),$(call routed,$(TOP),odb),$@) REPORTS=$(HANDOFF_REPORTS) \
-	  SDC_FILE=$(TOP_VIEW_SDC) $(call run_layout,flow/common/views.tcl,$(HANDOFF)/$(TOP)/$(TOP)_$*.log)
-
-handoff-views: views $(foreach level,$(LEVELS),$(HANDOFF_FILES_$(level)))
+handoff-views: views $(foreach level,$(LEVELS),$(HANDOFF_FILES_$(level))) \
+  $(foreach corner,$(CORNERS),$(call top_view_file,$(corner),early) $(call top_view_file,$(corner),late))
 pin-order: $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/$(level)_pins.txt)
 
 # PHY timing view
@@ -137,14 +145,15 @@ $(PHY)/phy_timing_$(1).rpt: $(PHY_VIEWS) $(call routed,$(TOP),v) $(call routed,$
 endef
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call phy_timing_rules,$(corner))))
 
-# The same wrapper with the top as its own Liberty view of the corner, as chip integration
-# times it, beside the netlist run
+# The same wrapper with the top as its own early and late Liberty views of the corner, as chip
+# integration times it, beside the netlist run
 define phy_view_timing_rules
 $(PHY)/phy_view_timing_$(1).rpt: private THREADS = $(HANDOFF_THREADS)
-$(PHY)/phy_view_timing_$(1).rpt: $(PHY_VIEWS) $(HANDOFF)/$(TOP)/$(TOP)_$(1).lib $(PHY)/phy_timing_$(1).rpt \
-  flow/common/phy_view_timing.tcl $(COMMON)
+$(PHY)/phy_view_timing_$(1).rpt: $(PHY_VIEWS) $(call top_view_file,$(1),early) $(call top_view_file,$(1),late) \
+  $(PHY)/phy_timing_$(1).rpt flow/common/phy_view_timing.tcl $(COMMON)
 	@echo "PHY timing of the view at $(1)"
-	DESIGN=$(TOP) CORNER=$(1) TOP_VIEW=$(HANDOFF)/$(TOP)/$(TOP)_$(1).lib NETLIST_REPORT=$(PHY)/phy_timing_$(1).rpt \
+	DESIGN=$(TOP) CORNER=$(1) TOP_VIEW_EARLY=$(call top_view_file,$(1),early) TOP_VIEW_LATE=$(call top_view_file,$(1),late) \
+	  NETLIST_REPORT=$(PHY)/phy_timing_$(1).rpt \
 	  PHY_DIR=$(PHY) PHY_MODEL=$(PHY_MODEL) REPORTS=$(HANDOFF_REPORTS) OUTPUT=$$@ \
 	  $$(call run_layout,flow/common/phy_view_timing.tcl,$(PHY)/phy_view_timing_$(1).log)
 	@grep -E '^(worst|moved|PASS|FAIL)' $$@

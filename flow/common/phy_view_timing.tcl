@@ -13,18 +13,18 @@ set tolerance 5.0
 
 # Views
 # The top is its own model of this corner, so neither its netlist nor its parasitics are
-# read, and the partitions and the SRAM are already inside the model.
+# read, and the partitions and the SRAM are already inside the model. Its early and late
+# copies carry the variation already.
 read_corner_liberty $corner
-read_liberty $::env(TOP_VIEW)
+read_liberty -min $::env(TOP_VIEW_EARLY)
+read_liberty -max $::env(TOP_VIEW_LATE)
 read_liberty -min $phy_dir/${phy_model}_early.lib
 read_liberty -max $phy_dir/${phy_model}_late.lib
 read_verilog $phy_dir/$wrapper.v
 link_design $wrapper
 
 # Constraints
-# The same clocks, margins, drivers and variation as the netlist run. The model's delay arcs
-# are nominal while its setup and hold checks already hold the top's variation, so the
-# derates act on cell delays alone and leave the model's checks as they are.
+# The same clocks, margins, drivers and variation as the netlist run
 set sdc $reports/${wrapper}_view_func.sdc
 set file [open $sdc w]
 puts $file "create_clock -name core_clk -period 1000 \[get_ports core_clk\]"
@@ -45,9 +45,12 @@ foreach kind {cell_delay net_delay} {
 close $file
 read_sdc $sdc
 
-# The PHY's arcs are its guarantees at the pins, so no variation is laid on them.
-set_timing_derate -early -cell_delay 1.0 [get_lib_cells */$phy_model]
-set_timing_derate -late -cell_delay 1.0 [get_lib_cells */$phy_model]
+# The PHY's arcs are its guarantees at the pins, and the top's copies carry their own
+# variation, so no derate is laid on either.
+foreach model [list $phy_model $design] {
+  set_timing_derate -early -cell_delay 1.0 [get_lib_cells */$model]
+  set_timing_derate -late -cell_delay 1.0 [get_lib_cells */$model]
+}
 
 set_propagated_clock [all_clocks]
 
@@ -85,7 +88,7 @@ proc difference {ours theirs} {
 set table [open $::env(OUTPUT) w]
 puts $table "PHY interface of $design at $corner, func mode, slack in ps of the top's Liberty view beside its routed netlist"
 puts $table "columns: setup and hold, each as the netlist run, the view and the view's change"
-puts $table "view: $::env(TOP_VIEW)"
+puts $table "views: $::env(TOP_VIEW_EARLY) and $::env(TOP_VIEW_LATE)"
 puts $table "netlist run: $netlist_report"
 puts $table [format "%-5s %-9s %9s %9s %7s %9s %9s %7s" lane direction setup view change hold view change]
 set flagged [dict create]

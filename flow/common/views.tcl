@@ -30,4 +30,9 @@ if {$view eq "LEF"} {
     estimate_parasitics -placement
   }
   write_timing_model -library_name ${design}_$view -cell_name $design $::env(OUTPUT)
+
+  # Early and late copies, for the top's hand-off
+  if {[info exists ::env(VIEW_VARIATION)] && $::env(VIEW_VARIATION)} {
+    source [file join [file dirname [info script]] view_variation.tcl]
+  }
 }
