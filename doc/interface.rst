@@ -252,6 +252,7 @@ Lane map
 In x16, logical lane l carries bits 64 l + 63 to 64 l of every beat.
 In x8, a beat takes two lane words: logical lane l carries bits 64 l + 63 to 64 l in the first and bits 512 + 64 l + 63 to 512 + 64 l in the second.
 Lanes outside the active set send nothing (``phy_tx_valid_N`` = 0), and their received words are ignored.
+While ``phy_tx_valid_N`` is 0, ``phy_tx_data_N`` is not defined, and it can carry the scrambler's mask.
 
 Transmit
 --------
@@ -288,7 +289,7 @@ An SDS that follows no EIEOS is ignored, and data blocks between an EIEOS and it
 An SKP ordered set between the SDS and the first data word leaves the SDS marker on that word.
 The receive side does not check ``phy_rx_hdr_N``; blocks are typed by their first word alone.
 Disabling a lane also empties its elastic buffer.
-A core reset takes every lane down as a disable does, since the lane enables reset low.
+A core reset takes every lane down as a disable does, since the lane enables reset low, provided that rx_clk_N runs while they are low (section Resets).
 Each lane then takes the reset receive settings and comes up at the far end's next EIEOS and SDS.
 
 The deskew aligns the active lanes on the first data word after SDS.
@@ -519,6 +520,8 @@ core_clk must run during ``core_rst_n``.
 While ``core_rst_n`` is low, ``ll_tx_ready``, ``ll_tx_cfg_ready``, ``ll_rx_valid`` and every ``phy_tx_valid_N`` are low from the first core_clk edge.
 While ``rx_rst_n_N`` is low, lane N's received words are dropped.
 rx_clk_N may be stopped during its reset, and its 8 edges may come after it restarts.
+rx_clk_N may also be stopped across a core reset.
+A lane sees the core reset only through its enable, which it samples on rx_clk_N, so a lane whose clock gives no edge while the enable is low stays up, and ``LANE_STATUS.UP[N]`` reads 1, until the far end's next EIEOS.
 ``LANE_STATUS.UP[N]`` clears within 4 core_clk cycles of ``rx_rst_n_N`` falling, whether rx_clk_N runs or not, and receive stops within 24 cycles of a receive reset or a ``LANE_DISABLE`` change.
 A far-end retrain that starts 16 or more cycles after a reset ends, with rx_clk_N running, brings receive back; ``STATUS.DESKEW`` and ``EB_OVERFLOW`` may be set on the way and are cleared by software.
 Receive settings written while a lane is in reset reach that lane if its reset ends at least 2 cycles after the write is accepted.
