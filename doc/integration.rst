@@ -27,7 +27,10 @@ The views come from the layout as it stands in the build folder, so they are onl
      - Pins, obstructions by layer (M1 to M7 at the top, M1 to M6 in the partition) and the supply pins, which are the grid's top straps
    * - Timing
      - ``LEVEL/LEVEL_SS.lib``, ``_TT.lib``, ``_FF.lib``
-     - Func mode at each corner. Each is written in a session with that corner's libraries alone, from the func constraints without their driving cells, so no arc carries a port driver's delay. At the top the partition and the SRAM enter through their own views of that corner.
+     - Func mode at each corner. Each is written in a session with that corner's libraries alone, from the func constraints without their driving cells, so no arc carries a port driver's delay. At the top the partition and the SRAM enter through their own views of that corner. Their delay arcs are nominal.
+   * - Timing with variation, top
+     - ``rugby_lphy/rugby_lphy_SS_early.lib`` and ``_late.lib``, the same for TT and FF
+     - The top's view of each corner with the sign-off variation of 5% in its delay arcs, for hold and for setup. A chip-level run reads them with ``-min`` and ``-max`` and puts no derate on the cell (section PHY view).
    * - Netlist
      - ``LEVEL/LEVEL.v``
      - The routed netlist without fill and tap cells. The top instantiates ``lphy_lane_pair`` eight times as a module of its own.
@@ -203,8 +206,8 @@ Its 20 um height is only a placeholder, and the model has no supply pins, since 
 ``make phy-timing`` times the routed top, with the partitions and SRAMs by their views as sign-off times it, and the PHY connected through the wrapper, in func mode at SS and FF.
 It writes ``phy/phy_timing_SS.rpt`` and ``_FF.rpt``, with each lane's worst setup and hold beside the port-budget slacks of the last sign-off run.
 The worst over the sixteen lanes, in ps, on the layout of runs 17 and 18 (the same byte for byte), are these.
-The last two columns come from ``make phy-view-timing``, which times the same wrapper with the top as its own Liberty view of the corner, as a chip-level run will time it, and writes ``phy/phy_view_timing_SS.rpt`` and ``_FF.rpt``.
-The view's delay arcs are nominal while its setup and hold checks already hold the top's variation, so that run puts the derates on cell delays only.
+The last two columns come from ``make phy-view-timing``, which times the same wrapper with the top as its early and late Liberty views of the corner, as a chip-level run will time it, and writes ``phy/phy_view_timing_SS.rpt`` and ``_FF.rpt``.
+It fails if any lane's figure moves more than 5 ps from the netlist run.
 
 .. list-table::
    :header-rows: 1
@@ -233,17 +236,17 @@ The view's delay arcs are nominal while its setup and hold checks already hold t
    * - Transmit setup
      - +1.2
      - +59.4
-     - -31.3
+     - +0.2
      - +7.6
      - +65.6
-     - -20.4
+     - +6.5
    * - Transmit hold
      - +174.8
      - +235.8
-     - +143.1
+     - +173.5
      - +248.5
      - +307.4
-     - +220.8
+     - +247.6
 
 Receive agrees within 6 ps in all three runs.
 The model's receive pins switch in 20 ps and its rx_clk source has no transition of its own, while sign-off drives the ports through a BUFx4, which accounts for the difference.
@@ -253,11 +256,14 @@ Data leaves on core_clk's rising edge and tx_fclk_N comes from its falling edge,
 Sign-off removes the whole gap between the late rising and the early falling arrival at the partition's core_clk pin as common-path pessimism, while the layout tool's timer removes only the part that variation causes and keeps the difference between the trunk's rise and fall delays, which is real.
 So the PHY should expect the netlist figures: transmit data meets the PHY's 400 ps setup with 1.2 ps to spare at SS on the worst lane (lane 9, ``phy_tx_start_9``).
 
-The top's own view reads transmit 31 to 33 ps lower than the netlist at SS and 26 to 28 ps lower at FF, on every lane and in setup and hold alike, so it fails transmit setup at both corners.
-That is the common-path credit of the netlist run.
-Data and tx_fclk_N share the core_clk trunk inside the top, but the view holds them as two separate arcs from ``core_clk``, so a timer that reads it has no common path to credit.
-A chip-level run on the view is therefore pessimistic on transmit by that amount, and the transmit budget must be judged on the netlist figures.
-``make phy-view-timing`` fails on this, as on any ``FAIL`` line of its reports, and the miss stands as an open item (``handoff_view_tx_setup_ps`` in ``signoff/pending``) until the view carries the credit.
+The top's views need care on transmit.
+Data and tx_fclk_N share the core_clk trunk inside the top, but a Liberty view holds them as two separate arcs from ``core_clk``, so a timer that derates the nominal view as a whole counts the trunk late in one arc and early in the other, with no common path to credit.
+On the nominal views that made transmit 31 to 33 ps worse than the netlist at SS and 26 to 28 ps worse at FF, in setup and hold alike, and transmit setup failed at both corners (runs 17 and 18).
+The early and late views therefore carry the variation themselves.
+Every delay table is scaled by 0.95 or 1.05, except that on lane N's transmit outputs and ``tx_fclk_N`` the part that both share stays nominal.
+That part is sized from the reconvergence credit that the timer gives the lane's own transmit checks on the routed top, 300 to 316 ps at SS and 255 to 268 ps at FF, and ``build/handoff/reports/view_SS_transmit_credit.txt`` lists it by lane.
+With these views every lane reads within 1.3 ps of the netlist run, a little below it.
+For any other check on these outputs, such as one against core_clk elsewhere on the chip, the views would understate the trunk's variation, so they are only good for the PHY's own pins, which are the outputs' only load.
 
 Pin order
 ---------
@@ -401,6 +407,6 @@ The block is not signed off yet, and the README's status and ``signoff/pending``
 These touch integration most:
 
 - The views are those of the layout in the build folder when ``make handoff`` ran. The release run rebuilds both levels first.
-- Transmit setup at the PHY's pins has 1.2 ps to spare at SS by the layout tool's timer, where sign-off reads 59.4 ps, and the top's own Liberty view reads it 31 ps short (section PHY view).
+- Transmit setup at the PHY's pins has 1.2 ps to spare at SS by the layout tool's timer, where sign-off reads 59.4 ps, and the top's early and late views read 0.2 ps (section PHY view). A chip-level run that derates the nominal view instead reads it about 31 ps short.
 - Flat shift-mode hold fails on the functional D pins of the receive scan flops (-14.6 ps at SS, -103.4 ps at FF). These paths matter only in a capture cycle on scan_clk, in which the receive registers may then load wrong values.
 - The hand-off constraints fix each mean-arrival budget to one register found at SS, where sign-off finds the mean again at every corner.
