@@ -388,7 +388,7 @@ ci:
 
 .PHONY: ci ci-flow ci-flow-case ci-floorplan ci-check-case ci-equiv FORCE
 
-# Simulations: scan shift, four-state reset and transmit latency
+# Simulations: scan shift, four-state reset, transmit latency and settling
 include tools/simulate.mk
 include tb/simulations.mk
 include checks/checks.mk

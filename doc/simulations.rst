@@ -1,7 +1,7 @@
 Simulations
 ===========
 
-Three short simulations cover what sign-off does not run for us: a scan shift through every chain of the stitched netlists, a four-state reset check of the RTL, and the transmit latency measured on the netlists.
+Four short simulations cover what sign-off does not run for us: a scan shift through every chain of the stitched netlists, a four-state reset check of the RTL, the transmit latency measured on the netlists, and the main bench on the RTL with pointer synchronizers that settle a cycle late.
 Each has a make target, and each has a known fault in tests/cases/ with a target that must see the check fail.
 The simulator and its options are named only in tools/ (see the README there).
 
@@ -23,9 +23,12 @@ The simulator and its options are named only in tools/ (see the README there).
    * - ``tx-latency``
      - the top's netlist with the partition's
      - a beat leaves later than 8 cycles after it is accepted, a lane word is wrong or missing, or a control output is unknown
+   * - ``settling``
+     - the RTL of the top, with late write-pointer bits in every elastic buffer
+     - the core reset test of ``tb/tb_rugby_lphy.sv`` fails in any of its seeds
    * - ``simulations``
      -
-     - any of the four above
+     - any of the five above
    * - ``simulation-cases``
      -
      - a known fault passes its check
@@ -90,6 +93,41 @@ The run first measures x16 beats, then sets the SKP interval to 32 blocks, so th
 Every x16 beat must reach all 16 lanes, and every x8 beat both halves on the active eight lanes and nothing on the others, in order and with no gap.
 ``make tx-latency-rtl`` runs the same bench on the RTL, for reference.
 
+Settling of the elastic buffers
+-------------------------------
+
+Each elastic buffer brings its write pointer into core_clk through a 6-bit two-flop synchronizer, and the write side's open and running flags through synchronizers of their own.
+After a reset of either side, the read side loads the synchronized write pointer once it sees the write side open and stopped.
+A flop that samples a changing input can resolve a cycle later than its neighbours, so a pointer bit can arrive one cycle after the flag that says the pointer has stopped.
+The read side therefore waits one more cycle after it first sees the write side stopped, and only then loads the pointer.
+In the main bench every synchronizer takes exactly two cycles, so no test there depends on that wait.
+
+``tb/settling_model.sv`` adds the late cycle.
+It is bound into every elastic buffer, so it covers all 16 lanes, and it forces the output of the write-pointer synchronizer (``u_write_gray_sync``).
+When a known bit of the synchronizer's first stage differs from the output, the output keeps the old value of that bit for one more read_clk cycle and then takes the new one.
+Every such change is delayed, which is the worst case for the handshake, and no bit is held for two cycles or shows a value that its input never had.
+For example, when the write pointer's Gray code steps from 0x18 to 0x19 in the edge in which writing stops, the read side sees ``write_running`` fall after two read_clk edges but bit 0 of the pointer after three.
+The flag synchronizers and the read-pointer synchronizer into rx_clk keep their two cycles.
+Late flags would only let the pointer arrive ahead of them, as in the main bench, and a late read pointer only makes the buffer look fuller to the write side.
+The model reaches inside the design, so it has a file of its own, which the bench lists in ``designs/`` never name (sign-off's bench may not refer into the design).
+
+``make settling`` runs ``tb/tb_rugby_lphy.sv`` on the RTL of the top with the model, with ``+test=core_reset`` for seeds 1 to 4, and prints one ``SETTLING`` line per seed.
+It fails on any bench error, and also when the model reports other than 16 synchronizers or no held bit, so that a model that did not attach cannot pass.
+The subtest that needs the model is ``core_reset_sds_word_held``.
+Lane 1 stops its rx_clk just after it has taken the first data word after an SDS, and the core is reset while that clock is stopped.
+The write side sees the read side's reset only through its own clock, so when the clock runs again it stores a few more words, the last of them in the edge in which writing stops.
+Those words come from before the reset and must never be delivered.
+
+The known fault ``settling_read_load_early.sed`` sets ``read_settled`` as soon as the read side sees the write side open, so the read side loads the pointer in the first cycle in which it sees the write side stopped (the partition's mutation check draws the same change as mutant 101).
+The loaded pointer is then one step behind, and lane 1 delivers the last of those words after the reset.
+``core_reset_sds_word_held`` must be the only subtest that fails, with an ``ll_rx`` beat that is wrong in lane 1's piece alone.
+The same fault passes every test of the main bench without the model.
+
+The model runs on the RTL only, and only the core reset test runs with it.
+The receive reset test passes with the model on the sound RTL but does not see the known fault.
+There the write side clears its pointer in the same edge in which it raises ``write_open``, and the read side waits a cycle after it first sees that flag in the known fault too.
+Late flags, a late read pointer and late bits drawn at random are not modelled, and neither is metastability in the netlists.
+
 Known faults
 ------------
 
@@ -116,11 +154,15 @@ Known faults
      - ``tx_latency_late_launch.sv``
      - four more register stages on every lane output of the top
      - 9 cycles in x16
+   * - ``settling-case``
+     - ``settling_read_load_early.sed``
+     - the read side of each elastic buffer loads the write pointer without waiting for its bits to settle
+     - ``core_reset_sds_word_held`` fails alone, with a beat wrong in lane 1's piece only
 
 Results
 -------
 
-The netlist runs below are those of run 18, on the routed netlists of both levels (``SIM_STAGE=final``), and the four-state run is on the RTL.
+The netlist runs below are those of run 18, on the routed netlists of both levels (``SIM_STAGE=final``), and the four-state and settling runs are on the RTL.
 The times are the wall times that each bench prints for the simulator alone.
 
 .. list-table::
@@ -141,8 +183,11 @@ The times are the wall times that each bench prints for the simulator alone.
    * - Transmit latency
      - x16 and x16 reversed: 5 cycles (256 beats each); x8 and x8 reversed: 5 cycles for the first half and 6 for the second (101 and 209 beats)
      - 24 s
+   * - Settling, RTL
+     - seeds 1 to 4: 11 of 11 subtests pass, 111,014 to 113,255 changed pointer bits held one cycle in 16 synchronizers
+     - 5 s per seed
    * - Known faults
-     - all five fail as they must (``make simulation-cases``, which ``make signoff`` runs, here with ``SIM_STAGE=final``)
+     - the five netlist, four-state and SRAM cases fail as they must (``make simulation-cases``, which ``make signoff`` runs, here with ``SIM_STAGE=final``), and ``settling-case`` fails as it must on the RTL
      - under a minute
 
 The simulations are zero-delay, so they check connectivity and function, not timing.

@@ -1,4 +1,4 @@
-# Scan shift, four-state reset and transmit latency simulations
+# Scan shift, four-state reset, transmit latency and settling simulations
 
 # Netlists of both levels from one stage: place, or final once both are routed
 SIMS := $(BUILD)/sims
@@ -160,7 +160,63 @@ tx-latency-case: $(BUILD)/$(PAIR)/$(SIM_STAGE).odb $(BUILD)/$(TOP)/$(SIM_STAGE).
 	@grep -q '^TX LATENCY x16: [0-9]* beats, cycles 9 to 9' $(TX_LATENCY_CASE_RUN)/run.log
 	@echo "the transmit latency check failed $(TX_LATENCY_CASE), as it must"
 
-simulations: $(LEVELS:%=scan-shift-%) four-state tx-latency
+# Settling of the elastic buffers' pointer synchronizers
+# The main bench runs the RTL with every changed bit of each write-pointer synchronizer
+# shown one read_clk cycle late. The model is bound into the buffers from its own file,
+# which the bench lists in designs/ never name, because sign-off's bench may not reach
+# inside the design.
+SETTLING_FILES := $(CELL_MODELS) $(RTL_$(TOP)) model/fakeregfile_64x64.sv model/lphy_reference_pkg.sv \
+  tb/tb_rugby_lphy.sv tb/settling_model.sv
+SETTLING_RUN := $(SIMS)/settling
+SETTLING_SEEDS := 1 2 3 4
+SETTLING_TEST := +test=core_reset
+
+settling: $(CELL_MODELS)
+	@mkdir -p $(SETTLING_RUN)
+	@printf '%s\n' $(SETTLING_FILES) >$(SETTLING_RUN)/files.f
+	@failed=0; \
+	for seed in $(SETTLING_SEEDS); do \
+	  log=$(SETTLING_RUN)/seed_$$seed.log; \
+	  start=$$(date +%s); \
+	  $(call simulate,$(SETTLING_RUN)/files.f,tb_rugby_lphy,$$log,$(SETTLING_TEST) +seed=$$seed) \
+	    $(call show_log_on_failure,$$log); \
+	  echo "SETTLING seed $$seed: $$(grep '^BENCH' $$log), $$(grep -c '^SUBTEST .* PASS' $$log) subtests passed," \
+	    "$$(sed -n 's/^SETTLING //p' $$log)"; \
+	  if ! grep -q '^BENCH PASS' $$log || ! grep -q '^SETTLING 16 write-pointer synchronizers, [1-9]' $$log; then \
+	    grep '^SUBTEST .* FAIL' $$log; grep -m 2 '^ERROR' $$log; failed=1; \
+	  fi; \
+	  echo "tb_rugby_lphy seed $$seed in $$(($$(date +%s) - start)) s, log $$log"; \
+	done; \
+	exit $$failed
+
+# The simulation must fail on read sides that load the pointer as soon as the write side
+# is seen open and stopped. Lane 1 then delivers the word it held before the core reset.
+SETTLING_CASE := tests/cases/settling_read_load_early.sed
+SETTLING_CASE_RUN := $(SIMS)/settling_case
+ELASTIC_BUFFER := rtl/pair/lphy_elastic_buffer.sv
+
+settling-case: $(CELL_MODELS)
+	@mkdir -p $(SETTLING_CASE_RUN)
+	sed -f $(SETTLING_CASE) $(ELASTIC_BUFFER) >$(SETTLING_CASE_RUN)/lphy_elastic_buffer.sv
+	@if [ "$$(diff $(ELASTIC_BUFFER) $(SETTLING_CASE_RUN)/lphy_elastic_buffer.sv | grep -c '^>')" != 1 ]; then \
+	  echo "$(SETTLING_CASE) must change exactly one line of $(ELASTIC_BUFFER)"; exit 1; \
+	fi
+	@printf '%s\n' $(patsubst $(ELASTIC_BUFFER),$(SETTLING_CASE_RUN)/lphy_elastic_buffer.sv,$(SETTLING_FILES)) \
+	  >$(SETTLING_CASE_RUN)/files.f
+	@$(call simulate,$(SETTLING_CASE_RUN)/files.f,tb_rugby_lphy,$(SETTLING_CASE_RUN)/run.log,\
+	  $(SETTLING_TEST) +seed=$(firstword $(SETTLING_SEEDS))) $(call show_log_on_failure,$(SETTLING_CASE_RUN)/run.log)
+	@if grep -q '^BENCH PASS' $(SETTLING_CASE_RUN)/run.log; then \
+	  echo "the settling simulation passed $(SETTLING_CASE)"; exit 1; \
+	fi
+	@grep '^SUBTEST .* FAIL\|^SETTLING' $(SETTLING_CASE_RUN)/run.log
+	@grep -m 1 '^ERROR' $(SETTLING_CASE_RUN)/run.log
+	@test "$$(grep '^SUBTEST .* FAIL' $(SETTLING_CASE_RUN)/run.log | cut -d ' ' -f 2)" = core_reset_sds_word_held
+	@grep -q 'll_rx beat at cycle [0-9]* matches no expected beat .*pieces right: 1111111111111101$$' \
+	  $(SETTLING_CASE_RUN)/run.log
+	@echo "the settling simulation failed $(SETTLING_CASE), as it must"
+
+simulations: $(LEVELS:%=scan-shift-%) four-state tx-latency settling
+
 # The SRAM model must report a read and a write of one address at one edge.
 SRAM_CASE := tests/cases/sram_collision.sv
 SRAM_CASE_RUN := $(SIMS)/sram_case
@@ -174,7 +230,7 @@ sram-model-case: | $(BUILD)/.made
 	@grep -q 'read and write of address 21 at one edge' $(SRAM_CASE_RUN)/run.log
 	@echo "the SRAM model reported $(SRAM_CASE), as it must"
 
-simulation-cases: scan-shift-case four-state-case four-state-scan-case tx-latency-case sram-model-case
+simulation-cases: scan-shift-case four-state-case four-state-scan-case tx-latency-case settling-case sram-model-case
 
-.PHONY: scan-shift-case four-state four-state-case four-state-scan-case tx-latency tx-latency-rtl tx-latency-case sram-model-case \
-  simulations simulation-cases
+.PHONY: scan-shift-case four-state four-state-case four-state-scan-case tx-latency tx-latency-rtl tx-latency-case settling \
+  settling-case sram-model-case simulations simulation-cases

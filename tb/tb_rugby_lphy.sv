@@ -296,6 +296,24 @@ module tb_rugby_lphy;
   bit rx_stopped [16];
   longint rx_edges_seen [16];
 
+  // A lane asked to stop at a data word stops once an edge has taken the first data word after an SDS
+  bit stop_at_data [16];
+  bit sds_taken [16];
+
+  function automatic void watch_for_data(int n);
+    if (phy_rx_valid[n] !== 1'b1 || phy_rx_start[n] !== 1'b1)
+      return;
+    if (phy_rx_data[n] == SDS_FIRST) begin
+      sds_taken[n] = 1;
+    end else if (phy_rx_data[n] == EIEOS_WORD) begin
+      sds_taken[n] = 0;
+    end else if (sds_taken[n] && phy_rx_data[n] != SKP_WORD) begin
+      rx_stopped[n] = 1;
+      stop_at_data[n] = 0;
+      sds_taken[n] = 0;
+    end
+  endfunction
+
   for (genvar g = 0; g < GROUPS; g++) begin : clock
     real edge_time;
     logic [15:0] members;
@@ -314,6 +332,8 @@ module tb_rugby_lphy;
             if (members[n] && !rx_stopped[n]) begin
               rx_clk[n] = 1;
               rx_edges_seen[n]++;
+              if (stop_at_data[n])
+                watch_for_data(n);
             end
           group_edge[g] = group_edge[g] + group_period[g];
           #(group_delay[g]);
@@ -1237,6 +1257,19 @@ module tb_rugby_lphy;
         @(posedge core_clk);
         waited++;
       end
+  endtask
+
+  task automatic wait_stop(int n);
+    int waited;
+    waited = 0;
+    while (!rx_stopped[n] && waited < 300) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (!rx_stopped[n]) begin
+      report_error($sformatf("bench: lane %0d never took a data word after an SDS", n));
+      stop_at_data[n] = 0;
+    end
   endtask
 
   task automatic wait_core_up();
@@ -2260,6 +2293,34 @@ module tb_rugby_lphy;
       subtest_done();
     end
 
+    // Lane 1 stops just after taking the first data word after an SDS, and the core is reset before its clock
+    // runs again. That word and its marker come from before the reset and must never reach the deskew. The
+    // lane's far end runs 24 ns behind the others, so a stale marker would meet the other lanes' new markers
+    // before the retrain takes lane 1 down.
+    begin
+      int restart;
+      int delay;
+      subtest("core_reset_sds_word_held");
+      far_stop();
+      for (int l = 0; l < 16; l++)
+        far_tx.delay_ns[l] = 0.0;
+      far_tx.delay_ns[1] = 24.0;
+      far_start(2.0);
+      expect_receive(8, 600);
+      cycles(20 + $urandom_range(40));
+      far_retrain();
+      stop_at_data[1] = 1;
+      wait_stop(1);
+      restart = 6 + $urandom_range(14);
+      core_reset_pulse(16'h0002, restart, 1);
+      delay = restart + 16 + int'($urandom_range(24));
+      cycles(delay);
+      recover(delay, 1);
+      expect_up(0, 0);
+      config_wait();
+      subtest_done();
+    end
+
     subtest("core_reset_end");
     settle();
     subtest_done();
@@ -2752,6 +2813,8 @@ module tb_rugby_lphy;
     scoreboard = new(FAR_STREAM);
     for (int n = 0; n < 16; n++) begin
       rx_stopped[n] = 0;
+      stop_at_data[n] = 0;
+      sds_taken[n] = 0;
       rx_edges_seen[n] = 0;
       clock_group[n] = 0;
     end

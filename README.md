@@ -66,7 +66,7 @@ The test command, which CI runs through `.ci/run`, is
 It runs the sign-off command's lock, design and testbench checks on both levels, with mutants and coverage at the top, takes the partition through placement with the flow's own checks, proves that netlist equal to the RTL, runs the early sign-off checks on both levels and holds the placed partition to its floorplan and scan targets; it ends with a line `N passed, M failed`.
 `make rugby_lphy-gds` takes both levels to GDS and `make views` writes the partition's abstract and timing views; the stages are listed at the top of the Makefile.
 `make handoff` writes the hand-off views of both levels, the PHY's timing view, the pin order and the per-lane report under `build/handoff/` (see doc/integration.rst).
-`make own-checks` runs the project's own checks of the targets that sign-off does not measure, with flat timing of both levels (see Own checks), and `make simulations SIM_STAGE=final` the scan shift, four-state and transmit latency simulations (see Simulations).
+`make own-checks` runs the project's own checks of the targets that sign-off does not measure, with flat timing of both levels (see Own checks), and `make simulations SIM_STAGE=final` the scan shift, four-state, transmit latency and settling simulations (see Simulations).
 `make signoff` builds both levels to GDS, runs the sign-off command on the partition and then the top, each against the release bars where `signoff/pending` holds nothing of its own and with `--record` otherwise, then the own checks, the simulations, the known-fault cases of both and the hand-off. Run 18 took 3 h 44 min, about three hours of it in the top's sign-off run. `SIGNOFF_JOBS` sets the sign-off command's parallel jobs, and `THREADS` (8) must stay as it is, since the layout depends on it.
 Every stage is redone only when the content of its inputs changes.
 `build/` may be a link to a cache folder.
@@ -86,7 +86,7 @@ The synthesis, layout, simulation and equivalence tools, their versions and the 
 | `doc/own_checks.rst`, `doc/simulations.rst` | The project's own checks and simulations |
 | `rtl/` | The RTL: `pair/` for the partition, `top/`, `common/` for wrappers of clock muxes, clock gates and synchronizers |
 | `model/` | The reference model used by the testbench, and the deskew SRAM's simulation model |
-| `tb/` | The self-checking top-level testbench, and the scan shift, four-state and transmit latency benches |
+| `tb/` | The self-checking top-level testbench, the scan shift, four-state and transmit latency benches, and the settling model of the elastic buffers' synchronizers |
 | `constraints/` | SDC for the func and shift modes of both levels |
 | `flow/` | Floorplan, power grid, placement, clock tree, routing and final scripts by level, and the GDS merge |
 | `checks/` | The project's own checks of targets that sign-off does not measure, and flat timing |
