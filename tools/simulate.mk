@@ -1,4 +1,4 @@
-# Simulator commands: Poppy runs the scan shift, four-state and transmit latency
+# Simulator commands: Poppy runs the scan shift, four-state, transmit latency and settling
 # benches. Files outside tools/ name only the variables below.
 
 SIMULATOR := poppy
