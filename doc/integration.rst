@@ -205,7 +205,7 @@ Its 20 um height is only a placeholder, and the model has no supply pins, since 
 
 ``make phy-timing`` times the routed top, with the partitions and SRAMs by their views as sign-off times it, and the PHY connected through the wrapper, in func mode at SS and FF.
 It writes ``phy/phy_timing_SS.rpt`` and ``_FF.rpt``, with each lane's worst setup and hold beside the port-budget slacks of the last sign-off run.
-The worst over the sixteen lanes, in ps, on the layout of runs 17 and 18 (the same byte for byte), are these.
+The worst over the sixteen lanes, in ps, on the layout of runs 17 to 19 (the same byte for byte), are these, with the views of run 19.
 The last two columns come from ``make phy-view-timing``, which times the same wrapper with the top as its early and late Liberty views of the corner, as a chip-level run will time it, and writes ``phy/phy_view_timing_SS.rpt`` and ``_FF.rpt``.
 It fails if any lane's figure moves more than 5 ps from the netlist run.
 
@@ -362,7 +362,7 @@ The drop of the chip's grid above the block comes on top of these figures.
 Per-lane figures
 ----------------
 
-``make lane-report`` times both routed levels as one design at SS and FF and writes ``lanes/lane_report.rst``; run 18's is committed as ``doc/lane_report.rst``.
+``make lane-report`` times both routed levels as one design at SS and FF and writes ``lanes/lane_report.rst``; run 19's is committed as ``doc/lane_report.rst``.
 The worst lane at SS, against the specification's limits, gives these figures.
 
 .. list-table::

@@ -235,7 +235,7 @@ Each check has a known fault in ``tests/cases/`` and a make target that must see
 Results
 -------
 
-The latest figures are those of run 18, the clean ``make signoff`` run, where 2 of the 16 targets fail, both flat shift-mode hold: -14.6 ps at SS and -103.4 ps at FF, on the functional D pins of receive scan flops (``phy_rx_data_8[34]`` into a capture flop, and ``rx_seed[5]`` of lane 9 into a receive scrambler flop, 144.7 ns of negative hold in all at FF).
+The latest figures are those of run 19, the clean ``make signoff`` run, where 2 of the 16 targets fail, both flat shift-mode hold: -14.6 ps at SS and -103.4 ps at FF, on the functional D pins of receive scan flops (``phy_rx_data_8[34]`` into a capture flop, and ``rx_seed[5]`` of lane 9 into a receive scrambler flop, 144.7 ns of negative hold in all at FF).
 Flat func timing passes (setup +16.0 ps at SS and +17.8 ps at FF, hold +6.6 ps at FF), rx_clk insertion over every sink is 329.0 ps at SS, core_clk insertion across the levels 586.6 ps with 77.6 ps of skew and 24.4 ps in a partition, utilization is 56.5% and the channels 8.064 um.
 The launch of the failing paths is on the top's register tree and the capture behind the trunk, the partition's receive clock mux and its receive tree.
 Runs 13, 14 and 16 record three attempts at them: the scan_clk tap on the trunk, an earlier tap, which would break the receive-to-core synchronizer paths inside the partitions, and the trunk's early and late spread and its balance against the top's tree, neither of which closes the gap within the insertion and skew limits.

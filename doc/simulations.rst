@@ -162,7 +162,7 @@ Known faults
 Results
 -------
 
-The netlist runs below are those of run 18, on the routed netlists of both levels (``SIM_STAGE=final``), and the four-state and settling runs are on the RTL.
+The netlist runs below are those of run 19, on the routed netlists of both levels (``SIM_STAGE=final``), and the four-state run is on the RTL. The settling simulation and its known fault came after that run and were run alone on the RTL at commit 892fa39.
 The times are the wall times that each bench prints for the simulator alone.
 
 .. list-table::

@@ -251,3 +251,14 @@ The record of each run is in the file named in the first column.
      - 0
      - 86,707
      - 57,858
+   * - :doc:`19-clean-signoff-top-views`
+     - both
+     - 55e5073
+     - clean make signoff: GDS, both sign-off runs pass, own checks, simulations, known-fault cases, hand-off with the top's early and late views
+     - +1.2 (sign-off +13.2)
+     - 0
+     - +10.1 (sign-off +10.2)
+     - 0 (148 in the band over the adjusted capacity)
+     - 0
+     - 86,707
+     - 57,858
