@@ -90,6 +90,6 @@ With ideal synchronizers the pointer that it loads is the same, so no bench sees
 ``make settling`` runs the core reset test with every changed write-pointer bit shown a cycle late, bound in from ``tb/settling_model.sv``: seeds 1 to 4 pass on the RTL, and the known fault ``settling_read_load_early.sed``, which is mutant 101's change, fails with a beat wrong in lane 1's piece alone.
 Mutant 101 therefore still survives in sign-off's mutation check, and is caught only by the project's settling simulation.
 Partition mutant 100 changes the transmit scrambler's enable between EIEOS blocks.
-Compared word for word with the design over 376,000 lane cycles in five tests, it differs only in lane words with ``phy_tx_valid_N`` low, where the interface now states that ``phy_tx_data_N`` is not defined (commit e40deb0), so it is equivalent at every defined output of the tests that were compared, though not proven so.
+A one-off comparison in a scratch folder, whose harness is not in the repository, ran the mutant beside the design over 376,000 lane cycles in five tests and found them different only in lane words with ``phy_tx_valid_N`` low, where the interface now states that ``phy_tx_data_N`` is not defined (commit e40deb0). The mutant is therefore equivalent at every defined output of those tests, though not proven so.
 Sign-off's design, bench, coverage and mutant checks (``--only``, output folders of their own, three jobs) pass at commit ebac1ce on both levels: design 14 of 14, bench 15 of 15, coverage 3 of 3, partition mutants 30 of 30 in the draw of all and 18 of 20 in the control draw (survivors 100 and 101), the top's 29 of 30 and 19 of 20 (survivors 16 and 100).
 No whole ``make signoff`` covers that commit.
