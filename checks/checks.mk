@@ -74,6 +74,22 @@ $(foreach corner,$(CHECK_CORNERS),$(eval $(call corner_checks,$(corner))))
 $(foreach corner,$(CHECK_CORNERS),$(eval $(call rx_clock_check,$(corner))))
 $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(eval $(call flat_check,$(mode),$(corner)))))
 
+# Shift mode's timed endpoints with the default arcs and with the conditional arcs alone
+define shift_arcs_check
+own-check-shift-arcs-$(1): $(FLAT_PREPARE)
+	$$(call run_check,shift_arcs,$$(call flat_environment,$(1),constraints/$(TOP)_shift.sdc) MODE=shift,$(CHECK_BUILD)/shift_arcs_$(1).log)
+
+OWN_CHECKS += own-check-shift-arcs-$(1)
+endef
+$(foreach corner,$(CHECK_CORNERS),$(eval $(call shift_arcs_check,$(corner))))
+
+# scan_en to every scan flop and clock gate, which the shift timing's conditional checks
+# rest on
+own-check-scan-enable:
+	$(call run_check,scan_enable,$(call flat_environment,SS,constraints/$(TOP)_shift.sdc),$(CHECK_BUILD)/scan_enable.log)
+
+OWN_CHECKS += own-check-scan-enable
+
 own-check-area-partition:
 	$(call run_check,area,$(call check_environment,$(PAIR),$(SDC_$(PAIR)),SS),$(CHECK_BUILD)/area_$(PAIR).log)
 
@@ -145,11 +161,21 @@ own-check-case-area:
 own-check-case-flat: $(FLAT_PREPARE)
 	$(call expect_failure,flat_timing,tests/cases/flat_timing_slow_boundary_net.tcl,$(call flat_environment,SS,$(SDC_$(TOP))) MODE=func,$(CHECK_BUILD)/case_flat_timing.log,setup/boundary .* to u_pair_3/)
 
+own-check-case-flat-shift: $(FLAT_PREPARE)
+	$(call expect_failure,flat_timing,tests/cases/capture_enable_low.tcl,$(call flat_environment,FF,constraints/$(TOP)_shift.sdc) MODE=shift,$(CHECK_BUILD)/case_flat_timing_shift.log,hold .* to u_pair_4/u_rx_lane_0\.capture_data\[34\]\$$_DFF_P_/D)
+
+own-check-case-shift-arcs: $(FLAT_PREPARE)
+	$(call expect_failure,shift_arcs,tests/cases/capture_enable_low.tcl,$(call flat_environment,SS,constraints/$(TOP)_shift.sdc) MODE=shift,$(CHECK_BUILD)/case_shift_arcs.log,checks_changed .*SDFH SI pins)
+
 own-check-case-rx-clock:
 	$(call expect_failure,rx_clock,tests/cases/rx_clock_slow_entry_gate.tcl,$(call flat_environment,SS,$(SDC_$(TOP))),$(CHECK_BUILD)/case_rx_clock.log,lane_11/insertion .* u_pair_5/u_buffer_1\.g_entry\[7\]\.)
 
+own-check-case-scan-enable:
+	$(call expect_failure,scan_enable,tests/cases/scan_enable_capture_moved.tcl,$(call flat_environment,SS,constraints/$(TOP)_shift.sdc),$(CHECK_BUILD)/case_scan_enable.log,scan_enable .*u_pair_4/u_rx_lane_0\.capture_data\[34\])
+
 OWN_CHECK_CASES := own-check-case-rx own-check-case-tx own-check-case-core own-check-case-core-levels own-check-case-area own-check-case-flat
-OWN_CHECK_CASES += own-check-case-rx-clock
+OWN_CHECK_CASES += own-check-case-rx-clock own-check-case-scan-enable own-check-case-flat-shift \
+  own-check-case-shift-arcs
 
 own-check-cases: $(OWN_CHECK_CASES)
 

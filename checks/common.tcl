@@ -55,7 +55,7 @@ proc missing {item reason} {
 
 proc note {item figure unit {detail {}}} {
   incr ::noted
-  set digits [expr {$unit eq "nets" ? 0 : 1}]
+  set digits [expr {$unit in {nets pins endpoints} ? 0 : 1}]
   puts [format "info  %-36s %10.*f %-3s %s" $item $digits $figure $unit $detail]
 }
 

@@ -4,6 +4,15 @@
 source [file join [file dirname [info script]] common.tcl]
 
 set title "flat timing, $mode at $corner"
+
+# Shift mode takes each cell's checks and arcs under the conditions that its Liberty
+# gives, and drops the unconditional default ones. With SE held at 1, a scan flop then
+# checks SI and not D, as the cell does: its next state does not depend on D. The
+# default arcs would time every functional D pin against scan_clk. scan_enable.tcl
+# checks that every SE follows the scan_en port.
+if {$mode eq "shift"} {
+  set ::sta_cond_default_arcs_enabled 0
+}
 set copies [read_flat $title $design $::env(PARTITION)]
 
 # Crossings inside the partition

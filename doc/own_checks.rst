@@ -54,8 +54,18 @@ Each script prints one line per item with its figure and limit, then a last line
      - both levels, flat
      - worst setup and hold slack, over all paths and over those that cross a partition boundary, and in func mode rx_clk insertion from the top's pins
      - 0 ps, 350 ps
+   * - ``own-check-shift-arcs-SS``, ``-FF``
+     - ``shift_arcs.tcl``
+     - both levels, flat
+     - the endpoints that shift mode times with the Liberty's default checks and with its conditional checks alone, by cell and pin
+     - only scan flops' D pins and clock gates' enables, with SE at 1, may drop
+   * - ``own-check-scan-enable``
+     - ``scan_enable.tcl``
+     - both levels, flat
+     - that every SE pin of a scan flop or clock gate follows the ``scan_en`` port through buffers and inverter pairs
+     - no other pin
 
-``make own-checks`` runs all sixteen targets, goes on after a failure and ends with the number that failed.
+``make own-checks`` runs all nineteen targets, goes on after a failure and ends with the number that failed.
 The limits are the specification's.
 Each session reads one corner's libraries only, SS (0.63 V, 100 C) or FF, so that no figure mixes the corners.
 Logs and reports are written to ``build/own_checks/``, and every session uses two threads.
@@ -112,6 +122,71 @@ A channel is the gap between the east edge of one partition instance and the wes
 A flat check fails on any negative setup or hold slack, in either mode and at either corner.
 It also reports the total negative slack, and writes the worst paths that cross a partition boundary to ``build/own_checks/reports/flat_MODE_CORNER_setup_boundary.rpt`` and ``_hold_boundary.rpt``.
 In func mode it adds rx_clk per lane: the delay from the top's ``rx_clk_N`` pin to the first cells inside the partition, and from the same pin to the lane's capture registers. Both are reported, and the 350 ps limit is judged over every sink by ``rx_clock.tcl`` (section rx_clk insertion).
+
+Shift mode
+----------
+
+In shift mode the flat timing uses the Liberty's conditional checks alone (``sta_cond_default_arcs_enabled`` set to 0 before the design is read).
+The scan flops give each check on D once under a condition on SE and once with none, and with the default copy dropped a flop whose SE is held at 1 is checked on SI only, which is what the cell does.
+The clock gates' enable checks are conditional on SE in the same way.
+Func mode keeps the default checks, as before, since there SE is held at 0 and the checks on D apply.
+
+``shift_arcs.tcl`` shows what this changes.
+It reads both levels flat with the shift constraints, takes the slack of every timing check and output port first with the default checks and then with the conditional ones alone, and counts the timed endpoints by cell and pin.
+It fails if an endpoint of any other kind loses or gains a check, or if a scan flop or clock gate loses one while its SE is not held at 1.
+The table comes from run 19's layouts and is the same at SS and FF (``build/own_checks/reports/shift_arcs_CORNER.tsv`` has every pin).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint
+     - Setup, default
+     - Setup, conditional
+     - Hold, default
+     - Hold, conditional
+   * - Scan flop (SDFH), D
+     - 48,269
+     - 16
+     - 48,253
+     - 0
+   * - Scan flop (SDFH), SI
+     - 48,301
+     - 48,301
+     - 48,301
+     - 48,301
+   * - Clock gate (ICG), ENA
+     - 416
+     - 0
+     - 416
+     - 0
+   * - Flop with set and reset (DFFASRHQN), D and RESETN
+     - 75
+     - 75
+     - 25
+     - 25
+   * - SRAM inputs, 16 SRAMs
+     - 1,248
+     - 1,248
+     - 1,248
+     - 1,248
+   * - Output ports
+     - 2,180
+     - 2,180
+     - 2,180
+     - 2,180
+   * - All
+     - 100,489
+     - 51,820
+     - 100,423
+     - 51,754
+
+The 16 D pins that keep a setup figure are the first stages of the top's ``rx_rst_n`` synchronizers, whose only bound is the resets' 1000 ps maximum delay, which the constraints set without a check.
+On the endpoints that keep their checks the largest change in slack is 0.9 ps at FF and 1.4 ps at SS, on SI pins, from the combinational cells' conditional delay arcs.
+The timer also counts a cell's unloaded output as an endpoint (2,408 full adders' carry outputs), with the slack of the paths that run through it, and these are left out of the count.
+
+``scan_enable.tcl`` traces the SE pin of each of the 48,301 scan flops and 416 clock gates back through both levels.
+Every cell on the way must be a buffer or an inverter and the only start must be the ``scan_en`` port, and with ``scan_en`` set to 0 and then to 1 every SE pin must take that value, so the inverters come in pairs.
+The resizer buffers ``scan_en`` with inverter pairs as well as buffers, which is why those may stand.
 
 rx_clk insertion
 ----------------
@@ -202,7 +277,7 @@ A missing database, netlist, parasitics or constraints file, a missing clock, a 
 A limit can be tightened for a trial through the environment (``LIMIT_RX_SPREAD_PS=20``, for example), but never relaxed.
 
 Each check has a known fault in ``tests/cases/`` and a make target that must see the check fail with a line that only that fault gives.
-``make own-check-cases`` runs all seven, and ``make signoff`` runs them after the own checks.
+``make own-check-cases`` runs all ten, and ``make signoff`` runs them after the own checks.
 
 .. list-table::
    :header-rows: 1
@@ -231,6 +306,15 @@ Each check has a known fault in ``tests/cases/`` and a make target that must see
    * - ``own-check-case-rx-clock``
      - ``rx_clock_slow_entry_gate.tcl`` gives the write clock gate of elastic-buffer entry 7 on lane 11 a delay of 200 ps, which no capture register sees
      - ``FAIL  lane_11/insertion``, latest at a register of that entry in ``u_pair_5/u_buffer_1``
+   * - ``own-check-case-scan-enable``
+     - ``scan_enable_capture_moved.tcl`` moves the SE pin of one receive capture flop (``u_pair_4/u_rx_lane_0.capture_data[34]``) to that flop's D net
+     - ``FAIL  scan_enable``, naming that flop
+   * - ``own-check-case-flat-shift``
+     - ``capture_enable_low.tcl`` ties the same flop's SE low, so that shift mode times its D pin, at FF
+     - ``FAIL  hold``, on that flop's D pin (-93.3 ps from ``phy_rx_data_8[34]`` on run 19's layouts)
+   * - ``own-check-case-shift-arcs``
+     - ``capture_enable_low.tcl`` again, at SS, where that flop's SI check drops out
+     - ``FAIL  checks_changed``, on one SDFH SI pin
 
 Results
 -------
