@@ -323,6 +323,61 @@ The lengths are those that the scan shift simulation traces in the routed netlis
 ``scan_out`` is defined only in shift mode, and in func mode it carries each chain's last flop.
 The SRAMs and the reset synchronizers are in no chain.
 
+Capture pulse
+-------------
+
+After each load a stuck-at pattern applies one pulse of scan_clk with ``scan_mode`` at 1 and ``scan_en`` at 0, so every scan flop takes its functional D input.
+This is not one of the two modes and no target holds it, so ``make capture-pulse`` reports it at SS and FF without judging it.
+It times both levels flat with the shift constraints and ``scan_en`` held at 0, and each scan flop keeps only the checks that its Liberty gives for that value of SE, on D and not on SI.
+The worst path into each endpoint is classed by where it starts and ends, and ``build/own_checks/reports/capture_pulse_CORNER.tsv`` gives each class's endpoints, failing endpoints and worst slack, with every failing endpoint in ``capture_pulse_CORNER_endpoints.tsv``.
+The report fails only when it cannot read the design or its constraints, finds no path, or finds a failing endpoint in no class.
+
+The PHY and link-layer inputs keep their shift input delays, 0 ps early against scan_clk's mean arrival at the top's registers.
+A tester normally sets its inputs before the pulse and holds them until after it, and then their hold paths do not matter, so the report also gives the worst hold over paths from registers alone.
+
+Setup has at least 6,389 ps over register paths at SS.
+Hold fails on the D pins of four groups of receive registers, which take scan_clk through the partition's ``scan_clk`` pin, the lane's clock mux and the receive tree, later than the top's registers that launch into them and the inputs' reference.
+On the layouts of run 19:
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - Receive registers that fail at FF (``u_pair_p/u_rx_lane_L.``)
+     - Endpoints at FF
+     - Worst at FF
+     - Worst at SS
+   * - ``rx_seed`` in the top's lane settings (``gen_lane[N].u_lane_settings``)
+     - ``scrambler_state[22:0]``, every lane
+     - 368
+     - -103.4 ps
+     - -3.5 ps (2 endpoints, lane 11)
+   * - ``rx_scramble`` in the lane settings
+     - ``word_data[63:0]``, every bit on 11 lanes and 32 to 58 bits on lanes 1, 3, 12, 13 and 15
+     - 936
+     - -94.4 ps
+     - +10.5 ps
+   * - ``rx_enable`` in the lane settings
+     - ``u_enable_sync.stage_first``, every lane but 2 and 4
+     - 14
+     - -75.7 ps
+     - +47.8 ps
+   * - ``phy_rx_data_N``, ``phy_rx_valid_N``, ``phy_rx_start_N``
+     - ``capture_data[63:0]``, ``capture_valid`` and ``capture_start``, every lane
+     - 1,056
+     - -93.3 ps
+     - -13.2 ps (88 endpoints, lanes 8 to 12)
+
+In all 2,374 endpoints fail at FF and 90 at SS.
+With the inputs left out the worst hold is -103.4 ps at FF and -3.5 ps at SS.
+Every other class passes at both corners, at FF with these margins: the top and the partitions' core sides +12.7 ps, within a lane's receive side +18.4 ps, from the core side into the receive side (the read pointer's synchronizers) +37.7 ps, from the receive side into the core side +78.8 ps, from the link-layer and scan inputs +22.2 ps, and into the outputs +14.9 ps.
+The capture figures on the capture registers are 0.8 ps (FF) and 1.4 ps (SS) better than the flat shift figures of the same paths, because the D checks that the Liberty gives under SE at 0 are a little smaller than its default check.
+
+Pattern generation must do the following about each class.
+
+- Lane settings (``rx_seed``, ``rx_scramble``, ``rx_enable``). The paths fail only when the top's register changes at the pulse, so no lane setting may be written in a capture cycle. In scan mode ``rx_seed`` and ``rx_scramble`` load only while the lane's ``rx_enable`` and ``rx_ready`` are both 0, and ``rx_enable`` loads ``enable_pick``. A cell constraint of 1 on ``gen_lane[N].u_lane_settings.rx_enable`` and ``enable_pick`` for every lane (32 flops) therefore keeps all three steady. The faults that need a disabled receive lane or a seed load in the capture cycle are then not tested. Masking the captures of the 1,318 receive registers in these three rows instead would lose the observation of the descrambler.
+- PHY inputs. The tester must hold every ``phy_rx_*`` input steady from before the pulse until after it, as stuck-at timing normally does. A timing set that changes them at the pulse would need the captures of the 1,056 capture registers masked.
+
 Resets
 ------
 
@@ -416,4 +471,5 @@ These touch integration most:
 
 - The views are those of the layout in the build folder when ``make handoff`` ran. The release run rebuilds both levels first.
 - Transmit setup at the PHY's pins has 1.2 ps to spare at SS by the layout tool's timer, where sign-off reads 59.4 ps, and the top's early and late views read 0.2 ps (section PHY view). A chip-level run that derates the nominal view instead reads it about 31 ps short.
+- A capture pulse of stuck-at patterns misses hold on receive flops by up to 103.4 ps at FF, and pattern generation must keep the lane settings and the PHY inputs steady across it (section Capture pulse).
 - The hand-off constraints fix each mean-arrival budget to one register found at SS, where sign-off finds the mean again at every corner.
