@@ -263,7 +263,26 @@ foreach side {min max} check {hold setup} {
     missing $check/unclassed "[llength $unclassed] failing endpoints in no class, such as [lindex $unclassed 0]"
   }
 }
-close $tsv
 close $endpoint_file
+
+# Settings and inputs held
+# With no lane setting written in the capture cycle and the PHY inputs steady, paths
+# from those ends cannot race. Cutting them shows what the other paths into the same
+# endpoints leave, which the worst-path classes above do not.
+set settings [get_cells -quiet *u_lane_settings.rx_*]
+set phy_inputs [get_ports -quiet phy_rx_*]
+if {[llength $settings] == 0 || [llength $phy_inputs] == 0} {
+  give_up $title "no lane-setting register or PHY input to hold"
+}
+set_false_path -hold -from [concat $settings $phy_inputs]
+set paths [find_timing_paths -path_delay min -group_path_count 10000000 -endpoint_path_count 1 -slack_max 0]
+set path [lindex [find_timing_paths -path_delay min -group_path_count 1 -sort_by_slack] 0]
+set worst_start [get_full_name [get_property $path startpoint]]
+set worst_end [get_full_name [get_property $path endpoint]]
+note hold/settings_inputs_held [get_property $path slack] ps \
+  "[llength $paths] endpoints fail with [llength $settings] receive settings registers and [llength $phy_inputs] PHY inputs held; worst $worst_start to $worst_end"
+puts $tsv [join [list hold settings_inputs_held "any start but rx_seed, rx_scramble, rx_enable and phy_rx_*" \
+  "any endpoint" {} [llength $paths] [format %.1f [get_property $path slack]] $worst_start $worst_end {}] "\t"]
+close $tsv
 
 finish $title
