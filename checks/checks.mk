@@ -182,3 +182,6 @@ own-check-cases: $(OWN_CHECK_CASES)
 $(OWN_CHECKS) $(OWN_CHECK_CASES) own-checks own-check-cases own-check-placed-parasitics: THREADS = $(CHECK_THREADS)
 
 .PHONY: $(OWN_CHECKS) $(OWN_CHECK_CASES) own-checks own-check-cases own-check-placed-parasitics
+
+# The capture pulse report
+include checks/capture.mk

@@ -371,7 +371,7 @@ On the layouts of run 19:
 In all 2,374 endpoints fail at FF and 90 at SS.
 With the inputs left out the worst hold is -103.4 ps at FF and -3.5 ps at SS.
 Every other class passes at both corners, at FF with these margins: the top and the partitions' core sides +12.7 ps, within a lane's receive side +18.4 ps, from the core side into the receive side (the read pointer's synchronizers) +37.7 ps, from the receive side into the core side +78.8 ps, from the link-layer and scan inputs +22.2 ps, and into the outputs +14.9 ps.
-The capture figures on the capture registers are 0.8 ps (FF) and 1.4 ps (SS) better than the flat shift figures of the same paths, because the D checks that the Liberty gives under SE at 0 are a little smaller than its default check.
+The capture figures on the capture registers are 0.8 ps (FF) and 1.4 ps (SS) better than the same paths timed with the Liberty's default checks on D, because the checks that it gives under SE at 0 are a little smaller than the default.
 Since each endpoint is classed by its worst path only, the report then cuts every path from the 400 ``rx_seed``, ``rx_scramble`` and ``rx_enable`` registers and the 1,088 ``phy_rx_*`` inputs and times hold again.
 No endpoint fails then, and the worst hold is +12.7 ps at FF and +51.6 ps at SS, so the two rules below cover every miss.
 
