@@ -47,3 +47,42 @@ tools-check:
 	@echo "$(EQUIVALENCE_VERSION)"
 
 .PHONY: tools-check
+
+# Warnings in the logs of a release run, by class and stage, against the tables in
+# tools/README.rst. log-warnings-update writes a new build's counts there. The logs may
+# come from another build folder (WARNINGS_BUILD), and what is written goes to BUILD.
+WARNINGS_BUILD ?= $(BUILD)
+WARNINGS_COUNT = python3 tools/log_warnings.py $(WARNINGS_BUILD)
+
+log-warnings:
+	@mkdir -p "$$(readlink -m $(BUILD))"
+	$(WARNINGS_COUNT) --check tools/README.rst >$(BUILD)/log_warnings.rst
+
+log-warnings-update:
+	@mkdir -p "$$(readlink -m $(BUILD))"
+	$(WARNINGS_COUNT) --update tools/README.rst >$(BUILD)/log_warnings.rst
+
+# The count must fail on a log with a warning of no class, on a known message about
+# something new, and on a missing log.
+WARNINGS_CASE = $(BUILD)/log_warnings_case
+WARNINGS_CASE_LOG = $(TOP)/cts.log
+
+log-warnings-case:
+	@mkdir -p $(WARNINGS_CASE)
+	cp $(WARNINGS_BUILD)/$(WARNINGS_CASE_LOG) $(WARNINGS_CASE)/cts.log
+	echo '[WARNING STA-0000] a message that no class names' >>$(WARNINGS_CASE)/cts.log
+	echo '[WARNING CTS-0928] By the timer the registers of core_clk lie 131.0 ps apart. That fails -max_skew.' \
+	  >>$(WARNINGS_CASE)/cts.log
+	@if $(WARNINGS_COUNT) --log $(WARNINGS_CASE_LOG)=$(WARNINGS_CASE)/cts.log >/dev/null 2>$(WARNINGS_CASE)/unknown.txt; then \
+	  echo "the warning count passed a log with two unknown warnings"; exit 1; \
+	fi
+	@cat $(WARNINGS_CASE)/unknown.txt
+	@test "$$(grep -c 'a warning of no class' $(WARNINGS_CASE)/unknown.txt)" = 2
+	@if $(WARNINGS_COUNT) --log $(WARNINGS_CASE_LOG)=$(WARNINGS_CASE)/absent.log >/dev/null 2>$(WARNINGS_CASE)/missing.txt; then \
+	  echo "the warning count passed a missing log"; exit 1; \
+	fi
+	@cat $(WARNINGS_CASE)/missing.txt
+	@grep -q '^LOG WARNINGS FAIL: missing log: $(WARNINGS_CASE_LOG)$$' $(WARNINGS_CASE)/missing.txt
+	@echo "the warning count failed both cases, as it must"
+
+.PHONY: log-warnings log-warnings-update log-warnings-case
