@@ -393,6 +393,9 @@ include tools/simulate.mk
 include tb/simulations.mk
 include checks/checks.mk
 
+# Proofs on the receive path
+include formal/proofs.mk
+
 # Sign-off: both levels to GDS, the sign-off command on each, partition first, then the
 # project's own checks and simulations on the routed levels, their known-fault cases and
 # the hand-off. Every step runs, and the last line counts them.
