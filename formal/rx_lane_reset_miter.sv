@@ -27,7 +27,7 @@ module rx_lane_reset_miter #(
   logic        reset_seen = 1'b0;
 
   // Lane reset as the reset synchronizer gives it: low for at least two edges at a time
-  // (reset_synchronizer_low_run.sby). The known-fault run lets it last a single edge.
+  // (reset_low_run.sby). The known-fault run lets it last a single edge.
   always_ff @(posedge clk) begin
     reset_last <= lane_rst_n;
     reset_before <= reset_last;
