@@ -20,6 +20,9 @@ $(FORMAL)/cases/lphy_reset_synchronizer_one_stage.sv: rtl/common/lphy_reset_sync
   tests/cases/reset_synchronizer_one_stage.sed
 	$(call edited_copy,$<,$(word 2,$^))
 
+$(FORMAL)/cases/lphy_elastic_buffer_never_full.sv: rtl/pair/lphy_elastic_buffer.sv tests/cases/elastic_buffer_never_full.sed
+	$(call edited_copy,$<,$(word 2,$^))
+
 FORMAL_INPUTS := $(FORMAL)/mutants/lphy_rx_lane_mutant.sv $(FORMAL)/cases/lphy_reset_synchronizer_one_stage.sv
 
 # Each proof must pass, its cover must be reached, and the same proof on its known fault must fail.
@@ -46,4 +49,24 @@ proof-cases: $(FORMAL_INPUTS)
 	  echo "$$proof failed its known fault, as it must"; \
 	done
 
-.PHONY: proofs proof-cases
+# Bounded check that the elastic buffer's read side never stands at entry 17 while that
+# entry's write is selected, at both phases of two clocks of one period. Each task takes
+# 25 minutes or more, and the known fault must fail within the same depth.
+ENTRY_WINDOW_TASKS := coincident half_period
+
+proof-entry-window: $(FORMAL)/cases/lphy_elastic_buffer_never_full.sv
+	@for task in $(ENTRY_WINDOW_TASKS); do \
+	  start=$$(date +%s); \
+	  (cd formal && sby -f -d ../$(FORMAL)/entry_write_window_$$task entry_write_window.sby $$task) \
+	    >$(FORMAL)/entry_write_window_$$task.log 2>&1 \
+	    || { tail -n 20 $(FORMAL)/entry_write_window_$$task.log; echo "PROOF FAIL entry_write_window $$task"; exit 1; }; \
+	  echo "PROOF PASS entry_write_window $$task in $$(($$(date +%s) - start)) s"; \
+	done
+	@if (cd formal && sby -f -d ../$(FORMAL)/entry_write_window_case entry_write_window.sby known_fault) \
+	    >$(FORMAL)/entry_write_window_case.log 2>&1; then \
+	  echo "entry_write_window passed its known fault"; exit 1; \
+	fi
+	@grep -m 1 'failed assertion' $(FORMAL)/entry_write_window_case.log
+	@echo "entry_write_window failed its known fault, as it must"
+
+.PHONY: proofs proof-cases proof-entry-window
