@@ -128,6 +128,29 @@ The receive reset test passes with the model on the sound RTL but does not see t
 There the write side clears its pointer in the same edge in which it raises ``write_open``, and the read side waits a cycle after it first sees that flag in the known fault too.
 Late flags, a late read pointer and late bits drawn at random are not modelled, and neither is metastability in the netlists.
 
+Proofs on the receive path
+--------------------------
+
+Two of the top's mutants change nothing that a bench at the ports can see, so they are answered by proofs in ``formal/`` instead (``make proofs``, ``make proof-cases`` and ``make proof-entry-window``).
+The proofs run on the RTL with the open formal tools, SymbiYosys with ABC's PDR and BMC and Yices.
+
+Mutant 100 takes the lane reset away from ``typed_valid`` in one receive lane.
+``rx_lane_reset_miter.sv`` puts ``lphy_rx_lane`` beside a copy with that change and asserts that ``enabled``, ``lane_up``, ``word_valid`` and ``word_marker`` are equal at every edge, and ``word_data`` whenever ``word_valid`` is 1, since the elastic buffer stores nothing else.
+The copies differ only in the cycle after the first edge of a reset, where the copy's descrambler may step or reload once more, and the lane is then down and not armed, so the next EIEOS reloads both before an SDS can bring the lane up.
+PDR proves this with no depth limit in about 5 seconds, with an inductive invariant that says so.
+It assumes that a lane reset is low for at least two edges, and ``reset_low_run.sv`` proves that of the reset synchronizer for any input pulse.
+A cover reaches a data word after a reset in 7 steps, so the assumption leaves traffic to compare.
+The known faults fail as they must: with single-edge resets allowed the miter fails at ``lane_up`` in 5 steps (the copy arms on an EIEOS typed during the reset), and a one-stage synchronizer fails ``reset_low_run`` in 3 steps.
+The proof stops at the receive lane's outputs.
+That the elastic buffer ignores ``word_data`` without ``word_valid`` is read from its RTL and not proven, and scan_en is taken as 0, as in func mode.
+
+Mutant 16 clocks the write gate of entry 17 of one elastic buffer on the inverted rx_clk.
+The gate's enable and the entry's data change only at rising edges, so the entry takes the same word half a cycle early, and the outputs can only differ if the read side takes entry 17 while its write is selected.
+``entry_write_window.sv`` asserts that this never happens, on one elastic buffer with its reset synchronizers and inputs launched as the lane and the top launch them.
+This is a bounded check only: both clocks have the same period, with rising edges together (task ``coincident``) or half a period apart (``half_period``), from a zero state, to a depth of 105 steps (about 52 cycles).
+The known fault, a buffer that ignores full, fails at step 101.
+The ±300 ppm slip between the clocks is left out, and with free clocks the unbounded search did not finish.
+
 Known faults
 ------------
 
@@ -158,6 +181,18 @@ Known faults
      - ``settling_read_load_early.sed``
      - the read side of each elastic buffer loads the write pointer without waiting for its bits to settle
      - ``core_reset_sds_word_held`` fails alone, with a beat wrong in lane 1's piece only
+   * - ``proof-cases``
+     - ``mutant_rx_typed_valid_reset.sed`` with single-edge lane resets allowed
+     - the miter's assumption on the reset is dropped
+     - a failed assertion on ``lane_up`` in 5 steps
+   * - ``proof-cases``
+     - ``reset_synchronizer_one_stage.sed``
+     - the reset synchronizer has one stage
+     - a failed assertion in ``reset_low_run`` in 3 steps
+   * - ``proof-entry-window``
+     - ``elastic_buffer_never_full.sed``
+     - the elastic buffer ignores full
+     - a failed assertion in ``entry_write_window`` at step 101
 
 Results
 -------
