@@ -132,11 +132,12 @@ own-checks:
 
 # Known faults
 # Each case puts a fault into the design that its check reads, and the check must fail
-# with a line that only that fault gives.
+# with a line that only that fault gives. Its reports go to a folder of their own, so
+# that they do not replace those of the checks.
 # $(call expect_failure,check,case,environment,log,line after FAIL)
 define expect_failure
 	@mkdir -p $(CHECK_BUILD)
-	@if $(3) CHECK_CASE=$(2) $(call layout_command,checks/$(1).tcl,$(4)); then \
+	@if $(3) REPORTS=$(CHECK_BUILD)/case_reports CHECK_CASE=$(2) $(call layout_command,checks/$(1).tcl,$(4)); then \
 	  echo "the check $(1) passed $(2)"; exit 1; \
 	fi
 	@grep -E '^FAIL  $(5)' $(4)
