@@ -131,7 +131,10 @@ CLASSES = [
     ("STA-3280", "SPEF entries summed",
      r"build/lphy_lane_pair/final\.spef: several entries for clock_trunk_\d+_net are summed"),
     ("STA-3192", "SPEF loads not joined",
-     r"build/rugby_lphy/final\.spef: \d+ loads of \d+ nets are not joined to their drivers"),
+     r"build/rugby_lphy/final\.spef: \d+ loads of \d+ nets are not joined to their drivers"
+     r"|/SE joins net \S+, whose parasitics lack it"),
+    ("STA-7715", "lone unconditional arcs kept",
+     r"arcs with no condition stay where they alone join two pins, as in \S+; OpenROAD drops them"),
     ("STA-9716", "PHY pin without timing group",
      r"lphy_phy_model_(early|late)\.lib line \d+, pin rx_clk_0 of lphy_phy_model has no timing"),
     # OpenROAD's pictures and KLayout's GDS merge
