@@ -84,7 +84,9 @@ The Liberty views are of func mode only, so the chip times shift mode on the net
 A chip-level shift-mode analysis of this block must honour the Liberty's conditional checks.
 The scan flops (SDFH) give their D pin's setup and hold checks under a condition on SE and again with no condition, and the clock gates (ICG) do the same for their enable.
 A timer that keeps the unconditional copies times every functional D pin against scan_clk in shift mode, although the flop does not load D while SE is 1, and it then reports hold misses on the receive flops of up to 103.4 ps at FF that no shift cycle can cause.
-In OpenSTA and the tools built on it, ``set sta_cond_default_arcs_enabled 0`` does this, and the block's own flat shift timing is run that way.
+The block's own flat shift timing sets the timer variable ``sta_cond_default_arcs_enabled`` to 0, so that each cell's conditional arcs and checks are used and the unconditional default beside them is dropped.
+The layout tool's timer keeps an unconditional arc where it alone joins two pins, as from A1 and A2 to Y in ``AO21x1``.
+OpenSTA 3.1.0 drops those too, and with that setting it found no path through an ``AO21x1`` between two flops, so a chip-level run in such a timer must keep the lone arcs, for example by dropping only the default D checks of the scan flops whose SE is held at 1.
 The conditions come from SE's value, which case analysis sets from ``scan_en``, so a flop whose SE does not follow ``scan_en`` keeps its D checks.
 Every SE pin of the routed netlists follows ``scan_en`` through buffers and inverter pairs (``make own-check-scan-enable``).
 With the conditional checks, shift timing of both levels flat has hold +34.8 ps at SS and +8.4 ps at FF.
