@@ -130,11 +130,12 @@ In shift mode the flat timing uses the Liberty's conditional checks alone (``sta
 The scan flops give each check on D once under a condition on SE and once with none, and with the default copy dropped a flop whose SE is held at 1 is checked on SI only, which is what the cell does.
 The clock gates' enable checks are conditional on SE in the same way.
 Func mode keeps the default checks, as before, since there SE is held at 0 and the checks on D apply.
+The router's timer keeps an unconditional arc where it alone joins two pins (A1 to Y of ``AO21x1``, for example), so no combinational path is lost, which the small slack changes below bear out.
 
 ``shift_arcs.tcl`` shows what this changes.
 It reads both levels flat with the shift constraints, takes the slack of every timing check and output port first with the default checks and then with the conditional ones alone, and counts the timed endpoints by cell and pin.
 It fails if an endpoint of any other kind loses or gains a check, or if a scan flop or clock gate loses one while its SE is not held at 1.
-The table comes from run 19's layouts and is the same at SS and FF (``build/own_checks/reports/shift_arcs_CORNER.tsv`` has every pin).
+The table comes from run 20 and is the same at SS and FF (``build/own_checks/reports/shift_arcs_CORNER.tsv`` has every pin).
 
 .. list-table::
    :header-rows: 1
@@ -319,11 +320,10 @@ Each check has a known fault in ``tests/cases/`` and a make target that must see
 Results
 -------
 
-The latest figures are those of run 19, the clean ``make signoff`` run, where 2 of the 16 targets fail, both flat shift-mode hold: -14.6 ps at SS and -103.4 ps at FF, on the functional D pins of receive scan flops (``phy_rx_data_8[34]`` into a capture flop, and ``rx_seed[5]`` of lane 9 into a receive scrambler flop, 144.7 ns of negative hold in all at FF).
+The latest figures are those of run 20, the clean ``make signoff`` run of release 1.1, where all 19 targets pass.
+Flat shift timing, now with the conditional checks, has hold +34.8 ps at SS and +8.4 ps at FF, on SI pins of elastic-buffer entries, and setup +302.2 ps at SS.
+With the default checks it failed in runs 13 to 19 on the functional D pins of receive scan flops, -14.6 ps at SS and -103.4 ps at FF in run 19, after three attempts at the clocks (runs 13, 14 and 16) that are recorded there.
 Flat func timing passes (setup +16.0 ps at SS and +17.8 ps at FF, hold +6.6 ps at FF), rx_clk insertion over every sink is 329.0 ps at SS, core_clk insertion across the levels 586.6 ps with 77.6 ps of skew and 24.4 ps in a partition, utilization is 56.5% and the channels 8.064 um.
-The launch of the failing paths is on the top's register tree and the capture behind the trunk, the partition's receive clock mux and its receive tree.
-Runs 13, 14 and 16 record three attempts at them: the scan_clk tap on the trunk, an earlier tap, which would break the receive-to-core synchronizer paths inside the partitions, and the trunk's early and late spread and its balance against the top's tree, neither of which closes the gap within the insertion and skew limits.
-Sign-off cannot see these paths, since the partition's views are func-mode views and the shift constraints hold every rx_clk at 0, so flat timing is their only check in shift mode.
 The rest of this section records the first routed databases, the run that the checks were first seen on.
 
 The first routed databases of both levels were checked together: 14 targets ran and 6 failed.
