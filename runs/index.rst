@@ -262,3 +262,14 @@ The record of each run is in the file named in the first column.
      - 0
      - 86,707
      - 57,858
+   * - :doc:`20-release-1.1`
+     - both
+     - c4ea0fc
+     - clean make signoff of release 1.1: GDS, both sign-off runs pass against the release bars, own checks with flat shift timing under the conditional checks, simulations, known-fault cases, hand-off
+     - +1.2 (sign-off +13.2)
+     - 0
+     - +10.1 (sign-off +10.2)
+     - 0 (148 in the band over the adjusted capacity)
+     - 0
+     - 86,707
+     - 57,858

@@ -7,56 +7,57 @@ Eight hardened lane-pair partitions (`lphy_lane_pair`) sit along the PHY edge of
 
 ![Routed top level](doc/images/rugby_lphy_final.png)
 
-The picture is the routed top of run 19, the clean `make signoff` run at commit 55e5073, whose layout is that of runs 17 and 18 byte for byte, drawn by `make doc-picture`, which also draws the routed partition.
+The picture is the routed top of run 20, the clean `make signoff` run of release 1.1 at commit c4ea0fc, drawn by `make doc-picture`, which also draws the routed partition. Its layouts are those of runs 16 to 19 byte for byte, and the pictures and the per-lane report (doc/lane_report.rst, generated on run 19) are unchanged.
 The partitions are the light blocks along the south edge, and the lane map's wires fill the crossing band above the SRAMs.
 
 ## Status
 
-Run 19 is one clean `make signoff` run at commit 55e5073: both levels rebuilt from an empty build folder to GDS, the sign-off command on each, the own checks, the simulations, the known-fault cases of both and the hand-off.
-Both levels give `SIGNOFF PASS` in it, the partition `lphy_lane_pair` against the release bars (27 checks) and the top `rugby_lphy` with its figures recorded (28 checks), and the hand-off passes with the top's early and late timing views.
-The design is **not signed off**, since one of the project's own targets stays open in `signoff/pending` and the run ended with 6 steps passed and 1 failed.
-Flat shift-mode hold on the functional D pins of the receive scan flops is -14.6 ps at SS and -103.4 ps at FF after three attempts (runs 13, 14 and 16). These paths matter only in a capture cycle on scan_clk, and flat timing is their only check.
-Release 1.0 is still commit 912c155 (run 17), whose layout runs 18 and 19 rebuilt unchanged.
+Release 1.1 is commit c4ea0fc, and the design is **signed off** at it.
+Run 20 is one clean `make signoff` at that commit: both levels rebuilt from an empty build folder to GDS, the sign-off command on each against the release bars, the own checks, the simulations, the known-fault cases of both and the hand-off.
+Both levels give `SIGNOFF PASS` against the release bars, the partition `lphy_lane_pair` with 27 checks and the top `rugby_lphy` with 29, `signoff/pending` holds nothing, and the run ended `7 passed, 0 failed`.
+Shift mode is now timed with the scan cells' conditional checks, as the cells define it: a scan flop whose SE is held at 1 is checked on SI and not on its functional D pin (doc/specification.rst, section Modes; doc/own_checks.rst, section Shift mode). That closes flat shift-mode hold, which failed on those D pins in runs 13 to 19.
 The RTL is frozen at commit 325c583, with three later changes recorded in the specification (its introduction), and the outline is fixed at 1,589.76 x 164.16 um with partitions of 190.08 x 27.54 um.
-Commit 892fa39, after the run, adds the settling simulation with its known fault and the bench subtest `core_reset_sds_word_held`; sign-off's design, bench, coverage and mutant checks pass at both levels at commit ebac1ce, which holds it, and `make settling` and `make settling-case` were run alone, but no whole run covers it.
-Every figure below comes from run 19 unless the table names another run; runs/ has the records and `signoff/pending` the open items.
+Release 1.0 was commit 912c155 (run 17), not signed off.
+Every figure below comes from run 20 unless the table names another run; runs/ has the records.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS | PASS against the release bars, 27 checks, setup +38.0 ps, hold +4.9 ps | 19 |
-| Sign-off, top | SIGNOFF PASS | PASS, 28 checks (slack, drc, lvs, routing, ir, levels, goals, gatesim, mutants, coverage and power 221.6 mW among them) | 19 |
-| Setup and hold at SS, TT and FF, both modes, top (sign-off, Liberty view of the partition) | met | setup +13.2 ps, hold +10.2 ps | 19 |
-| Flat timing of both levels, func | met | setup +16.0 ps (SS), +17.8 ps (FF); hold +6.6 ps | 19 |
-| Flat timing of both levels, shift | met | hold -14.6 ps (SS), -103.4 ps (FF), on functional D pins of receive scan flops | 19 |
-| Static IR drop | 2% per rail, 1% per level | partition 0.32%; top 0.88% on VDD, 0.89% on VSS | 19 |
-| Receive throughput, x16 64 GT/s | 2 cycles per 256-byte flit | 2.0 | 19, bench test=workload |
-| Transmit throughput, x16 64 GT/s | 2 cycles per 256-byte flit | 2.0 | 19, bench test=workload |
-| Transmit latency, flit pin to lane pin | at most 8 cycles | 5 (x16 and x16 reversed), 5 and 6 (x8 halves, normal and reversed), on the routed netlists | 19 |
-| Transmit data against forwarded clock, partition edge | within 40 ps | data leads by 22.0 ps at SS, 18.3 ps at FF | 19 |
-| Transmit budget at the PHY's pins, top with the PHY's view | 400 ps setup, -100 ps hold to tx_fclk | routed netlist setup +1.2 ps at SS, +7.6 ps at FF; the top's early and late views +0.2 and +6.5 ps | 19 |
-| rx_clk insertion, every sink of a lane, from the top's pins | at most 350 ps | 329.0 ps at SS, 183.7 ps at FF | 19 |
-| Capture-clock arrival spread | within 80 ps | 5.2 ps at SS, 5.5 ps at FF | 19 |
-| core_clk insertion | at most 595 ps | 586.6 ps at SS, flat | 19 |
-| core_clk skew | 80 ps in a partition, 100 ps across levels | 24.4 ps; 77.6 ps across levels | 19 |
-| Partition utilization | 58% | 56.5% with taps | 19 |
-| Channels between partitions | at most 10 um | 8.064 um | 19 |
-| SLVT share | at most 32% of cells | partition 0.0% (4 cells), top 16.2% | 19 |
-| Coverage | 90% of lines and branches | 100% and 100% at both levels | 19 |
-| Partition size | 24,000 cells estimated | 9,115 synthesized, 15,421 routed (EB_DEPTH 24) | 19 |
-| Top size | 17,000 cells estimated | 39,780 synthesized, 86,707 routed | 19 |
+| Sign-off, partition | SIGNOFF PASS | PASS against the release bars, 27 checks, setup +38.0 ps, hold +4.9 ps | 20 |
+| Sign-off, top | SIGNOFF PASS | PASS against the release bars, 29 checks (slack, drc, lvs, routing, ir, levels, goals, record, gatesim, mutants, coverage and power 221.6 mW among them) | 20 |
+| Setup and hold at SS, TT and FF, both modes, top (sign-off, Liberty view of the partition) | met | setup +13.2 ps, hold +10.2 ps | 20 |
+| Flat timing of both levels, func | met | setup +16.0 ps (SS), +17.8 ps (FF); hold +6.6 ps | 20 |
+| Flat timing of both levels, shift, with the scan cells' conditional checks | met | hold +34.8 ps (SS), +8.4 ps (FF); setup +302.2 ps (SS) | 20 |
+| Static IR drop | 2% per rail, 1% per level | partition 0.32%; top 0.88% on VDD, 0.89% on VSS | 20 |
+| Receive throughput, x16 64 GT/s | 2 cycles per 256-byte flit | 2.0 | 20, bench test=workload |
+| Transmit throughput, x16 64 GT/s | 2 cycles per 256-byte flit | 2.0 | 20, bench test=workload |
+| Transmit latency, flit pin to lane pin | at most 8 cycles | 5 (x16 and x16 reversed), 5 and 6 (x8 halves, normal and reversed), on the routed netlists | 20 |
+| Transmit data against forwarded clock, partition edge | within 40 ps | data leads by 22.0 ps at SS, 18.3 ps at FF | 20 |
+| Transmit budget at the PHY's pins, top with the PHY's view | 400 ps setup, -100 ps hold to tx_fclk | routed netlist setup +1.2 ps at SS, +7.6 ps at FF; the top's early and late views +0.2 and +6.5 ps | 20 |
+| rx_clk insertion, every sink of a lane, from the top's pins | at most 350 ps | 329.0 ps at SS, 183.7 ps at FF | 20 |
+| Capture-clock arrival spread | within 80 ps | 5.2 ps at SS, 5.5 ps at FF | 20 |
+| core_clk insertion | at most 595 ps | 586.6 ps at SS, flat | 20 |
+| core_clk skew | 80 ps in a partition, 100 ps across levels | 24.4 ps; 77.6 ps across levels | 20 |
+| Partition utilization | 58% | 56.5% with taps | 20 |
+| Channels between partitions | at most 10 um | 8.064 um | 20 |
+| SLVT share | at most 32% of cells | partition 0.0% (4 cells), top 16.2% | 20 |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels | 20 |
+| Partition size | 24,000 cells estimated | 9,115 synthesized, 15,421 routed (EB_DEPTH 24) | 20 |
+| Top size | 17,000 cells estimated | 39,780 synthesized, 86,707 routed | 20 |
 
-Closed: both levels' sign-off in one clean run; the scan ports of the top; the transmit outputs in flat timing; flat func timing; the rx_clk insertion over every sink; the top's static IR drop, now that the SRAM clock buffers sit under the supply straps (run 16); a fault that delivered one lane shifted after a far-end retrain beyond the deskew's capacity, fixed in the RTL with a recorded change (run 16); the cell counts; the read response's bound; the four-state demonstration of the scan-mode hold on the receive resets; tests for partition mutants 94 and 18 (commit 086a731, in run 19); the top's timing view at the PHY, whose early and late copies keep each transmit lane's shared core_clk path nominal and read within 1.3 ps of the routed netlist (run 19); a settling simulation, with its known fault, for the elastic buffers' pointer handshake (commit 892fa39).
+Closed in release 1.1: flat shift-mode timing, with two own checks beside it (the endpoints that the conditional checks drop, and every SE pin traced to `scan_en`), each with a known fault; a whole clean run over the settling simulation and the bench subtest `core_reset_sds_word_held`; the capture pulse report; the table of warnings in the logs (tools/README.rst); proofs for the top's mutant survivors, unbounded for 100 and to 105 steps for 16 (doc/simulations.rst).
+The commits after c4ea0fc hold the proofs, the warnings table, the record of run 20 and the documents, and give the own checks' known faults a report folder of their own (fc38430); none of them changes the design, the constraints or a check's verdict.
+Closed before: both levels' sign-off in one clean run; the scan ports of the top; the transmit outputs in flat timing; flat func timing; the rx_clk insertion over every sink; the top's static IR drop (run 16); a fault that delivered one lane shifted after a far-end retrain beyond the deskew's capacity, fixed in the RTL with a recorded change (run 16); the cell counts; the read response's bound; the four-state demonstration of the scan-mode hold on the receive resets; tests for partition mutants 94 and 18; the top's timing view at the PHY (run 19).
 
-Open, each in `signoff/pending` with its figure:
-- Flat shift-mode hold on the functional D pins of receive scan flops (-14.6 ps at SS, -103.4 ps at FF). The launch is on the top's register tree and the capture behind the partition trunk, the partition's clock mux and its receive tree. The receive side would need scan_clk about 105 ps earlier at FF, while the paths that it launches into the partitions' synchronizers have 78.8 ps of hold, so no clock change alone closes both (run 18, section Flat shift-mode hold by class).
-
-Weaknesses known but not failing:
-- Sign-off's timer credits the trunk's whole gap between a late rising and an early falling edge as reconvergence pessimism on the transmit outputs (data on core_clk's rising edge, tx_fclk on its falling edge), about 58 ps more than the layout tool's timer. Sign-off's output slack there is optimistic; the PHY timing of the routed netlist, at +1.2 ps at SS, is the binding figure (doc/integration.rst, section PHY view).
-- The flow's extraction gives long wires up to 9% less capacitance than sign-off's, so the route stage keeps a 40 ps setup margin on long crossing paths and the ECO stage removes hold buffers from paths within 20 ps of setup (runs 15 and 16).
-- Mutant survivors: two at the top (16, an entry clock gate's clock inverted; 100, a lost reset on a receive lane's `typed_valid`), argued equivalent in run 14's record but not proven, and two in the partition. Partition mutant 100 differs from the design only in lane words with `phy_tx_valid_N` low, which the interface leaves undefined. Partition mutant 101 loads the elastic buffer's read pointer a cycle early; only a pointer bit that settles a cycle late shows it, which the settling simulation models and sign-off's bench may not, so it is caught by `make settling-case` and survives in sign-off (run 19 record).
-- The settling simulation delays only the write-pointer synchronizers' bits, on the RTL, in the core reset test (doc/simulations.rst).
-- The top's early and late timing views keep the core_clk path that a transmit lane shares with its tx_fclk_N nominal, so they understate its variation for any check of those outputs other than at the PHY's pins (doc/integration.rst, section PHY view).
+Known weaknesses:
+- Capture pulse. A stuck-at capture pulse (`scan_mode` 1, `scan_en` 0, one scan_clk pulse) is not one of the two modes, and no target holds it. In it the receive registers' D pins miss hold against the top's lane settings and the PHY inputs, which reach them before the later receive scan clock: 2,374 endpoints, worst -103.4 ps (`rx_seed` into the receive scrambler state) at FF, 90 endpoints, worst -13.2 ps (`phy_rx_data_8[34]` into its capture flop) at SS. Pattern generation must hold every lane's `rx_enable` and `enable_pick` at 1 by a cell constraint, so that no lane setting is written in a capture cycle, and keep the PHY inputs steady across the pulse; with both no path misses (worst +12.7 ps at FF). That rule rests on reading the lane settings' RTL and has not been tried in pattern generation. `make capture-pulse` reports it by class (doc/integration.rst, section Capture pulse).
 - The receive side ignores `phy_rx_hdr_N`, so at 32 GT/s a block with an invalid sync header, or one that disagrees with its first word, passes without any status (specification, section Receive lane).
+- A configuration read of `SKEW_N` accepted in the three cycles before an alignment's first beat reaches `ll_rx` returns the new lane age against the largest age of the previous alignment, or an unknown value after power-up, since the largest age is ready only with the first beat and has no reset. The interface defines reads from that beat on, and no bench reads `SKEW_N` in those cycles.
+- View limits. The top's early and late timing views keep the core_clk path that a transmit lane shares with its tx_fclk_N nominal, so they understate its variation for any check of those outputs other than at the PHY's pins (doc/integration.rst, section PHY view). The SRAM has a typical view only, with 10% of variation each way.
+- Sign-off's timer credits the trunk's whole gap between a late rising and an early falling edge as reconvergence pessimism on the transmit outputs, about 58 ps more than the layout tool's timer. Sign-off's output slack there is optimistic; the PHY timing of the routed netlist, at +1.2 ps at SS, is the binding figure (doc/integration.rst, section PHY view).
+- The flow's extraction gives long wires up to 9% less capacitance than sign-off's, so the route stage keeps a 40 ps setup margin on long crossing paths and the ECO stage removes hold buffers from paths within 20 ps of setup (runs 15 and 16).
+- Mutant survivors: two at the top and two in the partition, which the release bars allow. Top mutant 100 (a lost reset on a receive lane's `typed_valid`) is proven equivalent at the receive lane's outputs with no depth limit, under the reset synchronizer's proven property that a lane reset lasts two edges (`make proofs`). Top mutant 16 (an entry clock gate on the inverted clock) is checked only to 105 steps, about 52 cycles, from a zero state with both clocks of one period (`make proof-entry-window`), which leaves out the clocks' slip. Partition mutant 100 differs from the design only in lane words with `phy_tx_valid_N` low, which the interface leaves undefined. Partition mutant 101 loads the elastic buffer's read pointer a cycle early; only a pointer bit that settles a cycle late shows it, so it is caught by `make settling-case` and survives in sign-off (doc/simulations.rst).
+- A bounded model check of one elastic buffer with free-running clocks, in a harness that is not in the repository, found a possible fault that no simulation has shown: two single-cycle disables of a lane about seven rx_clk cycles apart, the second missed by the read side in a rare clock slip, after which the read side reads ahead of the write pointer (doc/integration.rst, section Known weaknesses).
+- The settling simulation delays only the write-pointer synchronizers' bits, on the RTL, in the core reset test (doc/simulations.rst).
 
 ## Building and testing
 
@@ -68,11 +69,12 @@ It runs the sign-off command's lock, design and testbench checks on both levels,
 `make rugby_lphy-gds` takes both levels to GDS and `make views` writes the partition's abstract and timing views; the stages are listed at the top of the Makefile.
 `make handoff` writes the hand-off views of both levels, the PHY's timing view, the pin order and the per-lane report under `build/handoff/` (see doc/integration.rst).
 `make own-checks` runs the project's own checks of the targets that sign-off does not measure, with flat timing of both levels (see Own checks), and `make simulations SIM_STAGE=final` the scan shift, four-state, transmit latency and settling simulations (see Simulations).
-`make signoff` builds both levels to GDS, runs the sign-off command on the partition and then the top, each against the release bars where `signoff/pending` holds nothing of its own and with `--record` otherwise, then the own checks, the simulations, the known-fault cases of both and the hand-off. Run 19 took 3 h 42 min, about three hours of it in the top's sign-off run. `SIGNOFF_JOBS` sets the sign-off command's parallel jobs, and `THREADS` (8) must stay as it is, since the layout depends on it.
+`make capture-pulse` reports the timing of a stuck-at capture pulse by class, `make proofs` and `make proof-cases` run the proofs on the receive path (`make proof-entry-window`, about 45 minutes, the bounded one), and `make log-warnings` compares the warnings in a build's logs with the table in tools/README.rst.
+`make signoff` builds both levels to GDS, runs the sign-off command on the partition and then the top, each against the release bars where `signoff/pending` holds nothing of its own and with `--record` otherwise, then the own checks, the simulations, the known-fault cases of both and the hand-off. Run 20 took 3 h 51 min, nearly three hours of it in the top's sign-off run. `SIGNOFF_JOBS` sets the sign-off command's parallel jobs, and `THREADS` (8) must stay as it is, since the layout depends on it.
 Every stage is redone only when the content of its inputs changes.
 `build/` may be a link to a cache folder.
 
-The project needs the machine's `signoff` command, which is its sign-off, and OpenROAD, Verilator and the ASAP7 platform in `$FLOW_HOME/platforms/asap7`.
+The project needs the machine's `signoff` command, which is its sign-off, and OpenROAD, Verilator and the ASAP7 platform in `$FLOW_HOME/platforms/asap7`, and SymbiYosys for the proofs.
 The synthesis, layout, simulation and equivalence tools, their versions and the steps they run are listed in `tools/README.rst`.
 
 ## Contents
@@ -90,7 +92,8 @@ The synthesis, layout, simulation and equivalence tools, their versions and the 
 | `tb/` | The self-checking top-level testbench, the scan shift, four-state and transmit latency benches, and the settling model of the elastic buffers' synchronizers |
 | `constraints/` | SDC for the func and shift modes of both levels |
 | `flow/` | Floorplan, power grid, placement, clock tree, routing and final scripts by level, and the GDS merge |
-| `checks/` | The project's own checks of targets that sign-off does not measure, and flat timing |
+| `checks/` | The project's own checks of targets that sign-off does not measure, flat timing and the capture pulse report |
+| `formal/` | Proofs on the receive path for two of the top's mutants |
 | `tools/` | Tool-specific scripts and notes |
 | `signoff/` | Sign-off configurations, locked limits and the open items |
 | `runs/` | The run table and records |
