@@ -215,7 +215,7 @@ Its 20 um height is only a placeholder, and the model has no supply pins, since 
 
 ``make phy-timing`` times the routed top, with the partitions and SRAMs by their views as sign-off times it, and the PHY connected through the wrapper, in func mode at SS and FF.
 It writes ``phy/phy_timing_SS.rpt`` and ``_FF.rpt``, with each lane's worst setup and hold beside the port-budget slacks of the last sign-off run.
-The worst over the sixteen lanes, in ps, on the layout of runs 17 to 19 (the same byte for byte), are these, with the views of run 19.
+The worst over the sixteen lanes, in ps, on the layout of runs 17 to 20 (the same byte for byte), are these, with the views of run 19, which run 20 wrote again with the same figures.
 The last two columns come from ``make phy-view-timing``, which times the same wrapper with the top as its early and late Liberty views of the corner, as a chip-level run will time it, and writes ``phy/phy_view_timing_SS.rpt`` and ``_FF.rpt``.
 It fails if any lane's figure moves more than 5 ps from the netlist run.
 
@@ -339,7 +339,7 @@ A tester normally sets its inputs before the pulse and holds them until after it
 
 Setup has at least 6,389 ps over register paths at SS.
 Hold fails on the D pins of four groups of receive registers, which take scan_clk through the partition's ``scan_clk`` pin, the lane's clock mux and the receive tree, later than the top's registers that launch into them and the inputs' reference.
-On the layouts of run 19:
+On the layouts of runs 19 and 20 (the same byte for byte), as reported in run 20:
 
 .. list-table::
    :header-rows: 1
