@@ -1,9 +1,11 @@
 // Deskew control: steps the read side of the sixteen deskew buffers in lockstep, from the middle of the die.
 // Without alignment every active lane discards words on its own until its head carries its latest SDS marker, and
-// alignment is reached when every active lane is up and waits there. While aligned, all active lanes step together,
-// and when some reach a marker and others do not, the others discard up to their next one. Lane status comes here
-// through a register at each end and is up to three steps late, so the lanes' reports are reduced for each of the
-// four heads that the steps in flight may leave, and only the choice among the four results waits for the last step.
+// alignment is reached when every active lane is up and waits there. While aligned, all active lanes step together.
+// When some lanes reach a marker and others do not, we take the larger group to be in step: if the lanes at a marker
+// are fewer, they lost words and wait there while the others deliver up to theirs, and otherwise the others gained
+// words and discard up to their next one. Lane status comes here through a register at each end and is up to three
+// steps late, so the lanes' reports are reduced for each of the four heads that the steps in flight may leave, and
+// only the choice among the four results waits for the last step.
 // An elastic-buffer overflow on an active lane ends a wait or an alignment, since the lost words put the lane out of
 // step with the others.
 module lphy_deskew_control (
@@ -22,6 +24,7 @@ module lphy_deskew_control (
   output logic             step,
   output logic             skip_to_sds,
   output logic             skip_to_marker,
+  output logic             hold_at_marker,
   output logic             forget,
   output logic             deliver,
   output logic             first,
@@ -52,6 +55,11 @@ module lphy_deskew_control (
   logic              step_kept;
   logic              step_last;
   logic              step_before;
+  logic              catch_kept;
+  logic              catch_last;
+  logic              catch_before;
+  logic              catching;
+  logic              plain_in_flight;
   logic              forget_kept;
   logic              forget_last;
   logic              forget_before;
@@ -64,6 +72,12 @@ module lphy_deskew_control (
   logic [3:0]        all_sds;
   logic [3:0]        any_sds;
   logic [3:0]        any_overdue;
+  logic [3:0][15:0]  reached;
+  logic [3:0][15:0]  behind;
+  logic [3:0][4:0]   reached_count;
+  logic [3:0][4:0]   behind_count;
+  logic [3:0]        early_fewer;
+  logic [3:0]        late_fewer;
   logic [3:0]        in_flight;
   logic              head_all_words;
   logic              head_all_marker;
@@ -79,6 +93,8 @@ module lphy_deskew_control (
   logic              leave;
   logic              deliver_step;
   logic              realign;
+  logic              catch_up;
+  logic              discard_late;
   logic              any_waiting;
   logic              wait_ended;
   logic              timeout;
@@ -90,11 +106,14 @@ module lphy_deskew_control (
   logic [15:0][7:0]  age;
   logic [3:0]        age_stage;
   logic [15:0]       lane_aligned;
+  logic [15:0][7:0]  age_shown;
+  logic [15:0]       aligned_shown;
   logic [7:0][7:0]   largest_eight;
   logic [3:0][7:0]   largest_four;
   logic [1:0][7:0]   largest_two;
   logic [7:0]        largest;
   logic              read_aligned;
+  logic [7:0]        read_largest;
   logic [7:0]        read_age;
   logic [7:0]        skew_selected;
 
@@ -148,6 +167,41 @@ module lphy_deskew_control (
     end
   end
 
+  // Lanes that have reached a marker at each head, or lie behind one with a word, when every step in flight is one
+  // at which the lanes at a marker wait. A lane that reaches its marker within those steps waits from then on.
+  always_comb begin
+    for (int head = 0; head < 4; head++) begin
+      for (int lane = 0; lane < 16; lane++) begin
+        reached[head][lane] = 1'b0;
+        for (int position = 0; position <= head; position++) begin
+          reached[head][lane] |= words_seen[lane][position] && marker_seen[lane][position];
+        end
+        reached[head][lane] &= active[lane];
+        behind[head][lane] = active[lane] && words_seen[lane][head] && !reached[head][lane];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int head = 0; head < 4; head++) begin
+      reached_count[head] = 5'd0;
+      behind_count[head] = 5'd0;
+      for (int lane = 0; lane < 16; lane++) begin
+        reached_count[head] += {4'd0, reached[head][lane]};
+        behind_count[head] += {4'd0, behind[head][lane]};
+      end
+    end
+  end
+
+  always_comb begin
+    for (int head = 0; head < 4; head++) begin
+      early_fewer[head] = (reached[head] | behind[head]) == active && reached_count[head] != 5'd0
+                       && behind_count[head] != 5'd0 && reached_count[head] < behind_count[head];
+      late_fewer[head] = (reached[head] | behind[head]) == active && reached_count[head] != 5'd0
+                      && behind_count[head] != 5'd0 && reached_count[head] >= behind_count[head];
+    end
+  end
+
   assign any_active = |active;
   assign all_up = &(~active | up);
   assign any_overflow = |(active & overflow_seen);
@@ -158,9 +212,13 @@ module lphy_deskew_control (
     if (!rst_n) begin
       step_last <= 1'b0;
       step_before <= 1'b0;
+      catch_last <= 1'b0;
+      catch_before <= 1'b0;
     end else begin
       step_last <= step_kept;
       step_before <= step_last;
+      catch_last <= catch_kept;
+      catch_before <= catch_last;
     end
   end
 
@@ -181,6 +239,11 @@ module lphy_deskew_control (
   assign head_any_sds = |(in_flight & any_sds);
   assign head_any_overdue = |(in_flight & any_overdue);
 
+  // The heads above hold only while every step in flight moved every lane, and the realignment's counts only while
+  // none did so at a marker. A realignment therefore starts and ends with no step in flight.
+  assign catching = catch_kept || catch_last || catch_before;
+  assign plain_in_flight = (step_kept && !catch_kept) || (step_last && !catch_last) || (step_before && !catch_before);
+
   // Decision
   // After a timeout the lanes' status shows the abandoned SDS markers for three more cycles, until the forget has
   // reached them and come back, so alignment waits that long.
@@ -189,12 +252,14 @@ module lphy_deskew_control (
   assign forget_window = forget_kept || forget_last || forget_before;
   assign align = !aligned && any_active && all_up && head_all_sds && !forget_window && !any_overflow;
   assign leave = aligned && (!all_up || head_any_sds || any_overflow);
-  assign deliver_step = aligned && head_all_words && (head_all_marker || !head_any_marker);
+  assign deliver_step = aligned && !catching && head_all_words && (head_all_marker || !head_any_marker);
   assign realign = aligned && !leave && !deliver_step && head_any_marker;
-  assign any_waiting = aligned ? realign : head_any_sds && !align;
+  assign catch_up = aligned && !leave && !plain_in_flight && |(in_flight & early_fewer);
+  assign discard_late = aligned && !leave && in_flight[0] && late_fewer[0];
+  assign any_waiting = aligned ? realign || catching : head_any_sds && !align;
   assign wait_ended = wait_count == WAIT_LIMIT;
   assign timeout = any_waiting && (wait_ended || (!aligned && !forget_window && (head_any_overdue || any_overflow)));
-  assign step_next = align || (deliver_step && !leave);
+  assign step_next = align || (deliver_step && !leave) || catch_up;
 
   // A write that drops receive alignment is seen here one cycle after it takes effect, which keeps its decode at the
   // west end of the die out of the decision loop. The receive map drops the beat delivered in that cycle, and an
@@ -208,12 +273,15 @@ module lphy_deskew_control (
   end
 
   // Commands
-  // Without alignment the lanes skip to their SDS markers, and they skip to their next marker while another lane
-  // waits at one. Neither skip runs with a step, so the lanes' own discards never meet the steps in flight.
+  // Without alignment the lanes skip to their SDS markers, and late lanes skip to their next marker in a realignment.
+  // Neither skip runs with a step, so the lanes' own discards never meet the steps in flight. A step sent with
+  // hold_at_marker leaves every lane whose head is a marker where it is.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       step <= 1'b0;
       step_kept <= 1'b0;
+      hold_at_marker <= 1'b0;
+      catch_kept <= 1'b0;
       skip_to_sds <= 1'b0;
       skip_to_marker <= 1'b0;
       aligned <= 1'b0;
@@ -229,8 +297,10 @@ module lphy_deskew_control (
     end else begin
       step <= step_next && !drop_seen && !timeout;
       step_kept <= step_next && !drop_seen && !timeout;
+      hold_at_marker <= catch_up && !drop_seen && !timeout;
+      catch_kept <= catch_up && !drop_seen && !timeout;
       skip_to_sds <= aligned ? leave || timeout || drop_seen : !align || drop_seen;
-      skip_to_marker <= realign && !timeout && !drop_seen;
+      skip_to_marker <= discard_late && !timeout && !drop_seen;
       aligned <= aligned ? !(leave || timeout || drop_seen) : align && !drop_seen;
       deliver <= step_next && !drop_seen && !timeout;
       first <= align && !drop_seen;
@@ -332,17 +402,28 @@ module lphy_deskew_control (
     end
     if (age_stage[3]) begin
       largest <= (largest_two[0] > largest_two[1]) ? largest_two[0] : largest_two[1];
+      age_shown <= age;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      aligned_shown <= 16'd0;
+    end else if (age_stage[3]) begin
+      aligned_shown <= lane_aligned;
     end
   end
 
   // SKEW_N of a register read, saturating at 127 words; 0 for a lane outside the last alignment. The lane comes
   // from the address of the beat in the transmit input register, and the skew is ready in the read's second stage.
+  // The ages and lanes that a read sees are copies loaded with the largest age, so that every value of one read
+  // comes from one alignment.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_aligned <= 1'b0;
       skew_read <= 7'd0;
     end else begin
-      read_aligned <= lane_aligned[read_lane];
+      read_aligned <= aligned_shown[read_lane];
       if (!read_aligned) begin
         skew_read <= 7'd0;
       end else if (skew_selected > 8'd127) begin
@@ -351,9 +432,10 @@ module lphy_deskew_control (
         skew_read <= skew_selected[6:0];
       end
     end
-    read_age <= age[read_lane];
+    read_age <= age_shown[read_lane];
+    read_largest <= largest;
   end
 
-  assign skew_selected = largest - read_age;
+  assign skew_selected = read_largest - read_age;
 
 endmodule

@@ -1,8 +1,9 @@
 // Write side and pointers of one lane's deskew buffer.
 // Each word from the partition is registered and written into the lane's SRAM one cycle later, while its marker flag
 // goes straight into a flop beside the SRAM, so that the SRAM's 64 bits carry data alone. The read pointer advances
-// on the lockstep steps of the deskew control, and on the lane's own discards while the control asks it to skip to its
-// latest SDS marker or to its next marker. The lane reports how many words it holds and which of the next four carry
+// on the lockstep steps of the deskew control, except a step at which the control asks the lanes at a marker to wait
+// there, and on the lane's own discards while the control asks it to skip to its latest SDS marker or to its next
+// marker. The lane reports how many words it holds and which of the next four carry
 // a marker or its latest SDS marker. The hold to the elastic buffer keeps the SRAM from ever holding more than 63
 // words.
 module lphy_deskew_lane
@@ -26,6 +27,7 @@ module lphy_deskew_lane
   input  logic        step,
   input  logic        skip_to_sds,
   input  logic        skip_to_marker,
+  input  logic        hold_at_marker,
   input  logic        forget,
   output logic [3:0]  status_words,
   output logic [3:0]  status_marker,
@@ -44,6 +46,7 @@ module lphy_deskew_lane
 );
 
   logic        step_taken;
+  logic        hold_taken;
   logic        sds_skip_taken;
   logic        marker_skip_taken;
   logic        forget_taken;
@@ -82,11 +85,13 @@ module lphy_deskew_lane
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       step_taken <= 1'b0;
+      hold_taken <= 1'b0;
       sds_skip_taken <= 1'b0;
       marker_skip_taken <= 1'b0;
       forget_taken <= 1'b0;
     end else begin
       step_taken <= step && active;
+      hold_taken <= hold_at_marker;
       sds_skip_taken <= skip_to_sds;
       marker_skip_taken <= skip_to_marker;
       forget_taken <= forget;
@@ -177,10 +182,11 @@ module lphy_deskew_lane
 
   // Discards
   // Under either skip the control sends no steps, and a lane discards one word a cycle until its head is the target.
-  // The head's word, flag and SDS mark are position 0 of the status registered in the last cycle.
+  // The head's word, flag and SDS mark are position 0 of the status registered in the last cycle, which also tells
+  // whether the lane waits at a step sent with hold_at_marker.
   assign discard = active && status_words[0]
                 && ((sds_skip_taken && !status_sds[0]) || (marker_skip_taken && !status_marker[0]));
-  assign advance = step_taken || discard;
+  assign advance = (step_taken && !(hold_taken && status_words[0] && status_marker[0])) || discard;
 
   // A lane that skips to its SDS marker without holding one empties its buffer at once, keeping only the word
   // captured now, which may carry the next SDS marker. Discarding one word a cycle would only keep pace with the

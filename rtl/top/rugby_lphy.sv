@@ -274,6 +274,7 @@ module rugby_lphy (
   logic              deskew_step;
   logic              deskew_skip_to_sds;
   logic              deskew_skip_to_marker;
+  logic              deskew_hold_at_marker;
   logic              deskew_forget;
   logic              deskew_deliver;
   logic              deskew_first;
@@ -477,6 +478,7 @@ module rugby_lphy (
       .step(deskew_step),
       .skip_to_sds(deskew_skip_to_sds),
       .skip_to_marker(deskew_skip_to_marker),
+      .hold_at_marker(deskew_hold_at_marker),
       .forget(deskew_forget),
       .status_words(status_words[lane]),
       .status_marker(status_marker[lane]),
@@ -542,6 +544,7 @@ module rugby_lphy (
     .step(deskew_step),
     .skip_to_sds(deskew_skip_to_sds),
     .skip_to_marker(deskew_skip_to_marker),
+    .hold_at_marker(deskew_hold_at_marker),
     .forget(deskew_forget),
     .deliver(deskew_deliver),
     .first(deskew_first),
