@@ -108,8 +108,10 @@ set_false_path -hold -from $resets
 
 # Between core_clk and each lane's rx_clk, at the partitions' pins
 # rx_enable, rx_seed and rx_scramble cross into rx_clk inside the partition, whose timing view checks them
-# against rx_clk at its pins. The bound is the partition's own, 800 ps from the launching edge, and hold
-# means nothing between unrelated clocks.
+# against rx_clk at its pins. They change only while their lane is stopped, so no period applies to them. The
+# bound of 800 ps from the launching edge, the one that the partition puts on its own Gray pointers, keeps the
+# wires to those pins short, well inside the partition's 2000 ps on the same inputs. Hold means nothing between
+# unrelated clocks.
 foreach lane $lanes {
     set_max_delay 800 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rx_clk_$lane]
     set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_clk_$lane]

@@ -39,9 +39,9 @@ proc band_edges {partition_top} {
 }
 
 # The crossing band holds 95.04 / 0.048 = 1980 M4 and 95.04 / 0.064 = 1485 M6 tracks.
-# Its four M6 pairs, every 21.6, take about 12 tracks each, and the router's adjustment
-# of 0.25 leaves (1980 + 1485 - 48) x 0.75 = 2562 tracks for the 2,048 nets that cross
-# the die's centre, 80% before local wiring and the clock trunk. M2 takes some of them
+# Its eight M6 pairs, one every 10.8, take about 12 tracks each, and the router's adjustment
+# of 0.25 leaves (1980 + 1485 - 96) x 0.75 = 2527 tracks for the 2,048 nets that cross
+# the die's centre, 81% before local wiring and the clock trunk. M2 takes some of them
 # as well.
 
 # SRAMs sit at the outer ends of their partition, pins facing the lane's own logic in the
