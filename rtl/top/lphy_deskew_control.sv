@@ -75,7 +75,8 @@ module lphy_deskew_control (
   logic [3:0][15:0]  reached;
   logic [3:0][15:0]  behind;
   logic [3:0][4:0]   reached_count;
-  logic [3:0][4:0]   behind_count;
+  logic [4:0]        active_next_count;
+  logic [4:0]        active_count;
   logic [3:0]        early_fewer;
   logic [3:0]        late_fewer;
   logic [3:0]        in_flight;
@@ -118,11 +119,20 @@ module lphy_deskew_control (
   logic [7:0]        skew_selected;
 
   // Each lane's enable, loaded at the same edge as the lane's own copy
+  always_comb begin
+    active_next_count = 5'd0;
+    for (int lane = 0; lane < 16; lane++) begin
+      active_next_count += {4'd0, active_next[lane]};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       active <= 16'd0;
+      active_count <= 5'd0;
     end else begin
       active <= active_next;
+      active_count <= active_next_count;
     end
   end
 
@@ -182,23 +192,17 @@ module lphy_deskew_control (
     end
   end
 
+  // With every active lane counted in one group, the lanes at a marker are fewer when they are less than half.
   always_comb begin
     for (int head = 0; head < 4; head++) begin
       reached_count[head] = 5'd0;
-      behind_count[head] = 5'd0;
       for (int lane = 0; lane < 16; lane++) begin
         reached_count[head] += {4'd0, reached[head][lane]};
-        behind_count[head] += {4'd0, behind[head][lane]};
       end
-    end
-  end
-
-  always_comb begin
-    for (int head = 0; head < 4; head++) begin
-      early_fewer[head] = (reached[head] | behind[head]) == active && reached_count[head] != 5'd0
-                       && behind_count[head] != 5'd0 && reached_count[head] < behind_count[head];
-      late_fewer[head] = (reached[head] | behind[head]) == active && reached_count[head] != 5'd0
-                      && behind_count[head] != 5'd0 && reached_count[head] >= behind_count[head];
+      early_fewer[head] = (reached[head] | behind[head]) == active && |reached[head] && |behind[head]
+                       && {reached_count[head], 1'b0} < {1'b0, active_count};
+      late_fewer[head] = (reached[head] | behind[head]) == active && |reached[head] && |behind[head]
+                      && {reached_count[head], 1'b0} >= {1'b0, active_count};
     end
   end
 
