@@ -252,7 +252,7 @@ Lane map
 In x16, logical lane l carries bits 64 l + 63 to 64 l of every beat.
 In x8, a beat takes two lane words: logical lane l carries bits 64 l + 63 to 64 l in the first and bits 512 + 64 l + 63 to 512 + 64 l in the second.
 Lanes outside the active set send nothing (``phy_tx_valid_N`` = 0), and their received words are ignored.
-While ``phy_tx_valid_N`` is 0, ``phy_tx_data_N`` is not defined, and it can carry the scrambler's mask.
+While ``phy_tx_valid_N`` is 0, ``phy_tx_start_N`` and ``phy_tx_hdr_N`` are 0, and ``phy_tx_data_N`` is not defined (it can carry the scrambler's mask).
 
 Transmit
 --------
@@ -262,11 +262,12 @@ A configuration beat is accepted at an edge where ``ll_tx_valid`` = 1, ``ll_tx_c
 A beat presented while its ready is low is not accepted and must be held.
 
 ``ll_tx_ready`` is high in a cycle exactly when the lanes will need a data beat for it: in x16, one per data lane word, and in x8, one per two data lane words.
-It is low for lane words that carry ordered sets, for the idle cycles of 32 GT/s pacing, in x8 for the cycle after each accepted beat's slot, and during core reset.
-The link layer must present a data beat whenever ``ll_tx_ready`` is high, sending its own idle flits when it has nothing else, and presents a configuration beat only in a cycle with ``ll_tx_cfg_ready`` high.
+It is low for lane words that carry ordered sets, for the idle cycles of 32 GT/s pacing, in x8 for the cycle after each beat's slot, accepted or missed, and during core reset.
+The link layer must present a data beat whenever ``ll_tx_ready`` is high, sending its own idle flits when it has nothing else.
 A cycle with ``ll_tx_ready`` high and no accepted data beat is a missing beat: the lanes send zero data (scrambled as usual), ``MISSING`` counts it and ``STATUS.MISSING`` is set.
+A configuration beat held through such a cycle leaves it a missing beat.
 
-``ll_tx_cfg_ready`` is high in a cycle exactly when ``ll_tx_ready`` is low, no read response is pending and the core is out of reset.
+``ll_tx_cfg_ready`` is high in a cycle exactly when ``ll_tx_ready`` is low, no read is outstanding (section Configuration) and the core is out of reset.
 Both ready signals are registered, so the link layer knows a cycle ahead which kind of beat a cycle takes.
 
 Latency counts from the core_clk edge that accepts a beat to the edge that launches its first lane word on ``phy_tx_data_N``.
@@ -274,7 +275,7 @@ It is 5 cycles in x16 at both rates.
 In x8, the first half leaves after 5 cycles and the second half in the lane's next slot: 6 cycles at 64 GT/s, and 7 (once in 65 cycles 8) at 32 GT/s, where a lane's slots are two cycles apart and once in a period three.
 
 After core reset, after a ``CTRL.RETRAIN`` command, and after a write that changes ``CTRL.WIDTH``, ``CTRL.REVERSE``, ``CTRL.RATE`` or ``CTRL.SCRAMBLE``, every active lane sends one EIEOS block and one SDS block before its next data.
-Beats accepted up to two edges after the command or write, and those that complete the block then being filled, go out first with the old settings; no later beat does, and an SKP ordered set already due may come before the EIEOS.
+Beats accepted up to two edges after the command or write, and those that complete the block then being filled, go out first with the old settings. No later beat does, and a block already begun, SKP or data, is completed first.
 An SKP ordered set follows every ``SKP_INTERVAL`` data blocks on each lane, counted from the SDS.
 Each active lane reloads its scrambler from the seed of its logical lane with the second word of every EIEOS block it sends.
 A write of ``SEED_l`` or ``CTRL.REVERSE`` accepted at least 4 edges before the edge that launches that word is used, and a later one waits for the next EIEOS.
@@ -294,6 +295,7 @@ Each lane then takes the reset receive settings and comes up at the far end's ne
 
 The deskew aligns the active lanes on the first data word after SDS.
 ``ll_rx_valid`` stays low until every active lane is up and aligned.
+An active lane that goes down at an EIEOS stops receive as a receive reset does: within 24 cycles of that EIEOS at its pins the beats of the old training end and ``LANE_STATUS.ALIGNED`` reads 0 until the next alignment, and the words still in the buffers are dropped.
 The first data word after each SKP ordered set is a marker too, and a lane that slips is realigned there.
 When some active lanes reach a marker and the others do not, the larger group is taken to be in step.
 If the lanes at a marker are fewer, they have lost words: they wait there while the others deliver beats up to their own markers, and their bytes in those beats are not defined.
@@ -310,6 +312,7 @@ A lane that received exactly 63 such words and then none is therefore held with 
 An elastic-buffer overflow on an active lane has the same outcome while the deskew waits at SDS markers or while receive is aligned: ``STATUS.DESKEW`` is set and receive stops until the next SDS on every active lane, because the lost word puts that lane out of step with the others.
 The overflow reaches the deskew about six cycles after the word is lost, and the lost word is then still behind a full elastic buffer, so no beat that holds or follows it is delivered.
 An alignment made in those cycles delivers its first beats, which are whole and in order, and then stops, and ``LANE_STATUS.ALIGNED`` reads 0 from then on.
+Until receive stops, the other lanes that the deskew holds may overflow too and set their ``EB_OVERFLOW`` bits.
 An overflow while no active lane waits at an SDS marker and receive is not aligned has no effect beyond ``EB_OVERFLOW``, since the lanes discard their words up to the next SDS then.
 
 After ``STATUS.DESKEW`` the lane that waited keeps in its elastic buffer the words that it took in while the deskew held it, and drains them only at SKP and training ordered sets.
@@ -333,7 +336,7 @@ They are zero in most such cycles, but a beat that a dropping write or a core re
 Configuration
 -------------
 
-A configuration beat uses the low 64 bits of ``ll_tx_data``; the other bits are ignored.
+A configuration beat uses the low 64 bits of ``ll_tx_data``.
 
 .. list-table::
    :header-rows: 1
@@ -347,11 +350,13 @@ A configuration beat uses the low 64 bits of ``ll_tx_data``; the other bits are 
    * - 63
      - 1 for a write, 0 for a read
 
+The other bits, 62:44 and those above 63, are ignored.
+
 A write takes effect at the edge after it is accepted.
 A read's response goes out as a beat with ``ll_rx_valid`` = 1 and ``ll_rx_cfg`` = 1.
 For a read accepted at edge a, the ``ll_rx`` registers load it at the first edge from a + 4 on at which they load no receive beat.
 Its ``ll_rx_data`` holds the register value in bits 31:0, the address in bits 43:32 and, in bit 48, a 1 for an address that holds no register; the other bits and ``ll_rx_flit_start`` are 0.
-One read is outstanding at most, since ``ll_tx_cfg_ready`` stays low from the acceptance of a read until its response has gone.
+One read is outstanding at most, since ``ll_tx_cfg_ready`` is low from the cycle after a read is accepted through the cycle in which its response is on ``ll_rx``.
 Responses therefore come back in order.
 
 Receive data never waits for a response and ``ll_rx`` has no back-pressure, so the wait follows the receive rate.
@@ -457,8 +462,7 @@ After a dropping write accepted at edge w, ``ALIGNED`` reads 0 for reads accepte
 
 ``SKEW_N`` is measured where the markers leave the elastic buffers.
 Each buffer's synchronizer adds one to two cycles, so ``SKEW_N`` is within one word of the skew between the markers at the receive pins at 64 GT/s, and within 1.5 paced words at 32 GT/s.
-The exception is a far-end retrain while receive is aligned with more than 56 words of skew.
-An early lane's elastic buffer can then hold words ahead of its marker, and ``SKEW_N`` can be up to 7 words off.
+The exceptions come from words that a lane took into its elastic buffer while the deskew held it, which delay its markers until SKP and training ordered sets have drained them, and ``SKEW_N`` can be off by as many words: up to 7 after a far-end retrain while receive is aligned with more than 56 words of skew, and up to EB_DEPTH (24, the elastic buffer's depth) after ``STATUS.DESKEW`` or a stall of an active lane by more than 68 words.
 
 When registers take effect
 --------------------------
@@ -527,12 +531,14 @@ rx_clk_N may be stopped during its reset, and its 8 edges may come after it rest
 rx_clk_N may also be stopped across a core reset.
 A lane sees the core reset only through its enable, which it samples on rx_clk_N, so a lane whose clock gives no edge while the enable is low stays up, and ``LANE_STATUS.UP[N]`` reads 1, until the far end's next EIEOS.
 ``LANE_STATUS.UP[N]`` clears within 4 core_clk cycles of ``rx_rst_n_N`` falling, whether rx_clk_N runs or not, and receive stops within 24 cycles of a receive reset or a ``LANE_DISABLE`` change.
-A far-end retrain that starts 16 or more cycles after a reset ends, with rx_clk_N running, brings receive back; ``STATUS.DESKEW`` and ``EB_OVERFLOW`` may be set on the way and are cleared by software.
+A far-end retrain that starts 16 or more cycles after a reset ends, or after the write that enables the lane is accepted, with rx_clk_N running, brings receive back.
+``STATUS.DESKEW`` and ``EB_OVERFLOW`` may be set on the way and are cleared by software.
 Receive settings written while a lane is in reset reach that lane if its reset ends at least 2 cycles after the write is accepted.
 
 The two pointers of an elastic buffer are never reset separately.
 Whenever either side leaves reset, the read side loads its pointer from the synchronized write pointer, and the write side writes only once it has seen the read side out of reset.
-No word from before a reset of either side is delivered after it.
+No word from before a reset of either side is delivered after the reset ends.
+At the partition's ports, a word written before a receive reset or a disable can still leave on ``rx_data_L`` up to 8 cycles after the assertion while rx_clk_L runs, and the top drops it.
 
 Where requests meet
 -------------------
