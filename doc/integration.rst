@@ -405,15 +405,14 @@ No port accepts a transfer while the logic behind it is in reset.
      - Transmit is unaffected. If lane N is active, receive stops within 24 cycles and restarts on the next SDS after the lane is up again.
 
 rx_clk_N may be stopped during its reset, and its 8 edges may come after it restarts.
-The two pointers of an elastic buffer are never reset separately, so no word from before a reset of either side is delivered after it.
+The two pointers of an elastic buffer are never reset separately, so no word from before a reset of either side is delivered after the reset ends.
 
 What the link layer must do
 ---------------------------
 
-- Present a data beat only in a cycle in which ``ll_tx_ready`` is high, and a configuration beat only in a cycle in which ``ll_tx_cfg_ready`` is high. Both are registered, so the link layer knows a cycle ahead which kind of beat each cycle takes, and the two are never high together.
-- Keep ``ll_tx_valid`` high with a data beat in every cycle in which ``ll_tx_ready`` is high. At 64 GT/s this means sending its own idle flits when it has nothing else. A cycle with ready high and no beat goes out as zero data, at either rate, and is counted in ``MISSING``.
-- Hold a presented beat until it is accepted.
-- Take each read response from the ``ll_rx`` beat that has ``ll_rx_cfg`` high, and not as receive data. Since ``ll_tx_cfg_ready`` stays low until the response has gone, one read at most is outstanding and responses come in order. A read's response can wait behind receive data up to the bound given in Interface, section Configuration beats (about 5.6 ms at 64 GT/s x16), so a time-out must be longer than that.
+- Present a data beat in every cycle in which ``ll_tx_ready`` is high. A beat presented while its ready is low is ignored and must be held, and a configuration beat held through a cycle with ``ll_tx_ready`` high leaves that cycle a missing beat. Both ready signals are registered, so the link layer knows a cycle ahead which kind of beat each cycle takes, and the two are never high together.
+- Send its own idle flits at 64 GT/s when it has nothing else, because a cycle with ``ll_tx_ready`` high and no data beat goes out as zero data, at either rate, and is counted in ``MISSING``.
+- Take each read response from the ``ll_rx`` beat that has ``ll_rx_cfg`` high, and not as receive data. Since ``ll_tx_cfg_ready`` stays low through the cycle in which the response is on ``ll_rx``, one read at most is outstanding and responses come in order. A read's response can wait behind receive data up to the bound given in Interface, section Configuration (about 5.6 ms at 64 GT/s x16), so a time-out must be longer than that.
 - Ask the far end, through its own link layer, to write ``CTRL.RETRAIN`` whenever this block's receive lanes are down: after a core reset, after a receive reset of an active lane, and after any change to width, reversal, rate, seeds or scrambling.
 - Read ``ll_rx_flit_start`` from the first valid beat on. Flits start at the first data word after SDS.
 
