@@ -476,5 +476,4 @@ These touch integration most:
 - Transmit setup at the PHY's pins has 1.2 ps to spare at SS by the layout tool's timer, where sign-off reads 59.4 ps, and the top's early and late views read 0.2 ps (section PHY view). A chip-level run that derates the nominal view instead reads it about 31 ps short.
 - A capture pulse of stuck-at patterns misses hold on receive flops by up to 103.4 ps at FF, and pattern generation must keep the lane settings and the PHY inputs steady across it (section Capture pulse).
 - The hand-off constraints fix each mean-arrival budget to one register found at SS, where sign-off finds the mean again at every corner.
-- A read of ``SKEW_N`` accepted in the three cycles before an alignment's first beat reaches ``ll_rx`` gives the new lane age against the largest age of the previous alignment, and an unknown value after power-up, because the largest age is ready only with the first beat and has no reset. The interface defines ``SKEW_N`` for reads accepted from that beat on and does not say what a read just before it returns. A chip-level simulation that starts from unknown states can see x in that read response.
 - A bounded model check of one elastic buffer with free-running clocks found a possible fault that no simulation has shown: two single-cycle disables of a lane, about seven rx_clk cycles apart while the read side is loading the write pointer, where the second one is missed by the read side because core_clk has no edge in that rx_clk cycle. The write pointer is then cleared while the read side keeps its grant, and the read side reads ahead of it. The case needs a disable of one cycle and the rare slip of two rx_clk edges between core_clk edges. Whether disables of 16 cycles or more, which the interface already asks for new settings to take effect, always avoid it has not been checked.
