@@ -110,13 +110,13 @@
     "inc": [],
     "plusargs": [
       "+test=workload",
-      "+test=flit68",
+      "+test=flit68,lane_slip",
       "+test=reversed",
       "+test=x8,tx_gaps",
       "+test=skew",
       "+test=sds_align +seed=1 +retrain_wait=90",
       "+test=sds_align +seed=3 +retrain_wait=90",
-      "+test=cfg_reads",
+      "+test=cfg_reads,skew_reads",
       "+test=rx_reset +seed=4",
       "+test=core_reset",
       "+test=reset_sweep",

@@ -314,6 +314,48 @@ module tb_rugby_lphy;
     end
   endfunction
 
+  // A channel fault on one lane: from its data word fault_word of the current epoch, the channel loses
+  // fault_lose words, or repeats that word once. The far end's SKP lengths must not make up for it, so the
+  // lane's count of words sent is corrected, as a retimer before the fault would not see it.
+  int fault_lane = -1;
+  longint fault_word = 0;
+  int fault_lose = 0;
+  bit fault_repeat = 0;
+  bit repeat_due = 0;
+  lane_slot_t repeated;
+
+  function automatic lane_slot_t lane_slot(int n, real now);
+    lane_slot_t slot;
+    int l;
+    longint sent_before;
+    if (n != fault_lane)
+      return far_tx.next_slot(n, now);
+    l = far_tx.logical_of_physical(n);
+    if (repeat_due) begin
+      repeat_due = 0;
+      fault_lane = -1;
+      far_tx.emitted[l]++;
+      return repeated;
+    end
+    sent_before = far_tx.lane_sent[l];
+    slot = far_tx.next_slot(n, now);
+    if (far_tx.lane_sent[l] != sent_before + 1 || sent_before != fault_word)
+      return slot;
+    if (fault_repeat) begin
+      repeated = slot;
+      repeat_due = 1;
+      return slot;
+    end
+    for (int k = 0; k < fault_lose; k++) begin
+      if (far_tx.rate32)
+        far_tx.pace[l]--;
+      slot = far_tx.next_slot(n, now);
+      far_tx.emitted[l]--;
+    end
+    fault_lane = -1;
+    return slot;
+  endfunction
+
   for (genvar g = 0; g < GROUPS; g++) begin : clock
     real edge_time;
     logic [15:0] members;
@@ -339,7 +381,7 @@ module tb_rugby_lphy;
           #(group_delay[g]);
           for (int n = 0; n < 16; n++)
             if (members[n]) begin
-              slot = far_tx.next_slot(n, edge_time);
+              slot = lane_slot(n, edge_time);
               phy_rx_valid[n] = slot.valid;
               phy_rx_start[n] = slot.start;
               phy_rx_hdr[n] = slot.hdr;
@@ -495,6 +537,21 @@ module tb_rugby_lphy;
   bit loss_check = 1;
   bit rx_unjudged = 0;
   localparam int LOSS_SLACK = 200;
+
+  // Data beats seen at ll_rx by epoch, against which the scoreboard's count shows beats that were skipped,
+  // and the edge that loaded the current far-end epoch's first beat
+  longint epoch_beats_seen [int];
+  longint first_beat_edge = -1;
+
+  // SKEW_N reads kept for a check across an alignment
+  typedef struct {
+    int lane;
+    longint accepted;
+    logic [31:0] value;
+  } skew_read_t;
+
+  skew_read_t skew_reads [$];
+  bit skew_recording = 0;
 
   // Figures
 
@@ -707,6 +764,15 @@ module tb_rugby_lphy;
       $display("TRACE response edge %0d: 0x%03h = %h", at, read.address, ll_rx_data[31:0]);
     value = ll_rx_data[31:0];
     last_value[read.address] = value;
+    if ($isunknown(value))
+      report_error($sformatf("read of 0x%03h accepted at edge %0d returned %h", read.address, read.accepted, value));
+    if (skew_recording && read.address >= ADDR_SKEW && read.address < ADDR_SKEW + 16) begin
+      skew_read_t entry;
+      entry.lane = read.address - ADDR_SKEW;
+      entry.accepted = read.accepted;
+      entry.value = value;
+      skew_reads.push_back(entry);
+    end
     wanted = read.expect_value;
     care = read.care;
     if (!read.explicit)
@@ -796,6 +862,15 @@ module tb_rugby_lphy;
     end
   endfunction
 
+  function automatic longint beats_seen(int e);
+    return epoch_beats_seen.exists(e) ? epoch_beats_seen[e] : 0;
+  endfunction
+
+  // Beats of epoch e that the scoreboard counted past without seeing them at ll_rx
+  function automatic longint skipped_beats(int e);
+    return scoreboard.delivered(e) - beats_seen(e);
+  endfunction
+
   // Receive port in one cycle: a beat, a read response or nothing, with every other output as the
   // specification has it
   function automatic void check_receive_port(longint at);
@@ -806,8 +881,15 @@ module tb_rugby_lphy;
       end else begin
         if (ll_rx_cfg !== 1'b0)
           report_error("ll_rx_cfg unknown");
-        if (!rx_unjudged)
+        if (!rx_unjudged) begin
+          longint delivered_before;
+          delivered_before = scoreboard.delivered(far_tx.epoch);
           scoreboard.deliver(at, ll_rx_data, ll_rx_flit_start);
+          if (delivered_before == 0 && scoreboard.delivered(far_tx.epoch) == 1)
+            first_beat_edge = at;
+          if (scoreboard.current >= 0)
+            epoch_beats_seen[scoreboard.current] = beats_seen(scoreboard.current) + 1;
+        end
         note_receive_figures(at, 1);
       end
       return;
@@ -1871,27 +1953,42 @@ module tb_rugby_lphy;
       subtest_done();
     end
 
-    // Some lanes leave out the block before an SKP, so their markers come early and the deskew realigns them
+    // Some lanes leave out the block before an SKP, so their markers come early. Fewer than half wait at
+    // their markers, and the other lanes' words of those two beats still go out. Half or more are taken to
+    // be in step, and the other lanes discard those two beats. Last, one lane leaves out 30 blocks and waits
+    // 60 words, within the deskew's capacity.
     subtest("realign_after_lane_slips");
     setup = default_setup();
     random_clocks(0, 300, 2);
     random_delays(10);
     bring_up(setup);
-    for (int i = 0; i < 3; i++) begin
+    for (int i = 0; i < 4; i++) begin
+      longint skipped;
+      bit lanes_wait;
+      int words;
       cycles(60);
       far_tx.slipped = 0;
       far_tx.slip_lanes = 16'($urandom()) & ~(16'h1 << $urandom_range(15));
-      if (far_tx.slip_lanes == 0)
+      if (far_tx.slip_lanes == 0 || i == 3)
         far_tx.slip_lanes = 16'h1 << $urandom_range(15);
+      far_tx.slip_blocks = (i == 3) ? 30 : 1;
+      words = 2 * far_tx.slip_blocks;
       while (far_tx.slipped != far_tx.slip_lanes)
         @(posedge core_clk);
-      scoreboard.allow_gap(far_tx.epoch, far_tx.slip_word, far_tx.slip_word + 2, far_tx.slip_lanes);
-      $display("NOTE logical lanes %h left out beats %0d and %0d", far_tx.slip_lanes, far_tx.slip_word, far_tx.slip_word + 1);
+      lanes_wait = ($countones(far_tx.slip_lanes) < 8);
+      skipped = skipped_beats(far_tx.epoch);
+      scoreboard.allow_gap(far_tx.epoch, far_tx.slip_word, far_tx.slip_word + words, lanes_wait ? far_tx.slip_lanes : 16'h0);
+      $display("NOTE logical lanes %h left out beats %0d to %0d, %s", far_tx.slip_lanes, far_tx.slip_word,
+               far_tx.slip_word + words - 1, choose(lanes_wait, "and wait", "and the others discard"));
       far_tx.slip_lanes = 0;
+      far_tx.slip_blocks = 1;
       realign_state = 2;
       cycles(150);
-      if (scoreboard.delivered(far_tx.epoch) <= far_tx.slip_word + 2)
+      if (scoreboard.delivered(far_tx.epoch) <= far_tx.slip_word + words)
         report_error("receive did not continue after the slipped lanes' SKP markers");
+      if (skipped_beats(far_tx.epoch) - skipped != (lanes_wait ? 0 : words))
+        report_error($sformatf("%0d beats left out at the realignment, expected %0d", skipped_beats(far_tx.epoch) - skipped,
+                     lanes_wait ? 0 : words));
       realign_state = 1;
       queue_read(ADDR_STATUS);
       queue_write(ADDR_STATUS, STATUS_REALIGN);
@@ -1901,19 +1998,22 @@ module tb_rugby_lphy;
     settle();
     subtest_done();
 
-    // One lane leaves out 72 words before an SKP, so it waits at its marker longer than the deskew holds:
-    // DESKEW is set and nothing more is delivered until the next SDS. The far end then retrains with the lanes
-    // still 72 words apart. The leading lane's elastic buffer still holds the words that it took in while held,
-    // which delay its SDS marker, so that training either aligns or times out again. Only the leading lane's
-    // buffer may overflow on the way. A retrain just before the timeout (90 cycles after the slip, in the runs
-    // with seeds 1 and 3) has it overflow in the cycles in which the deskew aligns. Beats delivered from that
-    // alignment must be whole and in order, and receive must then stop with DESKEW set.
+    // One lane leaves out 72 words before an SKP, so it is alone at its marker and waits there while the other
+    // lanes deliver, with its own bytes undefined. The wait passes the deskew's capacity before the other
+    // lanes reach their markers, so DESKEW is set and nothing more is delivered until the next SDS. The far
+    // end then retrains with the lanes still 72 words apart. The slipped lane leads, and its elastic buffer
+    // still holds the words that it took in while held, which delay its SDS marker, so that training either
+    // aligns or times out again. Only the leading lane's buffer may overflow on the way. A retrain 90 cycles
+    // after the slip (the runs with seeds 1 and 3) can have it overflow in the cycles in which the deskew
+    // aligns. Beats delivered from that alignment must be whole and in order, and receive must then stop
+    // with DESKEW set.
     subtest("realign_beyond_capacity");
     begin
       longint slip;
       int slip_epoch;
       logic [15:0] leading;
       longint retrain_beats;
+      longint skipped;
       int retrain_wait = 120;
       int waits [$];
       void'($value$plusargs("retrain_wait=%d", retrain_wait));
@@ -1930,6 +2030,8 @@ module tb_rugby_lphy;
         slip = far_tx.slip_word;
         slip_epoch = far_tx.epoch;
         leading = far_tx.slip_lanes;
+        skipped = skipped_beats(slip_epoch);
+        scoreboard.allow_gap(slip_epoch, slip, slip + 72, leading);
         far_tx.slip_lanes = 0;
         far_tx.slip_blocks = 1;
         loss_check = 0;
@@ -1939,19 +2041,23 @@ module tb_rugby_lphy;
         cycles(waits[i]);
         far_retrain();
         cycles(300);
-        if (scoreboard.delivered(slip_epoch) > slip)
-          report_error($sformatf("%0d beats delivered after a wait beyond the deskew's capacity at beat %0d",
-                       scoreboard.delivered(slip_epoch) - slip, slip));
+        if (scoreboard.delivered(slip_epoch) >= slip + 72)
+          report_error($sformatf("receive reached beat %0d, the other lanes' markers, after the slipped lane waited beyond the deskew's capacity",
+                       scoreboard.delivered(slip_epoch) - 1));
+        if (skipped_beats(slip_epoch) != skipped)
+          report_error($sformatf("%0d beats left out after the slip at beat %0d", skipped_beats(slip_epoch) - skipped, slip));
+
+        // The wait passes 56 words, well inside 64 ns, before it can end with DESKEW
+        if (scoreboard.delivered(slip_epoch) < slip + 56)
+          report_error($sformatf("only %0d beats delivered while the slipped lane waited at its marker",
+                       scoreboard.delivered(slip_epoch) - slip));
         retrain_beats = scoreboard.delivered(far_tx.epoch);
         cycles(100);
-
-        // A training that delivers nothing, or stops, must have set DESKEW
-        if (scoreboard.delivered(far_tx.epoch) == retrain_beats)
-          queue_expect(ADDR_STATUS, STATUS_DESKEW, STATUS_DESKEW);
+        queue_expect(ADDR_STATUS, STATUS_DESKEW, STATUS_DESKEW);
         queue_expect(ADDR_EB_OVERFLOW, 0, 32'hFFFF & ~32'(leading));
         config_wait();
-        $display("NOTE retrain %0d cycles after the slip: lanes %h slipped; %0d beats of the retrain delivered%s, EB_OVERFLOW %h",
-                 waits[i], leading, scoreboard.delivered(far_tx.epoch),
+        $display("NOTE retrain %0d cycles after the slip: lanes %h slipped at beat %0d; %0d beats delivered after it; %0d beats of the retrain delivered%s, EB_OVERFLOW %h",
+                 waits[i], leading, slip, scoreboard.delivered(slip_epoch) - slip, scoreboard.delivered(far_tx.epoch),
                  (scoreboard.delivered(far_tx.epoch) == retrain_beats) ? " before a stop" : "",
                  last_value[ADDR_EB_OVERFLOW]);
 
@@ -1986,6 +2092,193 @@ module tb_rugby_lphy;
     expect_up(0, 0);
     settle();
     subtest_done();
+  endtask
+
+  // One lane's channel loses words, or repeats one, between two SKP ordered sets, with scrambling off so
+  // that the lane's words are right again from its next marker. The far end sends an SKP ordered set every
+  // 64 data blocks, so the marker after the fault is lane word 384. The lane's bytes are undefined from the
+  // fault to that marker, every other lane keeps every word, and no beat is left out or repeated.
+  task automatic lane_fault_case(bit x8, bit rate32, int lane, int lose, bit repeat_word);
+    setup_t setup;
+    int epoch;
+    int logical;
+    longint first_wrong;
+    longint marker;
+    logic [15:0] pieces;
+    bit ok;
+    setup = default_setup();
+    setup.x8 = x8;
+    setup.rate32 = rate32;
+    setup.scramble = 0;
+    setup.far_interval = 64;
+    subtest($sformatf("lane%0d_%s_%s_%s", lane, choose(repeat_word, "repeats_a_word", choose(lose == 1, "loses_a_word", "loses_a_block")),
+            choose(rate32, "32gt", "64gt"), choose(x8, "x8", "x16")));
+    set_group(0, 0.0, 0.1 + 0.8 * random_fraction());
+    place_lanes(16'hFFFF, 0);
+    random_delays(8);
+    bring_up(setup);
+    epoch = far_tx.epoch;
+    logical = far_tx.logical_of_physical(lane);
+
+    // Lost words take the lane's later words into beats from the fault on; a repeated word does so from
+    // the word after it
+    fault_word = repeat_word ? 315 : 314;
+    fault_lose = lose;
+    fault_repeat = repeat_word;
+    fault_lane = lane;
+    first_wrong = repeat_word ? fault_word + 1 : fault_word;
+    marker = 384;
+    if (x8) begin
+      first_wrong = first_wrong / 2;
+      marker = marker / 2;
+      pieces = (16'h1 << logical) | (16'h1 << (logical + 8));
+    end else begin
+      pieces = 16'h1 << logical;
+    end
+    scoreboard.allow_gap(epoch, first_wrong, marker, pieces);
+    realign_state = 2;
+    wait_receive(epoch, marker + 64, 3000, ok);
+    if (fault_lane >= 0 || repeat_due)
+      report_error("bench: the channel fault was never placed");
+    fault_lane = -1;
+    repeat_due = 0;
+    if (!ok)
+      report_error($sformatf("receive stopped at beat %0d after the channel fault", scoreboard.delivered(epoch)));
+    if (skipped_beats(epoch) != 0)
+      report_error($sformatf("%0d beats left out around the channel fault", skipped_beats(epoch)));
+    realign_state = 1;
+    queue_read(ADDR_STATUS);
+    queue_write(ADDR_STATUS, STATUS_REALIGN);
+    queue_read(ADDR_STATUS);
+    settle();
+    realign_state = 0;
+    subtest_done();
+  endtask
+
+  task automatic test_lane_slip();
+    lane_fault_case(0, 0, 6, 1, 0);
+    lane_fault_case(0, 1, 6, 1, 0);
+    lane_fault_case(1, 0, $urandom_range(7), 1, 0);
+    lane_fault_case(0, 0, $urandom_range(15), 2, 0);
+    lane_fault_case(1, 0, $urandom_range(7), 2, 0);
+    lane_fault_case(0, 0, $urandom_range(15), 0, 1);
+  endtask
+
+  // Reads of random active lanes' SKEW_N in every cycle in which a configuration beat can be taken
+  bit skew_storm = 0;
+  logic [15:0] storm_lanes = 16'hFFFF;
+
+  initial begin
+    int n;
+    wait (models_ready);
+    forever begin
+      @(posedge core_clk);
+      if (skew_storm && config_queue.size() == 0) begin
+        do
+          n = $urandom_range(15);
+        while (!storm_lanes[n]);
+        queue_read(ADDR_SKEW + n);
+      end
+    end
+  end
+
+  // The far end trains again and again with new random skews of up to 40 words, while the link layer reads
+  // SKEW_N. Every read returns one alignment's values: the previous alignment's for every lane up to the
+  // first read that sees the new one, the new ones from then on, and the new ones for every read accepted at
+  // or after the edge that loads the alignment's first beat. The new values are those that reads settle to,
+  // and they are held to the injected skew.
+  task automatic skew_reads_case(bit x8, bit rate32, int alignments);
+    setup_t setup;
+    logic [6:0] previous [16];
+    logic [6:0] settled [16];
+    logic [15:0] lanes;
+    int window;
+    bit ok;
+    setup = default_setup();
+    setup.x8 = x8;
+    setup.rate32 = rate32;
+    setup.expect_receive = 0;
+    subtest($sformatf("skew_reads_across_alignments_%s_%s", choose(rate32, "32gt", "64gt"), choose(x8, "x8", "x16")));
+    lanes = active_mask(x8, 0);
+    storm_lanes = lanes;
+    random_clocks(0, 300, 2);
+    random_delays(40);
+    for (int n = 0; n < 16; n++)
+      previous[n] = 0;
+    first_beat_edge = -1;
+    window = 0;
+    bring_up(setup);
+    for (int i = 0; i < alignments; i++) begin
+      longint first_new;
+      skew_reads.delete();
+      skew_recording = 1;
+      skew_storm = 1;
+      if (i > 0) begin
+        far_stop();
+        interrupt_receive(cycle, 100);
+        random_delays(40);
+        first_beat_edge = -1;
+        far_start(5.0);
+      end
+      wait_receive(far_tx.epoch, 1, 600, ok);
+      if (!ok)
+        report_error($sformatf("receive did not come up for alignment %0d", i));
+      cycles(60);
+      skew_storm = 0;
+      config_wait();
+      skew_recording = 0;
+
+      // Settled values
+      for (int n = 0; n < 16; n++)
+        if (lanes[n])
+          queue_read(ADDR_SKEW + n);
+      config_wait();
+      for (int n = 0; n < 16; n++)
+        if (lanes[n]) begin
+          real tolerance;
+          settled[n] = last_value[ADDR_SKEW + n][6:0];
+          tolerance = rate32 ? 1.5 : 1.0;
+          if (real'(settled[n]) > pin_skew(n) + tolerance || real'(settled[n]) < pin_skew(n) - tolerance)
+            report_error($sformatf("alignment %0d: SKEW_%0d reads %0d, the pins give %0.2f", i, n, settled[n], pin_skew(n)));
+        end
+
+      first_new = -1;
+      foreach (skew_reads[k]) begin
+        logic [6:0] value;
+        value = skew_reads[k].value[6:0];
+        if (skew_reads[k].accepted < first_beat_edge && skew_reads[k].accepted >= first_beat_edge - 8)
+          window++;
+        if (value !== previous[skew_reads[k].lane] && value !== settled[skew_reads[k].lane])
+          report_error($sformatf("alignment %0d: read of SKEW_%0d accepted at edge %0d (%0d edges from the first beat) returned %0d; the previous alignment gave %0d and this one %0d",
+                       i, skew_reads[k].lane, skew_reads[k].accepted, skew_reads[k].accepted - first_beat_edge, value,
+                       previous[skew_reads[k].lane], settled[skew_reads[k].lane]));
+        else if (value !== previous[skew_reads[k].lane] && first_new < 0)
+          first_new = skew_reads[k].accepted;
+      end
+      foreach (skew_reads[k]) begin
+        logic [6:0] value;
+        value = skew_reads[k].value[6:0];
+        if (value !== settled[skew_reads[k].lane]
+            && ((first_new >= 0 && skew_reads[k].accepted > first_new) || skew_reads[k].accepted >= first_beat_edge))
+          report_error($sformatf("alignment %0d: read of SKEW_%0d accepted at edge %0d returned %0d of the previous alignment, after %s",
+                       i, skew_reads[k].lane, skew_reads[k].accepted, value,
+                       (skew_reads[k].accepted >= first_beat_edge) ? $sformatf("the first beat at edge %0d", first_beat_edge)
+                                                                   : $sformatf("a read at edge %0d saw the new one", first_new)));
+      end
+      for (int n = 0; n < 16; n++)
+        previous[n] = settled[n];
+    end
+    $display("NOTE %0d SKEW_N reads accepted in the 8 edges before an alignment's first beat", window);
+    far_stop();
+    interrupt_receive(cycle, 100);
+    settle();
+    subtest_done();
+  endtask
+
+  task automatic test_skew_reads();
+    skew_reads_case(1, 0, 16);
+    skew_reads_case(1, 1, 3);
+    skew_reads_case(0, 1, 3);
   endtask
 
   // Registers that the specification lets software write, with the bits that hold
@@ -2845,6 +3138,8 @@ module tb_rugby_lphy;
         "tx_gaps": test_tx_gaps();
         "skew": test_skew();
         "sds_align": test_sds_align();
+        "lane_slip": test_lane_slip();
+        "skew_reads": test_skew_reads();
         "cfg_reads": test_cfg_reads();
         "rx_reset": test_rx_reset();
         "core_reset": test_core_reset();
