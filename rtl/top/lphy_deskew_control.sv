@@ -14,8 +14,8 @@ module lphy_deskew_control (
   input  logic [15:0]      active_next,
   input  logic             drop,
   input  logic             rate,
-  input  logic [15:0][3:0] status_words,
-  input  logic [15:0][3:0] status_marker,
+  input  logic [15:0][4:0] status_words,
+  input  logic [15:0][4:0] status_marker,
   input  logic [15:0][3:0] status_sds,
   input  logic [15:0]      status_sds_arrived,
   input  logic [15:0]      status_up,
@@ -45,8 +45,8 @@ module lphy_deskew_control (
   localparam logic [6:0] WAIT_LIMIT = 7'd68;
 
   logic [15:0]       active;
-  logic [15:0][3:0]  words_seen;
-  logic [15:0][3:0]  marker_seen;
+  logic [15:0][4:0]  words_seen;
+  logic [15:0][4:0]  marker_seen;
   logic [15:0][3:0]  sds_seen;
   logic [15:0]       sds_arrived;
   logic [15:0]       up;
@@ -72,13 +72,18 @@ module lphy_deskew_control (
   logic [3:0]        all_sds;
   logic [3:0]        any_sds;
   logic [3:0]        any_overdue;
-  logic [3:0][15:0]  reached;
-  logic [3:0][15:0]  behind;
-  logic [3:0][4:0]   reached_count;
+  logic [4:0][15:0]  reached;
+  logic [4:0][15:0]  behind;
+  logic [4:0][4:0]   reached_count;
   logic [4:0]        active_next_count;
   logic [4:0]        active_count;
-  logic [3:0]        early_fewer;
-  logic [3:0]        late_fewer;
+  logic [4:0]        early_fewer;
+  logic              late_fewer;
+  logic [4:0]        early_fewer_seen;
+  logic              late_fewer_seen;
+  logic [3:0]        in_flight_seen;
+  logic              plain_seen;
+  logic [4:0]        head_now;
   logic [3:0]        in_flight;
   logic              head_all_words;
   logic              head_all_marker;
@@ -179,8 +184,9 @@ module lphy_deskew_control (
 
   // Lanes that have reached a marker at each head, or lie behind one with a word, when every step in flight is one
   // at which the lanes at a marker wait. A lane that reaches its marker within those steps waits from then on.
+  // There are five heads, one more than the steps in flight can leave, for the step sent in the same cycle.
   always_comb begin
-    for (int head = 0; head < 4; head++) begin
+    for (int head = 0; head < 5; head++) begin
       for (int lane = 0; lane < 16; lane++) begin
         reached[head][lane] = 1'b0;
         for (int position = 0; position <= head; position++) begin
@@ -194,17 +200,37 @@ module lphy_deskew_control (
 
   // With every active lane counted in one group, the lanes at a marker are fewer when they are less than half.
   always_comb begin
-    for (int head = 0; head < 4; head++) begin
+    for (int head = 0; head < 5; head++) begin
       reached_count[head] = 5'd0;
       for (int lane = 0; lane < 16; lane++) begin
         reached_count[head] += {4'd0, reached[head][lane]};
       end
       early_fewer[head] = (reached[head] | behind[head]) == active && |reached[head] && |behind[head]
                        && {reached_count[head], 1'b0} < {1'b0, active_count};
-      late_fewer[head] = (reached[head] | behind[head]) == active && |reached[head] && |behind[head]
-                      && {reached_count[head], 1'b0} >= {1'b0, active_count};
     end
   end
+
+  assign late_fewer = (reached[0] | behind[0]) == active && |reached[0] && |behind[0]
+                   && {reached_count[0], 1'b0} >= {1'b0, active_count};
+
+  // The counts are registered, to keep them out of the step decision. With every lane at a marker or holding a
+  // word at a head, the groups there stay as they are, so the result still holds a cycle later for the same
+  // head, which the step sent meanwhile (step_kept) has moved one place further.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      early_fewer_seen <= 5'd0;
+      late_fewer_seen <= 1'b0;
+      in_flight_seen <= 4'd1;
+      plain_seen <= 1'b0;
+    end else begin
+      early_fewer_seen <= early_fewer;
+      late_fewer_seen <= late_fewer;
+      in_flight_seen <= in_flight;
+      plain_seen <= plain_in_flight;
+    end
+  end
+
+  assign head_now = step_kept ? {in_flight_seen, 1'b0} : {1'b0, in_flight_seen};
 
   assign any_active = |active;
   assign all_up = &(~active | up);
@@ -258,8 +284,8 @@ module lphy_deskew_control (
   assign leave = aligned && (!all_up || head_any_sds || any_overflow);
   assign deliver_step = aligned && !catching && head_all_words && (head_all_marker || !head_any_marker);
   assign realign = aligned && !leave && !deliver_step && head_any_marker;
-  assign catch_up = aligned && !leave && !plain_in_flight && |(in_flight & early_fewer);
-  assign discard_late = aligned && !leave && in_flight[0] && late_fewer[0];
+  assign catch_up = aligned && !leave && !plain_in_flight && !plain_seen && |(head_now & early_fewer_seen);
+  assign discard_late = realign && in_flight[0] && in_flight_seen[0] && late_fewer_seen;
   assign any_waiting = aligned ? realign || catching : head_any_sds && !align;
   assign wait_ended = wait_count == WAIT_LIMIT;
   assign timeout = any_waiting && (wait_ended || (!aligned && !forget_window && (head_any_overdue || any_overflow)));

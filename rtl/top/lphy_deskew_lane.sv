@@ -29,8 +29,8 @@ module lphy_deskew_lane
   input  logic        skip_to_marker,
   input  logic        hold_at_marker,
   input  logic        forget,
-  output logic [3:0]  status_words,
-  output logic [3:0]  status_marker,
+  output logic [4:0]  status_words,
+  output logic [4:0]  status_marker,
   output logic [3:0]  status_sds,
   output logic        status_sds_arrived,
   output logic        status_up,
@@ -66,20 +66,23 @@ module lphy_deskew_lane
   logic [5:0]  sds_address_next;
   logic        sds_valid_next;
   logic        sds_consumed;
-  logic [5:0]  count_held;
-  logic [6:0]  hold_count;
-  logic [4:0]  count_reaches;
+  logic [5:0]  held_now;
+  logic [5:0]  held_next;
+  logic [6:0]  hold_now;
+  logic [6:0]  hold_next;
+  logic        hold_full;
+  logic [5:0]  count_reaches;
   logic [5:0]  sds_distance;
   logic [4:0]  sds_at;
   logic        sds_live;
   logic [5:0]  window_pointer;
-  logic [2:0]  capture_pair;
+  logic [3:0]  capture_pair;
   logic [4:0]  window_pair;
   logic [127:0] flags_twice;
-  logic [5:0]  window_stored;
-  logic [5:0]  window;
-  logic [3:0]  window_held;
-  logic [3:0]  window_moved;
+  logic [7:0]  window_stored;
+  logic [7:0]  window;
+  logic [4:0]  window_held;
+  logic [4:0]  window_moved;
 
   // Commands from the deskew control
   always_ff @(posedge clk) begin
@@ -161,22 +164,28 @@ module lphy_deskew_lane
   // Status after this cycle's capture and step or discard
   // The window of flags is read through a copy of the read pointer, from the even entry below it, with the word
   // captured now put in beside them. Counts, distances and the window are taken from the read pointer as it stands,
-  // and this cycle's advance, which comes last, only chooses between neighbouring results. The control has three
-  // steps in flight when it reads this status, so the window is four words long.
-  assign count_held = write_next - read_pointer;
-  assign sds_distance = sds_address_next - read_pointer;
+  // and this cycle's advance, which comes last, only chooses between neighbouring results. The capture, which comes
+  // late from the partition's output register, likewise only chooses between counts taken with and without it. The
+  // control has three steps in flight when it reads this status, and looks one word further for a realignment, so
+  // the window is five words long.
+  assign held_now = write_pointer - read_pointer;
+  assign held_next = held_now + 6'd1;
+  assign sds_distance = sds_address - read_pointer;
   assign sds_live = capture_sds || (sds_valid && !forget_taken && active);
   assign window_pair = window_pointer[5:1];
   assign flags_twice = {flags, flags};
-  assign window_stored = flags_twice[{1'b0, window_pair, 1'b0} +: 6];
+  assign window_stored = flags_twice[{1'b0, window_pair, 1'b0} +: 8];
   assign capture_pair[0] = capture && write_pointer[5:1] == window_pair;
   assign capture_pair[1] = capture && write_pointer[5:1] == window_pair + 5'd1;
   assign capture_pair[2] = capture && write_pointer[5:1] == window_pair + 5'd2;
+  assign capture_pair[3] = capture && write_pointer[5:1] == window_pair + 5'd3;
 
   always_comb begin
+    for (int reach = 0; reach < 6; reach++) begin
+      count_reaches[reach] = capture ? held_next > 6'(reach) : held_now > 6'(reach);
+    end
     for (int reach = 0; reach < 5; reach++) begin
-      count_reaches[reach] = count_held > 6'(reach);
-      sds_at[reach] = sds_distance == 6'(reach);
+      sds_at[reach] = capture_sds ? held_now == 6'(reach) : sds_distance == 6'(reach);
     end
   end
 
@@ -194,7 +203,7 @@ module lphy_deskew_lane
   assign flush = active && sds_skip_taken && !sds_valid;
 
   always_comb begin
-    for (int offset = 0; offset < 6; offset++) begin
+    for (int offset = 0; offset < 8; offset++) begin
       if (capture_pair[offset / 2] && write_pointer[0] == offset[0]) begin
         window[offset] = rx_marker != MARKER_NONE;
       end else begin
@@ -203,21 +212,21 @@ module lphy_deskew_lane
     end
   end
 
-  assign window_held = window_pointer[0] ? window[4:1] : window[3:0];
-  assign window_moved = window_pointer[0] ? window[5:2] : window[4:1];
+  assign window_held = window_pointer[0] ? window[5:1] : window[4:0];
+  assign window_moved = window_pointer[0] ? window[6:2] : window[5:1];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      status_words <= 4'd0;
+      status_words <= 5'd0;
       status_sds <= 4'd0;
       status_sds_arrived <= 1'b0;
       status_up <= 1'b0;
     end else begin
       if (flush) begin
-        status_words <= {3'd0, capture};
+        status_words <= {4'd0, capture};
         status_sds <= {3'd0, capture_sds};
       end else begin
-        status_words <= {4{active}} & (advance ? count_reaches[4:1] : count_reaches[3:0]);
+        status_words <= {5{active}} & (advance ? count_reaches[5:1] : count_reaches[4:0]);
         status_sds <= {4{sds_live}} & (advance ? sds_at[4:1] : sds_at[3:0]);
       end
       status_sds_arrived <= capture_sds;
@@ -225,7 +234,7 @@ module lphy_deskew_lane
       status_up <= rx_up && rx_out_of_reset;
     end
     if (flush) begin
-      status_marker <= {3'd0, capture && rx_marker != MARKER_NONE};
+      status_marker <= {4'd0, capture && rx_marker != MARKER_NONE};
     end else begin
       status_marker <= advance ? window_moved : window_held;
     end
@@ -236,13 +245,16 @@ module lphy_deskew_lane
   // register, so three words can be in flight. The count after this cycle's capture and advance counts the SRAM and
   // both registers, but not the word that the buffer may read in this cycle while the hold is low. The buffer may read
   // in the next cycle only if that count + (hold low) + 1 <= 63, so the hold goes high at count + (hold low) >= 63.
-  assign hold_count = {1'b0, count_held} + {6'd0, !rx_hold};
+  assign hold_now = {1'b0, held_now} + {6'd0, !rx_hold};
+  assign hold_next = {1'b0, held_next} + {6'd0, !rx_hold};
+  assign hold_full = capture ? (advance ? hold_next >= 7'd64 : hold_next >= 7'd63)
+                             : (advance ? hold_now >= 7'd64 : hold_now >= 7'd63);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rx_hold <= 1'b0;
     end else begin
-      rx_hold <= active && !flush && (advance ? hold_count >= 7'd64 : hold_count >= 7'd63);
+      rx_hold <= active && !flush && hold_full;
     end
   end
 

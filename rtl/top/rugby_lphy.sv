@@ -263,8 +263,8 @@ module rugby_lphy (
   logic [15:0]       lane_rx_out_of_reset;
 
   // Deskew
-  logic [15:0][3:0]  status_words;
-  logic [15:0][3:0]  status_marker;
+  logic [15:0][4:0]  status_words;
+  logic [15:0][4:0]  status_marker;
   logic [15:0][3:0]  status_sds;
   logic [15:0]       status_sds_arrived;
   logic [15:0]       status_up;
