@@ -134,7 +134,7 @@ Proofs on the receive path
 Two of the top's mutants change nothing that a bench at the ports can see, so they are answered by proofs in ``formal/`` instead (``make proofs``, ``make proof-cases`` and ``make proof-entry-window``).
 The proofs run on the RTL with the open formal tools, SymbiYosys with ABC's PDR and BMC and Yices.
 
-Mutant 100 takes the lane reset away from ``typed_valid`` in one receive lane.
+Mutant 104 takes the lane reset away from ``typed_valid`` in one receive lane.
 ``rx_lane_reset_miter.sv`` puts ``lphy_rx_lane`` beside a copy with that change and asserts that ``enabled``, ``lane_up``, ``word_valid`` and ``word_marker`` are equal at every edge, and ``word_data`` whenever ``word_valid`` is 1, since the elastic buffer stores nothing else.
 The copies differ only in the cycle after the first edge of a reset, where the copy's descrambler may step or reload once more, and the lane is then down and not armed, so the next EIEOS reloads both before an SDS can bring the lane up.
 PDR proves this with no depth limit in about 5 seconds, with an inductive invariant that says so.
@@ -150,6 +150,20 @@ The gate's enable and the entry's data change only at rising edges, so the entry
 This is a bounded check only: both clocks have the same period, with rising edges together (task ``coincident``) or half a period apart (``half_period``), from a zero state, to a depth of 105 steps (about 52 cycles).
 The known fault, a buffer that ignores full, fails at step 101.
 The ±300 ppm slip between the clocks is left out, and with free clocks the unbounded search did not finish.
+
+Survivors in the deskew's realignment
+-------------------------------------
+
+Two more of the top's mutants survive, in the deskew control's realignment, and we found no input at the ports that tells them from the design. Both are argued from the RTL, without a proof.
+
+Mutant 0 holds ``realign`` at 1 in ``discard_late``, so the control can send ``skip_to_marker`` in a cycle in which the registered group counts still show lanes behind their markers but its current view does not.
+With no step in flight that view differs only when the last late lanes have just reached their markers, so the control sends the step past the markers in the same cycle, or when receive is leaving alignment, so it sends ``skip_to_sds`` too.
+A lane takes a skip and a step from one cycle together, and a lane at a marker does not discard, so every lane moves once, as in the design.
+Beside ``skip_to_sds`` a lane discards up to its SDS marker either way.
+
+Mutant 97 drops ``!leave`` from ``catch_up``, so in a cycle in which receive leaves alignment during a realignment the control sends one more step with ``hold_at_marker``.
+That delivers one more beat of the old training, whole but for the waiting lanes' bytes, which the interface leaves undefined, inside the cycles in which it lets such beats end (Interface, section Receive).
+The step is still in flight for three cycles after alignment is left, and a waiting lane that it did not move then looks as if it had moved, which can only hide its SDS marker and delay the next alignment by those cycles.
 
 Known faults
 ------------

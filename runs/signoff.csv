@@ -22,16 +22,16 @@ rugby_lphy,bench_tx_flit_cycles,2
 rugby_lphy,bench_tx_latency_cycles,5
 rugby_lphy,bench_workload_end_ns,1584.5
 rugby_lphy,bench_workload_start_ns,84.5
-rugby_lphy,cell_area_um2,11666.5
+rugby_lphy,cell_area_um2,11741.8
 rugby_lphy,core_area_um2,259082
 rugby_lphy,die_area_um2,260975
 rugby_lphy,excepted_endpoints,936
 rugby_lphy,exceptions,11
-rugby_lphy,hold_slack_ns,0.010174
+rugby_lphy,hold_slack_ns,0.007456
 rugby_lphy,max_delays_ns,1.8
 rugby_lphy,period_ns,1
 rugby_lphy,power_mw,221.6
-rugby_lphy,setup_slack_ns,0.013177
-rugby_lphy,synth_cells,39756
-rugby_lphy,timed_endpoints,66739
+rugby_lphy,setup_slack_ns,0.004837
+rugby_lphy,synth_cells,41738
+rugby_lphy,timed_endpoints,67747
 rugby_lphy,wire_length_um,2.61798e+06
