@@ -300,7 +300,7 @@ The first data word after each SKP ordered set is a marker too, and a lane that 
 When some active lanes reach a marker and the others do not, the larger group is taken to be in step.
 If the lanes at a marker are fewer, they have lost words: they wait there while the others deliver beats up to their own markers, and their bytes in those beats are not defined.
 Otherwise the lanes without a marker have gained words and discard them up to their next marker, and with two equal groups these lanes discard too.
-A realignment leaves the beat count, ``ll_rx_flit_start`` and the x8 pairing as they were, so a lane that slips costs only its own bytes from the slip to the marker.
+When fewer than half of the active lanes slip, a realignment leaves the beat count, ``ll_rx_flit_start`` and the x8 pairing as they were, and the lanes that slipped cost only their own bytes from the slip to the marker.
 A lane that waits longer than the deskew's capacity sets ``STATUS.DESKEW`` and receive stops until the next SDS on every active lane.
 The capacity is 64 ns of skew between lanes at the receive pins, on top of the spread that the elastic buffers' synchronizers and the clocks' offset add.
 With every lane on one receive clock at 64 GT/s, a lane whose marker comes up to 68 words after the earliest lane's is aligned, and one 69 or more words after it sets ``STATUS.DESKEW``.
