@@ -67,7 +67,7 @@ CLASSES = [
     ("SV-265", "scan_mode reconverges on a clock or reset",
      r"a change of scan_mode reaches a clock, set or reset of .* by two ways that act against"),
     ("FLOW-064", "x from power-up where the RTL has a value",
-     r"in runs from power-up the cells give x .*gen_lane\[\d+\]\.u_deskew_lane\.marker_skip_taken"),
+     r"in runs from power-up the cells give x .*gen_lane\[\d+\]\.u_deskew_lane\.(marker_skip_taken|hold_taken)"),
     ("OUT-012", "instantiated dont_use clock gate",
      r"holds \d+ of the dont_use cell ICGx1_ASAP7_75t_R"),
     # laypnr: libraries, views and constraints
