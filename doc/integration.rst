@@ -83,7 +83,7 @@ The Liberty views are of func mode only, so the chip times shift mode on the net
 
 A chip-level shift-mode analysis of this block must honour the Liberty's conditional checks.
 The scan flops (SDFH) give their D pin's setup and hold checks under a condition on SE and again with no condition, and the clock gates (ICG) do the same for their enable.
-A timer that keeps the unconditional copies times every functional D pin against scan_clk in shift mode, although the flop does not load D while SE is 1, and it then reports hold misses on the receive flops of up to 103.4 ps at FF that no shift cycle can cause.
+A timer that keeps the unconditional copies times every functional D pin against scan_clk in shift mode, although the flop does not load D while SE is 1, and it then reports hold misses on the receive flops of about 100 ps at FF that no shift cycle can cause.
 The block's own flat shift timing sets the timer variable ``sta_cond_default_arcs_enabled`` to 0, so that each cell's conditional arcs and checks are used and the unconditional default beside them is dropped.
 The layout tool's timer keeps an unconditional arc where it alone joins two pins, as from A1 and A2 to Y in ``AO21x1``.
 OpenSTA 3.1.0 drops those too, and with that setting it found no path through an ``AO21x1`` between two flops, so a chip-level run in such a timer must keep the lone arcs, for example by dropping only the default D checks of the scan flops whose SE is held at 1.
@@ -104,7 +104,7 @@ Clocks
    * - ``core_clk``
      - 1.000 ns, from the chip PLL
      - Enters at the middle of the north edge (x = 794.892 um)
-     - Through the test clock mux to a trunk along the strip, which feeds every partition's core_clk pin and the top's own trees. Insertion is 586.6 ps at SS to the latest register of both levels, against the specification's 595 ps, and skew across the levels is 77.6 ps.
+     - Through the test clock mux to a trunk along the strip, which feeds every partition's core_clk pin and the top's own trees. Insertion is 562.3 ps at SS to the latest register of both levels, against the specification's 595 ps, and skew across the levels is 65.7 ps.
    * - ``rx_clk_N``
      - 0.9997 ns, 1 GHz +300 ppm from the PHY
      - Enters on the south edge among lane N's receive pins (lane 0 at x = 30.300 um)
@@ -215,7 +215,7 @@ Its 20 um height is only a placeholder, and the model has no supply pins, since 
 
 ``make phy-timing`` times the routed top, with the partitions and SRAMs by their views as sign-off times it, and the PHY connected through the wrapper, in func mode at SS and FF.
 It writes ``phy/phy_timing_SS.rpt`` and ``_FF.rpt``, with each lane's worst setup and hold beside the port-budget slacks of the last sign-off run.
-The worst over the sixteen lanes, in ps, on the layout of runs 17 to 20 (the same byte for byte), are these, with the views of run 19, which run 20 wrote again with the same figures.
+The worst over the sixteen lanes, in ps, on the layout of run 21, are these.
 The last two columns come from ``make phy-view-timing``, which times the same wrapper with the top as its early and late Liberty views of the corner, as a chip-level run will time it, and writes ``phy/phy_view_timing_SS.rpt`` and ``_FF.rpt``.
 It fails if any lane's figure moves more than 5 ps from the netlist run.
 
@@ -244,34 +244,34 @@ It fails if any lane's figure moves more than 5 ps from the netlist run.
      - +60.6
      - +66.3
    * - Transmit setup
-     - +1.2
-     - +59.4
-     - +0.2
-     - +7.6
-     - +65.6
-     - +6.5
+     - +1.9
+     - +59.3
+     - +0.7
+     - +10.6
+     - +64.8
+     - +9.5
    * - Transmit hold
-     - +174.8
-     - +235.8
-     - +173.5
-     - +248.5
-     - +307.4
-     - +247.6
+     - +178.2
+     - +236.6
+     - +176.9
+     - +253.2
+     - +308.8
+     - +252.3
 
 Receive agrees within 6 ps in all three runs.
 The model's receive pins switch in 20 ps and its rx_clk source has no transition of its own, while sign-off drives the ports through a BUFx4, which accounts for the difference.
 
-Transmit differs by about 58 ps between the netlist run and sign-off, setup worse and hold better by the same amount, and the cause is in the timer.
+Transmit differs by 54 to 58 ps between the netlist run and sign-off, setup worse and hold better by the same amount, and the cause is in the timer.
 Data leaves on core_clk's rising edge and tx_fclk_N comes from its falling edge, and both pass the top's trunk before they split in the partition.
 Sign-off removes the whole gap between the late rising and the early falling arrival at the partition's core_clk pin as common-path pessimism, while the layout tool's timer removes only the part that variation causes and keeps the difference between the trunk's rise and fall delays, which is real.
-So the PHY should expect the netlist figures: transmit data meets the PHY's 400 ps setup with 1.2 ps to spare at SS on the worst lane (lane 9, ``phy_tx_start_9``).
+So the PHY should expect the netlist figures: transmit data meets the PHY's 400 ps setup with 1.9 ps to spare at SS on the worst lane (lane 3, ``phy_tx_start_3``).
 
 The top's views need care on transmit.
 Data and tx_fclk_N share the core_clk trunk inside the top, but a Liberty view holds them as two separate arcs from ``core_clk``, so a timer that derates the nominal view as a whole counts the trunk late in one arc and early in the other, with no common path to credit.
 On the nominal views that made transmit 31 to 33 ps worse than the netlist at SS and 26 to 28 ps worse at FF, in setup and hold alike, and transmit setup failed at both corners (runs 17 and 18).
 The early and late views therefore carry the variation themselves.
 Every delay table is scaled by 0.95 or 1.05, except that on lane N's transmit outputs and ``tx_fclk_N`` the part that both share stays nominal.
-That part is sized from the reconvergence credit that the timer gives the lane's own transmit checks on the routed top, 300 to 316 ps at SS and 255 to 268 ps at FF, and ``build/handoff/reports/view_SS_transmit_credit.txt`` lists it by lane.
+That part is sized from the reconvergence credit that the timer gives the lane's own transmit checks on the routed top, 285 to 294 ps at SS and 243 to 249 ps at FF, and ``build/handoff/reports/view_SS_transmit_credit.txt`` lists it by lane.
 With these views every lane reads within 1.3 ps of the netlist run, a little below it.
 For any other check on these outputs, such as one against core_clk elsewhere on the chip, the views would understate the trunk's variation, so they are only good for the PHY's own pins, which are the outputs' only load.
 
@@ -337,9 +337,9 @@ The report fails only when it cannot read the design or its constraints, finds n
 The PHY and link-layer inputs keep their shift input delays, 0 ps early against scan_clk's mean arrival at the top's registers.
 A tester normally sets its inputs before the pulse and holds them until after it, and then their hold paths do not matter, so the report also gives the worst hold over paths from registers alone.
 
-Setup has at least 6,389 ps over register paths at SS.
+Setup has at least 6,387 ps over register paths at SS.
 Hold fails on the D pins of four groups of receive registers, which take scan_clk through the partition's ``scan_clk`` pin, the lane's clock mux and the receive tree, later than the top's registers that launch into them and the inputs' reference.
-On the layouts of runs 19 and 20 (the same byte for byte), as reported in run 20:
+On the layouts of run 21:
 
 .. list-table::
    :header-rows: 1
@@ -352,30 +352,30 @@ On the layouts of runs 19 and 20 (the same byte for byte), as reported in run 20
    * - ``rx_seed`` in the top's lane settings (``gen_lane[N].u_lane_settings``)
      - ``scrambler_state[22:0]``, every lane
      - 368
-     - -103.4 ps
-     - -3.5 ps (2 endpoints, lane 11)
+     - -104.3 ps
+     - -13.8 ps (14 endpoints, lanes 3, 9, 11, 13 and 15)
    * - ``rx_scramble`` in the lane settings
-     - ``word_data[63:0]``, every bit on 11 lanes and 32 to 58 bits on lanes 1, 3, 12, 13 and 15
-     - 936
-     - -94.4 ps
-     - +10.5 ps
+     - ``word_data[63:0]``, every bit on 13 lanes and 32 to 55 bits on lanes 1, 5 and 7
+     - 963
+     - -87.1 ps
+     - +7.4 ps
    * - ``rx_enable`` in the lane settings
-     - ``u_enable_sync.stage_first``, every lane but 2 and 4
-     - 14
-     - -75.7 ps
-     - +47.8 ps
+     - ``u_enable_sync.stage_first``, every lane but 2
+     - 15
+     - -59.8 ps
+     - +65.5 ps
    * - ``phy_rx_data_N``, ``phy_rx_valid_N``, ``phy_rx_start_N``
      - ``capture_data[63:0]``, ``capture_valid`` and ``capture_start``, every lane
      - 1,056
-     - -93.3 ps
-     - -13.2 ps (88 endpoints, lanes 8 to 12)
+     - -89.2 ps
+     - -18.9 ps (563 endpoints, every lane)
 
-In all 2,374 endpoints fail at FF and 90 at SS.
-With the inputs left out the worst hold is -103.4 ps at FF and -3.5 ps at SS.
-Every other class passes at both corners, at FF with these margins: the top and the partitions' core sides +12.7 ps, within a lane's receive side +18.4 ps, from the core side into the receive side (the read pointer's synchronizers) +37.7 ps, from the receive side into the core side +78.8 ps, from the link-layer and scan inputs +22.2 ps, and into the outputs +14.9 ps.
-The capture figures on the capture registers are 0.8 ps (FF) and 1.4 ps (SS) better than the same paths timed with the Liberty's default checks on D, because the checks that it gives under SE at 0 are a little smaller than the default.
+In all 2,402 endpoints fail at FF and 577 at SS.
+With the inputs left out the worst hold is -104.3 ps at FF and -13.8 ps at SS.
+Every other class passes at both corners, at FF with these margins: the top and the partitions' core sides +12.7 ps, within a lane's receive side +18.4 ps, from the core side into the receive side (the read pointer's synchronizers) +37.8 ps, from the receive side into the core side +78.8 ps, from the link-layer and scan inputs +4.0 ps, and into the outputs +32.3 ps.
+The checks that the Liberty gives on D under SE at 0 are a little smaller than its default ones, so the capture registers' figures are better than with the default checks, by 0.8 ps at FF and 1.4 ps at SS in run 20.
 Since each endpoint is classed by its worst path only, the report then cuts every path from the 400 ``rx_seed``, ``rx_scramble`` and ``rx_enable`` registers and the 1,088 ``phy_rx_*`` inputs and times hold again.
-No endpoint fails then, and the worst hold is +12.7 ps at FF and +51.6 ps at SS, so the two rules below cover every miss.
+No endpoint fails then, and the worst hold is +4.0 ps at FF (from ``ll_tx_data[623]``) and +51.6 ps at SS, so the two rules below cover every miss.
 
 Pattern generation must do the following about each class.
 
@@ -421,14 +421,14 @@ Power
 
 The block's static IR drop is signed off at 2% per rail in all, shared out as 1.0% in the partition's grid and 1.0% in the top's, because the drops of the two levels add.
 Each SRAM counts at least 2 mW. Its Liberty gives about 2.7 mW with both clocks running at 1 GHz, which is the harder case, so the analysis takes that figure.
-Runs 17 and 18 measured 0.32% in the partition and 0.88% on VDD and 0.89% on VSS in the top, at SS (0.63 V).
+Run 21 measured 0.32% in the partition and 0.73% on VDD and 0.75% on VSS in the top, at SS (0.63 V).
 The top's supply pins are its M7 straps, eighteen pairs over each partition.
 The drop of the chip's grid above the block comes on top of these figures.
 
 Per-lane figures
 ----------------
 
-``make lane-report`` times both routed levels as one design at SS and FF and writes ``lanes/lane_report.rst``; run 19's is committed as ``doc/lane_report.rst``.
+``make lane-report`` times both routed levels as one design at SS and FF and writes ``lanes/lane_report.rst``; run 21's is committed as ``doc/lane_report.rst``.
 The worst lane at SS, against the specification's limits, gives these figures.
 
 .. list-table::
@@ -447,10 +447,10 @@ The worst lane at SS, against the specification's limits, gives these figures.
      - data leads by 22.0 ps
      - 40 ps
    * - The same at the top's pins
-     - data leads by 88.0 ps
+     - data leads by 85.7 ps
      -
    * - core_clk insertion, and skew, in a lane's partition
-     - 586.6 ps, 24.4 ps
+     - 562.3 ps, 24.4 ps
      - 595 ps, 80 ps
    * - Transmit latency, x16, x16 reversed, x8 and x8 reversed
      - 5 cycles, 6 for the second half of an x8 beat
@@ -473,7 +473,7 @@ The README lists every known weakness of the release.
 These touch integration most:
 
 - The views are those of the layout in the build folder when ``make handoff`` ran. The release run rebuilds both levels first.
-- Transmit setup at the PHY's pins has 1.2 ps to spare at SS by the layout tool's timer, where sign-off reads 59.4 ps, and the top's early and late views read 0.2 ps (section PHY view). A chip-level run that derates the nominal view instead reads it about 31 ps short.
-- A capture pulse of stuck-at patterns misses hold on receive flops by up to 103.4 ps at FF, and pattern generation must keep the lane settings and the PHY inputs steady across it (section Capture pulse).
+- Transmit setup at the PHY's pins has 1.9 ps to spare at SS by the layout tool's timer, where sign-off reads 59.3 ps, and the top's early and late views read 0.7 ps (section PHY view). A chip-level run that derates the nominal view instead reads it about 31 ps short.
+- A capture pulse of stuck-at patterns misses hold on receive flops by up to 104.3 ps at FF, and pattern generation must keep the lane settings and the PHY inputs steady across it (section Capture pulse).
 - The hand-off constraints fix each mean-arrival budget to one register found at SS, where sign-off finds the mean again at every corner.
 - A bounded model check of one elastic buffer with free-running clocks found a possible fault that no simulation has shown: two single-cycle disables of a lane, about seven rx_clk cycles apart while the read side is loading the write pointer, where the second one is missed by the read side because core_clk has no edge in that rx_clk cycle. The write pointer is then cleared while the read side keeps its grant, and the read side reads ahead of it. The case needs a disable of one cycle and the rare slip of two rx_clk edges between core_clk edges. Whether disables of 16 cycles or more, which the interface already asks for new settings to take effect, always avoid it has not been checked.

@@ -135,7 +135,7 @@ The router's timer keeps an unconditional arc where it alone joins two pins (A1 
 ``shift_arcs.tcl`` shows what this changes.
 It reads both levels flat with the shift constraints, takes the slack of every timing check and output port first with the default checks and then with the conditional ones alone, and counts the timed endpoints by cell and pin.
 It fails if an endpoint of any other kind loses or gains a check, or if a scan flop or clock gate loses one while its SE is not held at 1.
-The table comes from run 20 and is the same at SS and FF (``build/own_checks/reports/shift_arcs_CORNER.tsv`` has every pin).
+The table comes from run 21 and is the same at SS and FF (``build/own_checks/reports/shift_arcs_CORNER.tsv`` has every pin).
 
 .. list-table::
    :header-rows: 1
@@ -146,15 +146,15 @@ The table comes from run 20 and is the same at SS and FF (``build/own_checks/rep
      - Hold, default
      - Hold, conditional
    * - Scan flop (SDFH), D
-     - 48,269
+     - 48,521
      - 16
-     - 48,253
+     - 48,505
      - 0
    * - Scan flop (SDFH), SI
-     - 48,301
-     - 48,301
-     - 48,301
-     - 48,301
+     - 48,553
+     - 48,553
+     - 48,553
+     - 48,553
    * - Clock gate (ICG), ENA
      - 416
      - 0
@@ -176,16 +176,16 @@ The table comes from run 20 and is the same at SS and FF (``build/own_checks/rep
      - 2,180
      - 2,180
    * - All
-     - 100,489
-     - 51,820
-     - 100,423
-     - 51,754
+     - 100,993
+     - 52,072
+     - 100,927
+     - 52,006
 
 The 16 D pins that keep a setup figure are the first stages of the top's ``rx_rst_n`` synchronizers, whose only bound is the resets' 1000 ps maximum delay, which the constraints set without a check.
 On the endpoints that keep their checks the largest change in slack is 0.9 ps at FF and 1.4 ps at SS, on SI pins, from the combinational cells' conditional delay arcs.
-The timer also counts a cell's unloaded output as an endpoint (2,408 full adders' carry outputs), with the slack of the paths that run through it, and these are left out of the count.
+The timer also counts a cell's unloaded output as an endpoint (full adders' carry outputs, 2,408 of them in run 20), with the slack of the paths that run through it, and these are left out of the count.
 
-``scan_enable.tcl`` traces the SE pin of each of the 48,301 scan flops and 416 clock gates back through both levels.
+``scan_enable.tcl`` traces the SE pin of each of the 48,553 scan flops and 416 clock gates back through both levels.
 Every cell on the way must be a buffer or an inverter and the only start must be the ``scan_en`` port, and with ``scan_en`` set to 0 and then to 1 every SE pin must take that value, so the inverters come in pairs.
 The resizer buffers ``scan_en`` with inverter pairs as well as buffers, which is why those may stand.
 
@@ -312,7 +312,7 @@ Each check has a known fault in ``tests/cases/`` and a make target that must see
      - ``FAIL  scan_enable``, naming that flop
    * - ``own-check-case-flat-shift``
      - ``capture_enable_low.tcl`` ties the same flop's SE low, so that shift mode times its D pin, at FF
-     - ``FAIL  hold``, on that flop's D pin (-93.3 ps from ``phy_rx_data_8[34]`` on run 19's layouts)
+     - ``FAIL  hold``, on that flop's D pin (-87.8 ps from ``phy_rx_data_8[34]`` on run 21's layouts)
    * - ``own-check-case-shift-arcs``
      - ``capture_enable_low.tcl`` again, at SS, where that flop's SI check drops out
      - ``FAIL  checks_changed``, on one SDFH SI pin
@@ -320,10 +320,10 @@ Each check has a known fault in ``tests/cases/`` and a make target that must see
 Results
 -------
 
-The latest figures are those of run 20, the clean ``make signoff`` run of release 1.1, where all 19 targets pass.
-Flat shift timing, now with the conditional checks, has hold +34.8 ps at SS and +8.4 ps at FF, on SI pins of elastic-buffer entries, and setup +302.2 ps at SS.
+The latest figures are those of run 21, the clean ``make signoff`` run of release 1.2, where all 19 targets pass.
+Flat shift timing, now with the conditional checks, has hold +34.8 ps at SS and +8.4 ps at FF, on SI pins of elastic-buffer entries, and setup +376.9 ps at SS.
 With the default checks it failed in runs 13 to 19 on the functional D pins of receive scan flops, -14.6 ps at SS and -103.4 ps at FF in run 19, after three attempts at the clocks (runs 13, 14 and 16) that are recorded there.
-Flat func timing passes (setup +16.0 ps at SS and +17.8 ps at FF, hold +6.6 ps at FF), rx_clk insertion over every sink is 329.0 ps at SS, core_clk insertion across the levels 586.6 ps with 77.6 ps of skew and 24.4 ps in a partition, utilization is 56.5% and the channels 8.064 um.
+Flat func timing passes (setup +17.5 ps at SS and +20.6 ps at FF, hold +8.4 ps at FF), rx_clk insertion over every sink is 329.0 ps at SS, core_clk insertion across the levels 562.3 ps with 65.7 ps of skew and 24.4 ps in a partition, utilization is 56.5% and the channels 8.064 um.
 The rest of this section records the first routed databases, the run that the checks were first seen on.
 
 The first routed databases of both levels were checked together: 14 targets ran and 6 failed.

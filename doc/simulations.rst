@@ -211,7 +211,7 @@ Known faults
 Results
 -------
 
-The netlist runs below are those of run 19, on the routed netlists of both levels (``SIM_STAGE=final``), and the four-state run is on the RTL. The settling simulation and its known fault came after that run and were run alone on the RTL at commit 892fa39.
+The runs below are those of run 21, the netlist runs on the routed netlists of both levels (``SIM_STAGE=final``), and the four-state and settling runs on the RTL.
 The times are the wall times that each bench prints for the simulator alone.
 
 .. list-table::
@@ -224,19 +224,19 @@ The times are the wall times that each bench prints for the simulator alone.
      - chains 0 and 1 (receive lanes) 1,858 flops, chain 2 (core side) 592; all 4,308 scan flops on a chain, none inverted
      - 1 s
    * - Scan shift, top
-     - chains 0 to 15: 1,858 flops, chains 16 to 23: 592, chains 24 to 30: 1,730, chain 31: 1,727 (inverted); all 13,837 top flops on a chain, 48,301 in all
-     - 4 s
+     - chains 0 to 15: 1,858 flops, chains 16 to 23: 592, chains 24 to 30: 1,762, chain 31: 1,755 (inverted); all 14,089 top flops on a chain, 48,553 in all
+     - 3 s
    * - Four-state, RTL
      - 0 unknown bits in 1,000 cycles, 15,600 lane words sent, receive up in 922 cycles; 0 unknown bits in 24 scan_clk edges with every ``rx_rst_n_N`` unknown
-     - 2 s
+     - 1 s
    * - Transmit latency
      - x16 and x16 reversed: 5 cycles (256 beats each); x8 and x8 reversed: 5 cycles for the first half and 6 for the second (101 and 209 beats)
-     - 24 s
+     - 10 s
    * - Settling, RTL
      - seeds 1 to 4: 11 of 11 subtests pass, 111,014 to 113,255 changed pointer bits held one cycle in 16 synchronizers
-     - 5 s per seed
+     - 2 s per seed
    * - Known faults
-     - the five netlist, four-state and SRAM cases fail as they must (``make simulation-cases``, which ``make signoff`` runs, here with ``SIM_STAGE=final``), and ``settling-case`` fails as it must on the RTL
+     - the six netlist, four-state, SRAM and settling cases fail as they must (``make simulation-cases``, which ``make signoff`` runs, here with ``SIM_STAGE=final``)
      - under a minute
 
 The simulations are zero-delay, so they check connectivity and function, not timing.

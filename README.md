@@ -49,7 +49,7 @@ The commits after c4ea0fc hold the proofs, the warnings table, the record of run
 Closed before: both levels' sign-off in one clean run; the scan ports of the top; the transmit outputs in flat timing; flat func timing; the rx_clk insertion over every sink; the top's static IR drop (run 16); a fault that delivered one lane shifted after a far-end retrain beyond the deskew's capacity, fixed in the RTL with a recorded change (run 16); the cell counts; the read response's bound; the four-state demonstration of the scan-mode hold on the receive resets; tests for partition mutants 94 and 18; the top's timing view at the PHY (run 19).
 
 Known weaknesses:
-- Capture pulse. A stuck-at capture pulse (`scan_mode` 1, `scan_en` 0, one scan_clk pulse) is not one of the two modes, and no target holds it. In it the receive registers' D pins miss hold against the top's lane settings and the PHY inputs, which reach them before the later receive scan clock: 2,374 endpoints, worst -103.4 ps (`rx_seed` into the receive scrambler state) at FF, 90 endpoints, worst -13.2 ps (`phy_rx_data_8[34]` into its capture flop) at SS. Pattern generation must hold every lane's `rx_enable` and `enable_pick` at 1 by a cell constraint, so that no lane setting is written in a capture cycle, and keep the PHY inputs steady across the pulse; with both no path misses (worst +12.7 ps at FF). That rule rests on reading the lane settings' RTL and has not been tried in pattern generation. `make capture-pulse` reports it by class (doc/integration.rst, section Capture pulse).
+- Capture pulse. A stuck-at capture pulse (`scan_mode` 1, `scan_en` 0, one scan_clk pulse) is not one of the two modes, and no target holds it. In it the receive registers' D pins miss hold against the top's lane settings and the PHY inputs, which reach them before the later receive scan clock: 2,402 endpoints, worst -104.3 ps (`rx_seed` into the receive scrambler state) at FF, 577 endpoints, worst -18.9 ps (`phy_rx_data_10[34]` into its capture flop) at SS. Pattern generation must hold every lane's `rx_enable` and `enable_pick` at 1 by a cell constraint, so that no lane setting is written in a capture cycle, and keep the PHY inputs steady across the pulse; with both no path misses (worst +4.0 ps at FF). That rule rests on reading the lane settings' RTL and has not been tried in pattern generation. `make capture-pulse` reports it by class (doc/integration.rst, section Capture pulse).
 - The receive side ignores `phy_rx_hdr_N`, so at 32 GT/s a block with an invalid sync header, or one that disagrees with its first word, passes without any status (specification, section Receive lane).
 - View limits. The top's early and late timing views keep the core_clk path that a transmit lane shares with its tx_fclk_N nominal, so they understate its variation for any check of those outputs other than at the PHY's pins (doc/integration.rst, section PHY view). The SRAM has a typical view only, with 10% of variation each way.
 - Sign-off's timer credits the trunk's whole gap between a late rising and an early falling edge as reconvergence pessimism on the transmit outputs, about 58 ps more than the layout tool's timer. Sign-off's output slack there is optimistic; the PHY timing of the routed netlist, at +1.2 ps at SS, is the binding figure (doc/integration.rst, section PHY view).
