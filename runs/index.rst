@@ -273,3 +273,14 @@ The record of each run is in the file named in the first column.
      - 0
      - 86,707
      - 57,858
+   * - :doc:`21-deskew-realignment`
+     - both
+     - e7fcf0f
+     - clean make signoff of release 1.2 after the deskew's realignment and SKEW_N read were mended: GDS, both sign-off runs pass against the release bars, own checks, simulations, known-fault cases, hand-off
+     - +1.6 (sign-off +4.8)
+     - 0
+     - +9.3 (sign-off +7.5)
+     - 0 (90 in the band over the adjusted capacity)
+     - 0
+     - 88,413
+     - 57,933
